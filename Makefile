@@ -44,9 +44,9 @@ CI_STEPS    = 9
 ci: clean-ci
 	@scripts/ci_step.sh model_test $(MAKE) --no-print-directory model-test PYTHON_TEST=$(PYTHON_TEST)
 	@scripts/ci_step.sh function_partition signoff run signoff/acl_partition.toml -j $(CI_THREADS) \
-	  --only lock,design,bench,mutants --out build/ci/function_partition
+	  --only lock,design,bench,coverage,mutants --out build/ci/function_partition
 	@scripts/ci_step.sh function_top signoff run signoff/titania_acl.toml -j $(CI_THREADS) \
-	  --only lock,design,bench,mutants --out build/ci/function_top
+	  --only lock,design,bench,coverage,mutants --out build/ci/function_top
 	@scripts/ci_step.sh partition_place $(MAKE) --no-print-directory partition-place PARTITION_CORES=8
 	@scripts/ci_step.sh partition_check $(MAKE) --no-print-directory partition-check PARTITION_CORES=8
 	@scripts/ci_step.sh partition_early signoff run signoff/acl_partition.toml -j $(CI_THREADS) \
@@ -60,3 +60,34 @@ ci: clean-ci
 
 clean-ci:
 	rm -rf build/ci
+
+# ----------------------------------------------------------------------------
+# Release
+# ----------------------------------------------------------------------------
+
+# Every level from the committed files to GDS, then the sign-off command and
+# the project's own scripts. Stages whose inputs have not changed are kept
+# (scripts/keyed_stage.sh). The flow runs on a fixed 8 threads, so that its
+# results repeat. A step that fails is reported and the rest go on.
+RELEASE_THREADS = 8
+RELEASE_STEPS   = 11
+RELEASE         = STEP_DIR=build/release scripts/ci_step.sh
+
+signoff:
+	rm -rf build/release
+	@$(RELEASE) partition_flow $(MAKE) --no-print-directory partition-abstract \
+	  PARTITION_CORES=$(RELEASE_THREADS)
+	@$(RELEASE) signoff_partition signoff run signoff/acl_partition.toml -j $(RELEASE_THREADS)
+	@$(RELEASE) partition_final_check $(MAKE) --no-print-directory partition-final-check \
+	  PARTITION_CORES=$(RELEASE_THREADS)
+	@$(RELEASE) partition_ir $(MAKE) --no-print-directory partition-ir PARTITION_STAGE=6_final \
+	  PARTITION_CORES=$(RELEASE_THREADS)
+	@$(RELEASE) top_flow $(MAKE) --no-print-directory top-final TOP_THREADS=$(RELEASE_THREADS)
+	@$(RELEASE) signoff_top signoff run signoff/titania_acl.toml -j $(RELEASE_THREADS)
+	@$(RELEASE) top_final_check $(MAKE) --no-print-directory top-final-check \
+	  TOP_THREADS=$(RELEASE_THREADS)
+	@$(RELEASE) top_ir $(MAKE) --no-print-directory top-ir TOP_STAGE=6_final TOP_THREADS=$(RELEASE_THREADS)
+	@$(RELEASE) scan_flush $(MAKE) --no-print-directory scan-flush
+	@$(RELEASE) flat_timing $(MAKE) --no-print-directory flat-timing
+	@$(RELEASE) reset_xcheck $(MAKE) --no-print-directory reset-xcheck
+	@STEP_DIR=build/release scripts/ci_summary.sh $(RELEASE_STEPS)

@@ -36,34 +36,67 @@ export REVISION PARTITION_RESULTS PARTITION_REPORTS PARTITION_ROOT
 # Stages
 # ------------------------------------------------------------------------------
 
+# Each stage runs the flow's do- target when the content of its inputs has
+# changed since it last ran, and is skipped otherwise. A stage's inputs are
+# the key of the stage before it and the hook scripts that it sources.
+# KEYED_FLAGS=--stamp records keys for results already built from the same
+# files.
+KEYED            = $(PARTITION_ROOT)/scripts/keyed_stage.sh $(KEYED_FLAGS)
+PARTITION_KEYS   = $(PARTITION_WORK)/keys/$(PARTITION_VARIANT)
+PARTITION_HOOKS  = $(PARTITION_DIR)/scripts
+PARTITION_FILES  = $(addprefix $(PARTITION_ROOT)/,$(shell python3 -c \
+                   'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+                   $(PARTITION_ROOT)/designs/acl_partition.json))
+PARTITION_SOURCE = $(PARTITION_FILES) $(PARTITION_ROOT)/designs/acl_partition.json \
+                   $(PARTITION_ROOT)/constraints/acl_partition_flow.sdc \
+                   $(PARTITION_DIR)/acl_partition/config.mk $(PARTITION_CONFIG)
+
 .PHONY: partition-synth partition-floorplan partition-place partition-cts \
         partition-grt partition-route partition-final partition-abstract
 
 partition-synth:
-	$(PARTITION_ORFS) synth
+	$(KEYED) $(PARTITION_KEYS)/synth.key $(PARTITION_RESULTS)/1_synth.odb $(PARTITION_SOURCE) -- \
+	  $(PARTITION_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	$(PARTITION_OPENROAD) $(PARTITION_DIR)/scripts/count_cells.tcl
 
 partition-floorplan: partition-synth
-	$(PARTITION_ORFS) floorplan
+	$(KEYED) $(PARTITION_KEYS)/floorplan.key $(PARTITION_RESULTS)/2_floorplan.odb \
+	  $(PARTITION_KEYS)/synth.key \
+	  $(addprefix $(PARTITION_HOOKS)/,floorplan.tcl scan_replace.tcl pin_placement.tcl \
+	  macro_placement.tcl pdn.tcl pdn_check.tcl) -- \
+	  $(PARTITION_ORFS) do-floorplan
 
 # Global placement stitches the scan chains and stops on an unconstrained
 # endpoint or an SDC name that matches nothing. Detailed placement follows,
 # because check_placement and check_power_grid need legal cells.
 partition-place: partition-floorplan
-	$(PARTITION_ORFS) place
+	$(KEYED) $(PARTITION_KEYS)/place.key $(PARTITION_RESULTS)/3_place.odb \
+	  $(PARTITION_KEYS)/floorplan.key \
+	  $(addprefix $(PARTITION_HOOKS)/,global_place.tcl scan_stitch.tcl check_constraints.tcl \
+	  detail_place.tcl) -- \
+	  $(PARTITION_ORFS) do-place
 
 partition-cts: partition-place
-	$(PARTITION_ORFS) cts
+	$(KEYED) $(PARTITION_KEYS)/cts.key $(PARTITION_RESULTS)/4_cts.odb \
+	  $(PARTITION_KEYS)/place.key \
+	  $(addprefix $(PARTITION_HOOKS)/,pre_cts.tcl post_cts.tcl memory_clock.tcl clock_slew.tcl) -- \
+	  $(PARTITION_ORFS) do-cts
 
 # Global route alone, to judge overflow and timing before detailed routing.
 partition-grt: partition-cts
-	$(PARTITION_ORFS) grt
+	$(KEYED) $(PARTITION_KEYS)/grt.key $(PARTITION_RESULTS)/5_1_grt.odb \
+	  $(PARTITION_KEYS)/cts.key $(PARTITION_HOOKS)/post_global_route.tcl -- \
+	  $(PARTITION_ORFS) do-5_1_grt
 
-partition-route: partition-cts
-	$(PARTITION_ORFS) route
+partition-route: partition-grt
+	$(KEYED) $(PARTITION_KEYS)/route.key $(PARTITION_RESULTS)/5_route.odb \
+	  $(PARTITION_KEYS)/grt.key -- \
+	  $(PARTITION_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 partition-final: partition-route
-	$(PARTITION_ORFS) finish
+	$(KEYED) $(PARTITION_KEYS)/final.key $(PARTITION_RESULTS)/6_final.gds \
+	  $(PARTITION_KEYS)/route.key -- \
+	  $(PARTITION_ORFS) do-finish do-gds
 
 # Views for the top: abstract LEF and Liberty at each corner, one session a
 # corner, so that no view takes another corner's clock-to-output. The SDC is
@@ -87,7 +120,9 @@ partition-views:
 	done
 
 partition-abstract: partition-final
-	$(MAKE) --no-print-directory partition-views PARTITION_VIEW_STAGE=6_final
+	$(KEYED) $(PARTITION_KEYS)/views.key $(PARTITION_RESULTS)/acl_partition_fast.lib \
+	  $(PARTITION_KEYS)/final.key $(PARTITION_DIR)/scripts/write_views.tcl -- \
+	  $(MAKE) --no-print-directory partition-views PARTITION_VIEW_STAGE=6_final
 
 # ------------------------------------------------------------------------------
 # Reports
@@ -132,3 +167,12 @@ partition-image:
 partition-early:
 	signoff run signoff/acl_partition.toml -D revision=$(REVISION) --early $(PARTITION_PLACED) \
 	  --out build/flow/early_partition
+
+# Targets that sign-off does not measure, on the final database: utilization,
+# SLVT share, register skew and clock-pin slew.
+PARTITION_FINAL_DB ?= $(PARTITION_RESULTS)/6_final.odb
+.PHONY: partition-final-check
+partition-final-check:
+	FINAL_CHECK_LEVEL=partition FINAL_CHECK_DB=$(PARTITION_FINAL_DB) \
+	  FINAL_CHECK_SDC=$(PARTITION_ROOT)/constraints/acl_partition_flow.sdc \
+	  $(PARTITION_RUN) RUN_SCRIPT=$(PARTITION_ROOT)/scripts/final_checks.tcl

@@ -11,16 +11,17 @@ TOP_RESULTS       = $(TOP_WORK)/results/asap7/titania_acl/base
 TOP_THREADS      ?= 4
 
 # The platform overwrites DONT_USE_CELLS, so the scan-less DFFHQx4 is
-# barred from the command line.
-TOP_DONT_USE      = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# barred from the command line. SDF* stays free, so that repair can size the
+# scan flops once they are swapped in. Synthesis never maps to them.
+TOP_DONT_USE      = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
 TOP_MAKE          = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                     DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
                     PROJECT_ROOT=$(TOP_ROOT) NUM_CORES=$(TOP_THREADS) \
                     DONT_USE_CELLS="$(TOP_DONT_USE)" $(TOP_OVERRIDES)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final \
-        top-check top-timing top-ir top-early top-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final \
+        top-check top-timing top-ir top-bumps top-early top-clean
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -32,23 +33,55 @@ $(TOP_FLOW_SDC): $(TOP_ROOT)/constraints/titania_acl_func.sdc
 	mkdir -p $(dir $@)
 	grep -v set_case_analysis $< > $@
 
+# Each stage reruns only when the content of its inputs changes, as in
+# partition.mk. The partition's views are inputs of synthesis, so that a
+# rebuilt partition whose views are unchanged leaves the top as it is.
+TOP_KEYS          = $(TOP_WORK)/keys
+TOP_HOOKS         = $(TOP_ROOT)/flow/titania_acl
+TOP_MODULE_FILES  = $(foreach module,acl_pkg titania_acl clock_gate sync_reset skid_buffer \
+                    descriptor_input dispatcher update_engine spine_forward spine_return \
+                    result_buffer return_arbiter retirement_buffer verdict_output,$(TOP_ROOT)/rtl/$(module).sv)
+TOP_VIEWS         = $(TOP_ROOT)/build/flow/results/asap7/acl_partition/$(REVISION)
+TOP_VIEW_FILES    = $(addprefix $(TOP_VIEWS)/,acl_partition.lef acl_partition_slow.lib \
+                    acl_partition_typical.lib acl_partition_fast.lib)
+
 top-synth: $(TOP_FLOW_SDC)
-	$(TOP_MAKE) synth
+	$(KEYED) $(TOP_KEYS)/synth.key $(TOP_RESULTS)/1_synth.odb \
+	  $(TOP_MODULE_FILES) $(TOP_FLOW_SDC) $(TOP_VIEW_FILES) \
+	  $(TOP_HOOKS)/config.mk $(TOP_CONFIG) -- \
+	  $(TOP_MAKE) do-yosys-canonicalize do-yosys do-1_synth
 
-top-floorplan:
-	$(TOP_MAKE) floorplan
+top-floorplan: top-synth
+	$(KEYED) $(TOP_KEYS)/floorplan.key $(TOP_RESULTS)/2_floorplan.odb \
+	  $(TOP_KEYS)/synth.key $(addprefix $(TOP_HOOKS)/,macro_place.tcl pins.tcl pdn.tcl) \
+	  $(TOP_ROOT)/flow/scripts/scan_replace.tcl -- \
+	  $(TOP_MAKE) do-floorplan
 
-top-place:
-	$(TOP_MAKE) place
+top-place: top-floorplan
+	$(KEYED) $(TOP_KEYS)/place.key $(TOP_RESULTS)/3_place.odb \
+	  $(TOP_KEYS)/floorplan.key $(addprefix $(TOP_HOOKS)/,spine_place.tcl global_place.tcl) \
+	  $(TOP_ROOT)/flow/scripts/scan_stitch.tcl -- \
+	  $(TOP_MAKE) do-place
 
-top-cts:
-	$(TOP_MAKE) cts
+top-cts: top-place
+	$(KEYED) $(TOP_KEYS)/cts.key $(TOP_RESULTS)/4_cts.odb \
+	  $(TOP_KEYS)/place.key $(addprefix $(TOP_HOOKS)/,post_cts.tcl) -- \
+	  $(TOP_MAKE) do-cts
 
-top-route:
-	$(TOP_MAKE) route
+top-grt: top-cts
+	$(KEYED) $(TOP_KEYS)/grt.key $(TOP_RESULTS)/5_1_grt.odb \
+	  $(TOP_KEYS)/cts.key -- \
+	  $(TOP_MAKE) do-5_1_grt
 
-top-final:
-	$(TOP_MAKE) finish
+top-route: top-grt
+	$(KEYED) $(TOP_KEYS)/route.key $(TOP_RESULTS)/5_route.odb \
+	  $(TOP_KEYS)/grt.key -- \
+	  $(TOP_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+top-final: top-route
+	$(KEYED) $(TOP_KEYS)/final.key $(TOP_RESULTS)/6_final.gds \
+	  $(TOP_KEYS)/route.key $(TOP_HOOKS)/layer_rc.tcl $(TOP_VIEWS)/6_final.gds -- \
+	  $(TOP_MAKE) do-finish do-gds
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -74,11 +107,21 @@ top-timing:
 	  $(TOP_OPENROAD) scripts/top_timing.tcl || exit 1; \
 	done
 
-# Static IR drop with the bump model
+# Static IR drop with the bump model. TOP_IR_PARTITION_LOGIC_MW is the
+# partition's placed power less its memories, when it is known.
+TOP_IR_PARTITION_LOGIC_MW ?=
+TOP_IR_MEMORY_MW          ?= 2.4
 top-ir:
 	cd $(TOP_ROOT) && TOP_IR_ODB=$(TOP_RESULTS)/$(TOP_STAGE).odb TOP_IR_SDC=constraints/titania_acl_func.sdc \
 	  TOP_IR_PARTITION_LIB=$(TOP_PARTITION_LIB_TYP) TOP_IR_OUT=$(TOP_REPORTS)/ir \
+	  TOP_IR_PARTITION_LOGIC_MW=$(TOP_IR_PARTITION_LOGIC_MW) TOP_IR_MEMORY_MW=$(TOP_IR_MEMORY_MW) \
 	  $(TOP_OPENROAD) scripts/top_ir.tcl
+
+# Supply feed points of the revision for sign-off, from its power grid
+TOP_BUMPS_FILE    = $(TOP_ROOT)/signoff/titania_acl_bumps_$(REVISION).toml
+top-bumps:
+	cd $(TOP_ROOT) && TOP_BUMPS_ODB=$(TOP_RESULTS)/2_floorplan.odb TOP_BUMPS_REVISION=$(REVISION) \
+	  TOP_BUMPS_OUT=$(TOP_BUMPS_FILE) $(TOP_OPENROAD) scripts/top_bumps.tcl
 
 top-early:
 	cd $(TOP_ROOT) && signoff run signoff/titania_acl.toml -D revision=$(REVISION) \
@@ -86,3 +129,15 @@ top-early:
 
 top-clean:
 	rm -rf $(TOP_WORK)
+
+# Targets that sign-off does not measure, on the final database: SLVT share,
+# channels, aspect ratio, orientation, pin sides, port-register insertion
+# delay and clock-pin slew. TOP_PORT_INSERTION is the specification's bound.
+TOP_FINAL_DB       ?= $(TOP_RESULTS)/6_final.odb
+TOP_PORT_INSERTION ?=
+.PHONY: top-final-check
+top-final-check: $(TOP_FLOW_SDC)
+	cd $(TOP_ROOT) && FINAL_CHECK_LEVEL=top FINAL_CHECK_DB=$(TOP_FINAL_DB) \
+	  FINAL_CHECK_SDC=$(TOP_FLOW_SDC) FINAL_CHECK_PARTITION_LIB=$(TOP_PARTITION_LIB_SLOW) \
+	  FINAL_CHECK_PORT_INSERTION=$(TOP_PORT_INSERTION) REVISION=$(REVISION) \
+	  $(TOP_OPENROAD) scripts/final_checks.tcl

@@ -5,10 +5,12 @@
 # ============================================================================
 set -uo pipefail
 
+# STEP_DIR holds the logs and verdicts; make signoff uses its own.
+folder=${STEP_DIR:-build/ci}
 name=$1
 shift
-mkdir -p build/ci
-log=build/ci/$name.log
+mkdir -p "$folder"
+log=$folder/$name.log
 
 start=$(date +%s)
 "$@" >"$log" 2>&1
@@ -17,10 +19,10 @@ seconds=$(( $(date +%s) - start ))
 
 if [ $status -eq 0 ]; then
   echo "pass $name ${seconds}s"
-  echo "pass $name" >>build/ci/verdicts
+  echo "pass $name" >>"$folder/verdicts"
 else
   echo "FAIL $name ${seconds}s (exit $status), last lines of $log:"
   tail -n 25 "$log" | sed 's/^/    /'
-  echo "fail $name" >>build/ci/verdicts
+  echo "fail $name" >>"$folder/verdicts"
 fi
 exit 0

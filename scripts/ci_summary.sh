@@ -5,14 +5,16 @@
 # ============================================================================
 set -uo pipefail
 
-passed=$(grep -c '^pass ' build/ci/verdicts 2>/dev/null)
-failed=$(grep -c '^fail ' build/ci/verdicts 2>/dev/null)
+folder=${STEP_DIR:-build/ci}
+label=$(basename "$folder")
+passed=$(grep -c '^pass ' "$folder/verdicts" 2>/dev/null)
+failed=$(grep -c '^fail ' "$folder/verdicts" 2>/dev/null)
 expected=$1
 
 if [ "$((passed + failed))" -ne "$expected" ]; then
-  echo "ci: $((passed + failed)) of $expected steps reported"
+  echo "$label: $((passed + failed)) of $expected steps reported"
   failed=$((failed + expected - passed - failed))
 fi
 
-echo "ci: $passed passed, $failed failed"
+echo "$label: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -14,11 +14,11 @@ set config    $::env(TOP_CHECK_CONFIG)
 # Targets
 # ----------------------------------------------------------------------------
 
-set outline        [dict create a {754.0 396.0} b {754.0 384.1}]
-set spine_rows     [dict create a {178.0 218.0} b {172.1 212.1}]
+set outline        [dict create a {818.0 396.0} b {818.0 384.12}]
+set spine_rows     [dict create a {178.0 218.0} b {172.06 212.06}]
 set channel_max    10.0
-set aspect_low     1.85
-set aspect_high    2.0
+set aspect_low     1.8
+set aspect_high    2.2
 set stream_low     180.0
 set stream_high    210.0
 set signal_top     M7
@@ -212,6 +212,150 @@ foreach bterm [$block getBTerms] {
           fail [format "port %s spans y %.3f to %.3f um, outside %.0f to %.0f um" $name $yl $yh $stream_low $stream_high]
         }
       }
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# Chains 0 to 3 run from scan_in[i] to scan_out[i] through every scan flop of
+# the top exactly once. Chains 4 + 4p to 7 + 4p pass from the north pins to
+# partition p and back. Only buffers and inverters may sit on a link.
+
+# Where a net leads: the scan flop whose SI it reaches, a partition pin, or
+# the target net, searched through buffers and inverters
+proc scan_next {net target} {
+  set frontier [list $net]
+  set visited  {}
+  for {set depth 0} {$depth < 12 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach current $frontier {
+      if {$current eq $target} {
+        return [list end $current]
+      }
+      lappend visited $current
+      foreach iterm [$current getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin    [[$iterm getMTerm] getName]
+        if {[string match SDFH* $master] && $pin eq "SI"} {
+          return [list flop $inst]
+        }
+        if {$master eq "acl_partition"} {
+          return [list partition "[$inst getName]/$pin"]
+        }
+        if {[regexp {^(BUF|HB|INV)} $master]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [$output getNet] ni $visited} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return {}
+}
+
+# Flops kept out of the chains by the flow's settings
+set scan_exclude {}
+set handle [open $config]
+while {[gets $handle line] >= 0} {
+  if {[regexp {^\s*export\s+SCAN_EXCLUDE\s*\??=\s*(.*)$} $line -> value]} {
+    set scan_exclude [string trim $value]
+  }
+}
+close $handle
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match SDFH* [$master getName]]} {
+    incr scan_flops
+  } elseif {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+    set name [string map {\\ {}} [$inst getName]]
+    set kept 0
+    foreach pattern $scan_exclude {
+      if {[string match $pattern $name]} {
+        set kept 1
+      }
+    }
+    if {!$kept} {
+      fail "$name ([$master getName]) is not a scan flop"
+    }
+  }
+}
+
+set chained 0
+set lengths {}
+array set on_chain {}
+for {set chain 0} {$chain < 4} {incr chain} {
+  set port_in  [$block findBTerm "scan_in\[$chain\]"]
+  set port_out [$block findBTerm "scan_out\[$chain\]"]
+  if {$port_in eq "NULL" || $port_out eq "NULL" || [$port_in getNet] eq "NULL" || [$port_out getNet] eq "NULL"} {
+    fail "chain $chain has no connected scan_in or scan_out port"
+    continue
+  }
+  set target [$port_out getNet]
+  set net    [$port_in getNet]
+  set length 0
+  while {1} {
+    set stage [scan_next $net $target]
+    lassign $stage kind object
+    if {$kind eq "end"} {
+      lappend lengths $length
+      break
+    }
+    if {$kind ne "flop"} {
+      fail "chain $chain breaks after $length flops at net [$net getName]"
+      break
+    }
+    if {[info exists on_chain([$object getName])]} {
+      fail "[$object getName] is on chains $on_chain([$object getName]) and $chain"
+      break
+    }
+    set on_chain([$object getName]) $chain
+    incr length
+    set net [[$object findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      fail "chain $chain ends at [$object getName] with QN open"
+      break
+    }
+  }
+  incr chained $length
+}
+if {$chained != $scan_flops} {
+  fail "$chained of $scan_flops scan flops of the top are on its chains"
+}
+if {[llength $lengths] == 4} {
+  puts "top chains: [join $lengths {, }] flops"
+  if {[tcl::mathfunc::min {*}$lengths] == 0} {
+    fail "a top chain holds no flop"
+  }
+}
+
+# Partition chains, in through scan_in and out through scan_out
+foreach entry $partitions {
+  lassign $entry index inst
+  for {set bit 0} {$bit < 4} {incr bit} {
+    set chain [expr {4 + 4 * $index + $bit}]
+    set port  [$block findBTerm "scan_in\[$chain\]"]
+    set want  "[$inst getName]/scan_in\[$bit\]"
+    set stage [expr {$port eq "NULL" || [$port getNet] eq "NULL" ? {} : [scan_next [$port getNet] NULL]}]
+    if {[lindex $stage 1] ne $want} {
+      fail "scan_in\[$chain\] reaches '[lindex $stage 1]', not $want"
+    }
+    set port  [$block findBTerm "scan_out\[$chain\]"]
+    set iterm [$inst findITerm "scan_out\[$bit\]"]
+    if {$port eq "NULL" || [$port getNet] eq "NULL" || [$iterm getNet] eq "NULL"
+        || [lindex [scan_next [$iterm getNet] [$port getNet]] 0] ne "end"} {
+      fail "[$inst getName]/scan_out\[$bit\] does not reach scan_out\[$chain\]"
     }
   }
 }

@@ -4,7 +4,8 @@
 # ============================================================================
 
 # Usage: TOP_IR_ODB=3_place.odb TOP_IR_SDC=func.sdc TOP_IR_PARTITION_LIB=typ.lib
-#        TOP_IR_OUT=folder [TOP_IR_PARTITION_MW=mW] openroad -exit -no_init scripts/top_ir.tcl
+#        TOP_IR_OUT=folder [TOP_IR_PARTITION_LOGIC_MW=mW] [TOP_IR_MEMORY_MW=mW]
+#        openroad -exit -no_init scripts/top_ir.tcl
 
 source [file dirname [info script]]/top_bumps.tcl
 
@@ -34,9 +35,12 @@ estimate_parasitics -placement
 # Partition current
 # ----------------------------------------------------------------------------
 
-# A partition draws the power given from its own run. Without it, it is
-# estimated as its eight memories at their Liberty figure (2.4 mW each at
-# 900 MHz) plus 5 mW each, and 24,000 cells at the top's own power a cell.
+# A partition draws the power of its eight memories and of its logic. Each
+# memory counts at its Liberty figure (TOP_IR_MEMORY_MW, 2.4 mW at 900 MHz by
+# default) plus the 5 mW that sign-off adds. The logic takes
+# TOP_IR_PARTITION_LOGIC_MW, the partition's own placed power less its
+# memories, and is otherwise estimated as 24,000 cells at the top's own power
+# a cell.
 set block      [ord::get_db_block]
 set partitions {}
 set top_cells  0
@@ -50,14 +54,18 @@ foreach inst [$block getInsts] {
 }
 
 set top_power_mw [expr {[lindex [sta::design_power [sta::cmd_scene]] 3] * 1e3}]
-if {[info exists ::env(TOP_IR_PARTITION_MW)] && $::env(TOP_IR_PARTITION_MW) ne ""} {
-  set partition_mw $::env(TOP_IR_PARTITION_MW)
-  set basis        "given"
-} else {
-  set logic_mw     [expr {24000.0 * $top_power_mw / $top_cells}]
-  set partition_mw [expr {8 * (2.4 + 5.0) + $logic_mw}]
-  set basis        "estimate"
+set memory_mw    2.4
+if {[info exists ::env(TOP_IR_MEMORY_MW)] && $::env(TOP_IR_MEMORY_MW) ne ""} {
+  set memory_mw $::env(TOP_IR_MEMORY_MW)
 }
+if {[info exists ::env(TOP_IR_PARTITION_LOGIC_MW)] && $::env(TOP_IR_PARTITION_LOGIC_MW) ne ""} {
+  set logic_mw $::env(TOP_IR_PARTITION_LOGIC_MW)
+  set basis    "logic from the partition's placed power"
+} else {
+  set logic_mw [expr {24000.0 * $top_power_mw / $top_cells}]
+  set basis    "logic estimated from the top's power a cell"
+}
+set partition_mw [expr {8 * ($memory_mw + 5.0) + $logic_mw}]
 foreach inst $partitions {
   set_pdnsim_inst_power -inst [$inst getName] -power [expr {$partition_mw * 1e-3}]
 }
@@ -69,7 +77,9 @@ foreach inst $partitions {
 set report [open $out_dir/ir.txt w]
 puts $report [format "top cells          %d" $top_cells]
 puts $report [format "top power          %.2f mW" $top_power_mw]
-puts $report [format "partition power    %.2f mW each (%s)" $partition_mw $basis]
+puts $report [format "memory power       %.2f mW each, with 5 mW added" [expr {$memory_mw + 5.0}]]
+puts $report [format "partition logic    %.2f mW (%s)" $logic_mw $basis]
+puts $report [format "partition power    %.2f mW each" $partition_mw]
 puts $report [format "total power        %.2f mW" [expr {$top_power_mw + 8 * $partition_mw}]]
 
 set worst_pct 0.0

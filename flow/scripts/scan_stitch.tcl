@@ -11,10 +11,10 @@
 # split into four strips of equal count, west to east, and each strip is
 # walked in bands from north to south, turning at each band, so that every
 # link is short. With loop they are split at the chains' scan_in pins into a
-# west and an east half, each half into a north and a south quarter of equal
-# count, and each quarter is walked away from the pins along its outer half
-# and back along its inner half, so that both ends of every chain lie near
-# the pins. The halves can differ in count.
+# west and an east half, and each half into a north and a south quarter of
+# equal count. Each quarter is walked away from the pins through every other
+# flop by distance and back through the rest, so that both ends of every
+# chain lie near the pins. The halves can differ in count.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -56,7 +56,7 @@ if {$order_style eq "loop"} {
     lappend pin_xs [expr {([$box xMin] + [$box xMax]) / 2}]
   }
   set pins_x [expr {[tcl::mathop::+ {*}$pin_xs] / $chain_count}]
-  set half     0
+  set half   0
   while {$half < [llength $flops] && [lindex $flops $half 1] < $pins_x} {
     incr half
   }
@@ -88,21 +88,21 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     set ordered [lsort -integer -index 1 [lsort -integer -index 2 $ordered]]
   } else {
-    # Out along the half farther from the die's centre line, back along the
-    # nearer half.
-    set quarter [lindex $quarters $chain]
-    set outer   [expr {int(ceil([llength $quarter] / 2.0))}]
-    if {$chain % 2 == 1} {
-      set quarter [lreverse $quarter]
-    }
+    # Out through every other flop by distance from the pins, back through
+    # the rest.
     set ordered {}
-    foreach flop [lrange $quarter 0 [expr {$outer - 1}]] {
+    set index   0
+    foreach flop [lsort -integer -index 3 [lmap flop [lindex $quarters $chain] {
       lassign $flop inst x y
-      lappend ordered [list $inst 0 [expr {abs($x - $pins_x)}]]
-    }
-    foreach flop [lrange $quarter $outer end] {
-      lassign $flop inst x y
-      lappend ordered [list $inst 1 [expr {-abs($x - $pins_x)}]]
+      list $inst $x $y [expr {abs($x - $pins_x)}]
+    }]] {
+      lassign $flop inst x y distance
+      if {$index % 2 == 0} {
+        lappend ordered [list $inst 0 $distance]
+      } else {
+        lappend ordered [list $inst 1 [expr {-$distance}]]
+      }
+      incr index
     }
     set ordered [lsort -integer -index 1 [lsort -integer -index 2 $ordered]]
   }

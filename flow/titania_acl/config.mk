@@ -14,10 +14,14 @@ export DESIGN_NICKNAME  = titania_acl
 # Sources
 # ----------------------------------------------------------------------------
 
-# acl_partition comes from its abstract's Liberty. Its own source is left out,
-# since slang would carry its local parameters onto the black box.
-TOP_RTL                ?= $(PROJECT_ROOT)/rtl/acl_pkg.sv \
-                          $(filter-out %/acl_pkg.sv %/acl_partition.sv,$(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+# acl_partition comes from its abstract's Liberty, so only the top's own
+# modules are read. The partition's source would let slang carry its local
+# parameters onto the black box.
+TOP_MODULES            ?= acl_pkg titania_acl clock_gate sync_reset skid_buffer \
+                          descriptor_input dispatcher update_engine spine_forward \
+                          spine_return result_buffer return_arbiter retirement_buffer \
+                          verdict_output
+TOP_RTL                ?= $(foreach module,$(TOP_MODULES),$(PROJECT_ROOT)/rtl/$(module).sv)
 export VERILOG_FILES    = $(TOP_RTL)
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_BLACKBOXES = acl_partition
@@ -42,8 +46,7 @@ PARTITION_LIB_FAST     ?= $(PARTITION_VIEWS)/acl_partition_fast.lib
 PARTITION_GDS          ?= $(PARTITION_VIEWS)/6_final.gds
 
 export ADDITIONAL_LEFS  = $(PARTITION_LEF)
-# The memory's Liberty only lets the unused partition sources elaborate.
-export ADDITIONAL_LIBS  = $(PARTITION_LIB_SLOW) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export ADDITIONAL_LIBS  = $(PARTITION_LIB_SLOW)
 export ADDITIONAL_GDS   = $(PARTITION_GDS)
 
 # ----------------------------------------------------------------------------
@@ -71,26 +74,34 @@ export ABC_AREA         = 0
 export DIE_AREA         = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
 export CORE_AREA        = 1.08 1.08 $(shell echo "$(TOP_WIDTH) - 1.08" | bc) $(shell echo "$(TOP_HEIGHT) - 1.08" | bc)
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macro_place.tcl
+
+# The top's own flops become scan flops here. The reset synchronizer stays
+# out of the chains, since test_mode bypasses it.
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/scan_replace.tcl
+export SCAN_EXCLUDE     = u_sync_reset/*
 # Pins follow the partitions' placement, so they are placed after it
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/pins.tcl
 export PDN_TCL          = $(TOP_FLOW_DIR)/pdn.tcl
 export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1
-export MACRO_ROWS_HALO_Y = 1
+# The macro grid's halo cuts the spine's M5 straps 1.5 um from each
+# partition. Rows that started 1 um away put their outer rail under no strap,
+# fed only along M1 and M2, which gave the worst drop of the first IR run.
+export MACRO_ROWS_HALO_Y = 2
 
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 
-# Spine regions guide global placement when TOP_SPINE_REGIONS is 1. They are
-# off by default, because the placer keeps the free logic out of them and
-# piles the registers against their edges, away from that logic.
-TOP_SPINE_REGIONS      ?= 0
-ifeq ($(TOP_SPINE_REGIONS),1)
-export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/spine_regions.tcl
-export PRE_RESIZE_TCL   = $(TOP_FLOW_DIR)/spine_release.tcl
-endif
-export PLACE_DENSITY    = 0.55
+# The spine's registers are fixed stage by stage for global placement, then
+# released. The top's chains are stitched after global placement, each out
+# from the north scan pins at the middle of the die and back.
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/spine_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place.tcl
+export SCAN_ORDER       = loop
+# The top's cells fill about 5% of the free core, so the density target
+# spreads the retirement buffer, which overflowed global route at 0.55.
+export PLACE_DENSITY    = 0.40
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 

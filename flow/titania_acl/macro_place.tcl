@@ -23,7 +23,7 @@ if {[llength $partitions] != 8} {
 # Partitions 0 to 3 form the south row with the pin edge north, 4 to 7 the
 # north row mirrored about x so that its pin edge faces the spine. The north
 # row sits one spine height above the south row, and the north channel takes
-# what is left (9.9 um in revision b).
+# what is left (10 um in both revisions).
 foreach inst $partitions {
   set index   [lindex [regexp -all -inline {[0-9]+} [$inst getName]] end]
   set master  [$inst getMaster]
