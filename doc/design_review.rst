@@ -162,10 +162,12 @@ the test or run that covers it.
        register, which delays the verdict at the pin by the insertion delay.
      - moderate
      - Port budgets are counted from the mean clock arrival at the port
-       registers, and that insertion delay is published with the views. The
-       port registers are clocked from an early branch of the top's tree,
-       ahead of the delay added for the partitions' internal latency, with a
-       maximum insertion delay set when the tree is built.
+       registers, and that insertion delay and its spread are published with
+       each release. The early branch first planned for these registers was
+       dropped when the partitions moved to a trunk of their own. The top's
+       registers, port registers among them, share one tree, which is
+       balanced against the partitions' flip-flops (specification, section
+       5.2).
      - sign-off timing of the top (port budgets and skew at the port
        registers) in the first full pass
      - planned
@@ -175,11 +177,16 @@ the test or run that covers it.
        the 114 key bits, so flows that differ only in their source port all
        reach one partition and the in-order dispatcher stalls on it.
      - moderate
-     - A CRC-16 flow hash (polynomial 0x1021) spreads 4,096 such flows
-       exactly evenly. Not yet applied, since the package, the model and the
-       bench must change together.
-     - test=workload random-flow rate; model test of the spread
-     - open
+     - The partition number folds all 16 bits of the flow hash into three
+       (Interface Specification, section 8), so every key bit reaches it and
+       4,096 flows that differ only in their source port spread exactly
+       evenly. The cache set stays h[10:3] and is independent of the
+       partition, so the partition's RTL is unchanged. A CRC-16 hash was
+       also considered. It spreads as well, but deepens the cache-set logic
+       in every partition.
+     - model test of the spread (4,096 source ports, 512 flows in each
+       partition); the bench's self-check of ``partition_of``
+     - fixed; passed in the bench and model
 
 2. Later changes
 ================

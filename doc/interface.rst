@@ -49,7 +49,9 @@ scan_out           out   36       scan chain outputs
 
 Scan chains 0 to 3 belong to the top's own flip-flops. Chains 4 + 4p to
 7 + 4p belong to partition p. In the RTL the top's own scan outputs are
-driven low. The chains are stitched in the layout.
+driven low. The chains are stitched in the layout. The partitions' chains
+pass the top's pins through an AND with ``scan_en``, so ``scan_out[35:4]``
+is low and the partitions see low scan inputs whenever ``scan_en`` is low.
 
 3. Clock and reset
 ==================
@@ -297,8 +299,15 @@ The key K is split into eight 16-bit chunks: c(i) = K[16i+15:16i] for i = 0
 to 6, and c(7) = {14'b0, K[113:112]}. rotl(x, n) rotates a 16-bit value left
 by n bits.
 
-The flow hash is h = c(0) ^ rotl(c(1), 1) ^ ... ^ rotl(c(7), 7). The
-partition is h[2:0] and the cache set is h[10:3].
+The flow hash is h = c(0) ^ rotl(c(1), 1) ^ ... ^ rotl(c(7), 7). The cache
+set is h[10:3]. The partition folds every bit of h into three:
+
+    p = h[2:0] ^ h[5:3] ^ h[8:6] ^ h[11:9] ^ h[14:12] ^ {2'b00, h[15]}
+
+Each key bit therefore reaches the partition number, and flows that differ
+in one field alone (the source port, for example) spread evenly over the
+eight partitions. The partition number and the cache set are independent, so
+the flows of one partition also spread evenly over its cache sets.
 
 The rule bucket of a masked key M in slot s is computed from the chunks of M
 as g = rotl(c(0), 1) ^ rotl(c(1), 3) ^ ... ^ rotl(c(7), 15), that is

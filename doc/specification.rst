@@ -297,23 +297,27 @@ at the slow and fast corners with extracted parasitics.
 5.2 Clock tree
 --------------
 
-Each partition's clock pin sits at the middle of its pin edge. The top's tree
-runs from the south pin up the middle channel of the south row (x = 372 to
-382 um) to the centre of the spine, then along the spine. The spine registers
-that face the partitions are clocked at the partitions' internal insertion
-delay, taken from the partition's timing views, so the paths across the
-partition boundary see little skew.
+Each partition's clock pin sits at the middle of its pin edge. The top's
+partitions are clocked by a trunk of fixed buffers, which runs from the south
+pin up the middle channel (x = 404 to 414 um) to the centre of the spine, then
+half way to each side, and then to a tap at the middle of each column of
+partitions. Each tap drives the clock pins of the column's two partitions, so
+the eight pins are reached through the same five buffers and nearly equal
+wire.
 
-Port budgets are counted from the mean clock arrival at the port registers.
-Those registers are the descriptor input and skid registers, the ``desc_ready``
-register, the verdict output register and every register that
-``verdict_ready`` enables. They are clocked from an early branch of the top's
-tree, taken off ahead of the delay added for the partitions' internal latency,
-so their insertion delay stays short and nearly equal. A maximum insertion
-delay at these registers is set when the top's tree is built, and the measured
-value is published with the views. The path from the retirement buffer's head
-into the verdict output register loses the difference between the two
-branches, so that maximum also bounds its setup margin.
+The top's own registers hang on a root buffer at the centre of the spine,
+below which the tree is built. The partitions' flip-flops are clocked at the
+pin's arrival plus the partition's internal insertion delay, read from its
+slow timing view (309 ps in revision a). After the tree is built, buffers are
+added ahead of the earlier side until the mean arrival at the top's registers
+and that at the partitions' flip-flops differ by less than 15 ps, so the
+paths across the partition boundary see little skew.
+
+Port budgets are counted from the mean clock arrival at the port registers,
+that is the descriptor input and skid registers, the ``desc_ready`` register,
+the verdict output register and every register that ``verdict_ready``
+enables. These registers are on the same tree as the rest of the top, and
+their insertion delay and spread are published with each release.
 
 5.3 Scan
 --------
@@ -324,9 +328,11 @@ has only an inverted output, so each stage of a chain inverts, and a pattern
 shifted through a chain of n flip-flops leaves inverted when n is odd. Each
 partition has four chains and the top four for its own flip-flops, 36 in all,
 each on its own pair of north pins. The chain numbers are given in the
-Interface Specification, section 2. The chains of one level are balanced in
-length. In ``test_mode`` the reset synchronizer is bypassed, so ``rst_n``
-controls reset directly.
+Interface Specification, section 2. The partition's four chains are equal
+within one flip-flop. The top's four chains are split at the scan pins into a
+west and an east pair, and the east pair, which holds the retirement buffer,
+is longer, so the longest top chain sets the shift length. In ``test_mode``
+the reset synchronizer is bypassed, so ``rst_n`` controls reset directly.
 
 5.4 Clock gating
 ----------------

@@ -57,14 +57,16 @@ def exact_slot(slot, bound, **pattern):
 #   c3 = 0x0008, c4 = 0x2800 (destination address 10.0.0.2 at bit 50)
 #   c5 = 0x0004, c6 = 0x2800, c7 = 0 (source address 10.0.0.1 at bit 82)
 # flow hash: 1805 ^ 0280 ^ 4d20 ^ 0040 ^ 8002 ^ 0080 ^ 000a = d76d
+# partition: h[2:0] 5, h[5:3] 5, h[8:6] 5, h[11:9] 3, h[14:12] 5, h[15] 1,
+#   5 ^ 5 ^ 5 ^ 3 ^ 5 ^ 1 = 2
 # bucket fold: 300a ^ 0a00 ^ 6902 ^ 0400 ^ 0050 ^ 2000 ^ 0500 = 7258
 HAND_VALUES = [
     # key, flow hash, partition, set, bucket of slot 0, slot, bucket of slot
-    (FLOW_A, 0xD76D, 5, 0xED, 0x2A, 9, 0x62),
+    (FLOW_A, 0xD76D, 2, 0xED, 0x2A, 9, 0x62),
     (1, 0x0001, 1, 0x00, 0x02, 3, 0x1A),
     (1 << 17, 0x0004, 4, 0x00, 0x10, 1, 0x18),
-    (1 << 113, 0x0100, 0, 0x20, 0x01, 0, 0x01),
-    (0xFFFF << 32, 0xFFFF, 7, 0xFF, 0x00, 5, 0x28),
+    (1 << 113, 0x0100, 4, 0x20, 0x01, 0, 0x01),
+    (0xFFFF << 32, 0xFFFF, 6, 0xFF, 0x00, 5, 0x28),
 ]
 
 
@@ -75,6 +77,30 @@ def test_hash_hand_values(key, folded, partition, cache_set, bucket0, slot, buck
     assert tm.cache_set_of(key) == cache_set
     assert tm.bucket_of(key, 0) == bucket0
     assert tm.bucket_of(key, slot) == bucket
+
+
+def test_every_key_bit_reaches_partition():
+    for position in range(16):
+        assert tm.partition_of(1 << position) == 1 << (position % 3 if position < 15 else 0)
+    for position in range(tm.KEY_BITS):
+        assert tm.partition_of(1 << position) != 0, position
+
+
+def test_source_ports_spread_over_partitions_and_sets():
+    # Source ports 0 to 4095 change hash bits 15:4 only, so h[2:0] alone
+    # would put every one of these flows in a single partition.
+    keys = [tm.make_key(0x0A000001, 0x0A000002, port, 443, 6, 5) for port in range(4096)]
+    placed = {}
+    for key in keys:
+        placed.setdefault(tm.partition_of(key), []).append(tm.cache_set_of(key))
+    assert sorted(placed) == list(range(tm.PARTITIONS))
+    for partition, sets in placed.items():
+        assert len(sets) == 512, partition
+        # 128 sets with exactly four flows each: a partition's four ways hold
+        # all of its flows, and no set holds a fifth.
+        counts = {cache_set: sets.count(cache_set) for cache_set in sets}
+        assert len(counts) == 128, partition
+        assert set(counts.values()) == {4}, partition
 
 
 def test_hash_matches_package():

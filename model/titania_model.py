@@ -96,7 +96,11 @@ def flow_hash(key: int) -> int:
 
 
 def partition_of(key: int) -> int:
-    return flow_hash(key) & 0x7
+    folded = flow_hash(key)
+    partition = folded >> 15
+    for low in range(0, 15, 3):
+        partition ^= (folded >> low) & 0x7
+    return partition
 
 
 def cache_set_of(key: int) -> int:

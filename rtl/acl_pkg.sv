@@ -103,10 +103,12 @@ package acl_pkg;
     flow_hash = folded;
   endfunction
 
+  // Every hash bit reaches the partition number, so that flows differing in
+  // one field alone, such as the source port, spread over the partitions.
   function automatic logic [2:0] partition_of(input logic [KEY_BITS-1:0] key);
     logic [15:0] folded;
     folded = flow_hash(key);
-    partition_of = folded[2:0];
+    partition_of = folded[2:0] ^ folded[5:3] ^ folded[8:6] ^ folded[11:9] ^ folded[14:12] ^ {2'b00, folded[15]};
   endfunction
 
   function automatic logic [7:0] cache_set_of(input logic [KEY_BITS-1:0] key);

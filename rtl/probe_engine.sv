@@ -341,9 +341,8 @@ module probe_engine
     logic                     decide_clk;
     logic                     busy_q;
     logic                     going_on_q;
-    logic [RANK_BITS-1:0]     next_rank_q;
-    logic [7:0]               next_bucket_q;
-    logic [7:0]               start_bucket_q;
+    logic [RANK_BITS-1:0]     rank_q;
+    logic [7:0]               bucket_q;
     logic                     best_valid_q;
     logic [PRIORITY_BITS-1:0] best_priority_q;
     logic                     best_allow_q;
@@ -351,15 +350,15 @@ module probe_engine
     logic [SLOT_BITS-1:0]     best_slot_q;
     logic [CONTEXT_BITS-1:0]  context_q;
     logic [KEY_BITS-1:0]      key_q;
-    logic [RANK_BITS-1:0]     rank;
 
     assign deciding   = phase_q != 1'(t);
     assign load_start = deciding && take;
 
-    // Thread state is clocked only in its decide cycle. Both next buckets,
-    // the next rank and the best match are stored whatever the decision,
-    // and the decision itself goes to two flops only. The read cycle that
-    // follows picks between the stored values.
+    // Thread state is clocked only in its decide cycle, so the decision
+    // meets a single 2:1 select in front of each flop. Both candidate
+    // buckets are ready by then. The best match is stored whatever the
+    // decision, so that the verdict can be given from it in the next cycle,
+    // and a new probe ignores it.
     clock_gate u_decide_gate (
       .clk         (clk),
       .enable      (deciding || !rst_n),
@@ -378,18 +377,14 @@ module probe_engine
     end
 
     always_ff @(posedge decide_clk) begin
-      next_rank_q     <= rank + 1'b1;
-      next_bucket_q   <= next_bucket;
-      start_bucket_q  <= miss_bucket;
+      rank_q          <= probe_continue ? rank_q + 1'b1 : '0;
+      bucket_q        <= probe_continue ? next_bucket : miss_bucket;
       best_valid_q    <= best_valid;
       best_priority_q <= best_priority;
       best_allow_q    <= best_allow;
       best_class_q    <= best_class;
       best_slot_q     <= best_slot;
     end
-
-    // a new probe starts at rank 0 with no match
-    assign rank = going_on_q ? next_rank_q : '0;
 
     // probe start
     clock_gate u_start_gate (
@@ -407,8 +402,8 @@ module probe_engine
     assign thread_busy[t]          = busy_q;
     assign thread_context[t]       = context_q;
     assign thread_key[t]           = key_q;
-    assign thread_rank[t]          = rank;
-    assign thread_bucket[t]        = going_on_q ? next_bucket_q : start_bucket_q;
+    assign thread_rank[t]          = rank_q;
+    assign thread_bucket[t]        = bucket_q;
     assign thread_best_valid[t]    = going_on_q && best_valid_q;
     assign thread_best_stored[t]   = best_valid_q;
     assign thread_best_priority[t] = best_priority_q;

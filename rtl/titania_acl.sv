@@ -115,6 +115,8 @@ module titania_acl
   logic [VERDICT_BITS-1:0]                 retire_head_word;
   logic                                    retire_advance;
   logic                                    retire;
+  logic [31:0]                             partition_scan_in;
+  logic [31:0]                             partition_scan_out;
 
   // -------------------------------------------------------------------- reset
   sync_reset u_sync_reset (
@@ -361,8 +363,8 @@ module titania_acl
     .config_ready      (config_ready[0]),
     .scan_en           (scan_en),
     .test_mode         (test_mode),
-    .scan_in           (scan_in[7:4]),
-    .scan_out          (scan_out[7:4])
+    .scan_in           (partition_scan_in[3:0]),
+    .scan_out          (partition_scan_out[3:0])
   );
 
   acl_partition u_partition_1 (
@@ -392,8 +394,8 @@ module titania_acl
     .config_ready      (config_ready[1]),
     .scan_en           (scan_en),
     .test_mode         (test_mode),
-    .scan_in           (scan_in[11:8]),
-    .scan_out          (scan_out[11:8])
+    .scan_in           (partition_scan_in[7:4]),
+    .scan_out          (partition_scan_out[7:4])
   );
 
   acl_partition u_partition_2 (
@@ -423,8 +425,8 @@ module titania_acl
     .config_ready      (config_ready[2]),
     .scan_en           (scan_en),
     .test_mode         (test_mode),
-    .scan_in           (scan_in[15:12]),
-    .scan_out          (scan_out[15:12])
+    .scan_in           (partition_scan_in[11:8]),
+    .scan_out          (partition_scan_out[11:8])
   );
 
   acl_partition u_partition_3 (
@@ -454,8 +456,8 @@ module titania_acl
     .config_ready      (config_ready[3]),
     .scan_en           (scan_en),
     .test_mode         (test_mode),
-    .scan_in           (scan_in[19:16]),
-    .scan_out          (scan_out[19:16])
+    .scan_in           (partition_scan_in[15:12]),
+    .scan_out          (partition_scan_out[15:12])
   );
 
   acl_partition u_partition_4 (
@@ -485,8 +487,8 @@ module titania_acl
     .config_ready      (config_ready[4]),
     .scan_en           (scan_en),
     .test_mode         (test_mode),
-    .scan_in           (scan_in[23:20]),
-    .scan_out          (scan_out[23:20])
+    .scan_in           (partition_scan_in[19:16]),
+    .scan_out          (partition_scan_out[19:16])
   );
 
   acl_partition u_partition_5 (
@@ -516,8 +518,8 @@ module titania_acl
     .config_ready      (config_ready[5]),
     .scan_en           (scan_en),
     .test_mode         (test_mode),
-    .scan_in           (scan_in[27:24]),
-    .scan_out          (scan_out[27:24])
+    .scan_in           (partition_scan_in[23:20]),
+    .scan_out          (partition_scan_out[23:20])
   );
 
   acl_partition u_partition_6 (
@@ -547,8 +549,8 @@ module titania_acl
     .config_ready      (config_ready[6]),
     .scan_en           (scan_en),
     .test_mode         (test_mode),
-    .scan_in           (scan_in[31:28]),
-    .scan_out          (scan_out[31:28])
+    .scan_in           (partition_scan_in[27:24]),
+    .scan_out          (partition_scan_out[27:24])
   );
 
   acl_partition u_partition_7 (
@@ -578,9 +580,16 @@ module titania_acl
     .config_ready      (config_ready[7]),
     .scan_en           (scan_en),
     .test_mode         (test_mode),
-    .scan_in           (scan_in[35:32]),
-    .scan_out          (scan_out[35:32])
+    .scan_in           (partition_scan_in[31:28]),
+    .scan_out          (partition_scan_out[31:28])
   );
+
+  // ------------------------------------------------------------ scan gating
+  // The partitions' chains cross the spine only while scan_en is high, so in
+  // functional mode their ends are no timing paths to the north pins, which
+  // lie up to 500 um away.
+  assign partition_scan_in   = scan_in[35:4] & {32{scan_en}};
+  assign scan_out[35:4]      = partition_scan_out & {32{scan_en}};
 
   // the top's own chains are stitched in the layout
   assign scan_out[3:0] = 4'b0000;

@@ -114,7 +114,7 @@ class titania_acl_env;
 
   function bit [2:0] partition_for(bit [113:0] key);
     bit [15:0] folded = hash_of(key);
-    return folded[2:0];
+    return folded[2:0] ^ folded[5:3] ^ folded[8:6] ^ folded[11:9] ^ folded[14:12] ^ {2'b00, folded[15]};
   endfunction
 
   function bit [7:0] set_of(bit [113:0] key);
@@ -122,24 +122,36 @@ class titania_acl_env;
     return folded[10:3];
   endfunction
 
-  // Both flow hashes are linear in the key, so the free key bits among the
-  // low 16 are chosen by elimination to give the wanted hash bits.
-  function bit [113:0] steer(bit [113:0] key, bit [15:0] select, bit [15:0] value,
-                             bit [15:0] free = 16'hffff);
-    bit [15:0] basis [16];
-    bit [15:0] choice [16];
-    bit [15:0] row;
-    bit [15:0] flips;
-    bit [15:0] needed;
-    for (int b = 0; b < 16; b++) begin
+  // cache set and partition together
+  function bit [10:0] place_of(bit [113:0] key);
+    return {set_of(key), partition_for(key)};
+  endfunction
+
+  bit [10:0] place_rows [114];
+  bit        place_rows_known;
+
+  // The cache set and the partition are both linear in the key, so the free
+  // key bits are chosen by elimination to give the selected place bits.
+  function bit [113:0] steer(bit [113:0] key, bit [10:0] select, bit [10:0] value,
+                             bit [113:0] free = 114'hffff);
+    bit [10:0]  basis [11];
+    bit [113:0] choice [11];
+    bit [10:0]  row;
+    bit [113:0] flips;
+    bit [10:0]  needed;
+    if (!place_rows_known) begin
+      foreach (place_rows[i]) place_rows[i] = place_of(114'(1) << i);
+      place_rows_known = 1'b1;
+    end
+    for (int b = 0; b < 11; b++) begin
       basis[b]  = '0;
       choice[b] = '0;
     end
-    for (int i = 0; i < 16; i++) begin
+    for (int i = 0; i < 114; i++) begin
       if (!free[i]) continue;
-      row   = hash_of(114'(1) << i) & select;
-      flips = 16'(1) << i;
-      for (int b = 15; b >= 0; b--) begin
+      row   = place_rows[i] & select;
+      flips = 114'(1) << i;
+      for (int b = 10; b >= 0; b--) begin
         if (row[b]) begin
           if (basis[b] == '0) begin
             basis[b]  = row;
@@ -151,19 +163,22 @@ class titania_acl_env;
         end
       end
     end
-    needed = (hash_of(key) ^ value) & select;
+    needed = (place_of(key) ^ value) & select;
     flips  = '0;
-    for (int b = 15; b >= 0; b--) begin
+    for (int b = 10; b >= 0; b--) begin
       if (needed[b]) begin
         if (basis[b] == '0) begin
-          fail($sformatf("no key bits reach hash bit %0d", b));
+          fail($sformatf("no free key bit reaches place bit %0d", b));
           return key;
         end
         needed ^= basis[b];
         flips  ^= choice[b];
       end
     end
-    return key ^ 114'(flips);
+    if (((place_of(key ^ flips) ^ value) & select) != '0) begin
+      fail($sformatf("steered key %h misses place %h under mask %h", key ^ flips, value, select));
+    end
+    return key ^ flips;
   endfunction
 
   function bit [7:0] bucket_for(bit [113:0] masked, int slot);
@@ -536,7 +551,7 @@ class titania_acl_env;
       set_flows.delete();
       set_epoch = epoch;
     end
-    place  = {set_of(key), entry.partition};
+    place  = place_of(key);
     recent = key_epoch.exists(key) && key_epoch[key] == epoch;
     if (!recent) begin
       set_flows[place] = set_flows.exists(place) ? set_flows[place] + 1 : 1;
@@ -934,18 +949,17 @@ class titania_acl_env;
   endfunction
 
   function bit [113:0] key_in_partition(bit [2:0] partition);
-    return steer(random_key(), 16'h0007, {13'b0, partition});
+    return steer(random_key(), 11'h007, {8'b0, partition});
   endfunction
 
-  // partition and cache set fixed by the low key bits
   function bit [113:0] key_in_set(bit [2:0] partition, bit [7:0] set);
-    return steer(random_key(), 16'h07ff, {5'b0, set, partition});
+    return steer(random_key(), 11'h7ff, {set, partition});
   endfunction
 
   // Looked up in this generation and settled once, with at most four flows
   // in its set, so its entry is in the cache until the next change.
   function bit cached(bit [113:0] key);
-    bit [10:0] place = {set_of(key), partition_for(key)};
+    bit [10:0] place = place_of(key);
     if (!key_epoch.exists(key) || key_epoch[key] != epoch) return 1'b0;
     if (key_pending[key] == 0 && cycle - key_retired[key] >= SETTLE_CYCLES) key_resident[key] = epoch;
     return key_resident.exists(key) && key_resident[key] == epoch
@@ -1206,6 +1220,8 @@ class titania_acl_env;
     for (int i = 0; i < 200; i++) begin
       key = random_key();
       if (flow_hash(key) != hash_of(key)) fail("acl_pkg flow_hash differs from the specification");
+      if (partition_of(key) != partition_for(key)) fail("acl_pkg partition_of differs from the specification");
+      if (cache_set_of(key) != set_of(key)) fail("acl_pkg cache_set_of differs from the specification");
       if (bucket_of(key, 5'(i)) != bucket_for(key, i % 32)) fail("acl_pkg bucket_of differs from the specification");
       tuple = {1'b1, 6'(i % 33), 6'((i * 7) % 33), 4'(i), 6'(i)};
       if (tuple_mask(tuple) != pattern_mask(tuple[21:16], tuple[15:10], tuple[9:6])) begin

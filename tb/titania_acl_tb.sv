@@ -57,6 +57,18 @@ module titania_acl_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
+  // ---------------------------------------------------- assertion control
+  // The design's assertions describe states after reset, while sign-off also
+  // starts the design from random and all-ones states. They stay off until
+  // the first reset has been released and has passed the reset synchronizer
+  // and the partitions' reset registers.
+  initial begin
+    $assertoff;
+    @(posedge rst_n_pin);
+    repeat (4) @(posedge clk);
+    $asserton;
+  end
+
   // ------------------------------------------------------------- checker
   titania_acl_env env;
 

@@ -410,6 +410,22 @@
     read_every_partition();
     wait_idle();
     check_all_status_seen();
+
+    // After a reset, a rule in every bucket, each seen from every partition,
+    // and every one gone after the next reset
+    for (int round = 0; round < 2; round++) begin
+      apply_reset(4);
+      wait_ready_after_reset();
+      tuple_write(0, 1'b1, 32, 32, 4'b1110, 63, STATUS_DONE);
+      if (round == 0) begin
+        keys.delete();
+        for (int b = 0; b < 256; b++) begin
+          keys.push_back(key_for_bucket(0, 8'(b)));
+          rule_insert(0, b % 64, b % 4, b[0], keys[b], STATUS_DONE);
+        end
+      end
+      foreach (keys[b]) lookup_everywhere(keys[b], 0);
+    end
   endtask
 
   // ================================================================ drain
@@ -825,6 +841,45 @@
       end
     end
 
+    // Four flows in each of two sets that differ in set bit b, one set per
+    // partition. Key bit b + 3 reaches set bit b directly, so it is held at
+    // 0 in the first four and at 1 in the others, and all eight must stay
+    // cached. A set hash that drops or sticks that key bit puts all eight
+    // flows in one set of four ways.
+    for (int b = 0; b < 8; b++) begin
+      bit [113:0] pair [8];
+      bit [7:0]   set = 8'($urandom);
+      set[b] = 1'b0;
+      for (int i = 0; i < 8; i++) begin
+        do pair[i] = key_in_set(3'(b), i < 4 ? set : set | (8'(1) << b));
+        while (pair[i][b + 3] != (i >= 4));
+      end
+      foreach (pair[i]) lookup(pair[i]);
+      wait_idle(SETTLE_CYCLES);
+      foreach (pair[i]) lookup(pair[i], 1'b1);
+    end
+
+    // Eight new flows of one set, one at a time. The first four take the
+    // four ways, and each of the next four replaces the way that the
+    // round-robin counter names, so exactly the last four stay cached.
+    filler_change(0);
+    begin
+      bit [113:0] row [8][8];
+      for (int q = 0; q < 8; q++) begin
+        bit [7:0] set = 8'($urandom);
+        for (int i = 0; i < 8; i++) row[q][i] = key_in_set(3'(q), set);
+      end
+      for (int i = 0; i < 8; i++) begin
+        for (int q = 0; q < 8; q++) lookup(row[q][i]);
+        wait_idle(SETTLE_CYCLES);
+      end
+      for (int q = 0; q < 8; q++) begin
+        for (int i = 7; i >= 0; i--) begin
+          lookup(row[q][i], 1'b0, int'(verdict_payload(classify(row[q][i]))) | (i >= 4 ? 16'h4000 : 16'h0000));
+        end
+      end
+    end
+
     // six flows of one cache set, so that fills replace ways
     p = 3'($urandom);
     begin
@@ -900,6 +955,25 @@
     end
     if (span != 200) begin
       fail($sformatf("backpressure: 200 hits took %0d cycles with verdict_ready high", span));
+    end
+
+    // Hits of one flow stay at one a cycle while a new flow in each other
+    // partition finishes its probe and returns beside them. Those verdicts
+    // come first, so a return port that holds them back fills the
+    // retirement buffer and stops the hits.
+    for (int b = 0; b < 8; b++) begin
+      wait_idle();
+      for (int q = 0; q < 8; q++) begin
+        if (q != b) lookup(full_probe_key(3'(q)));
+      end
+      for (int i = 0; i < 100; i++) begin
+        lookup(flows[b], 1'b1);
+        if (i == 0) start_cycle = last_accept_cycle;
+      end
+      if (last_accept_cycle - start_cycle != 99) begin
+        fail($sformatf("backpressure: 100 hits in partition %0d beside returning misses took %0d cycles",
+                       b, last_accept_cycle - start_cycle + 1));
+      end
     end
 
     // A verdict is presented at its latency while verdict_ready is low. Each
@@ -1337,6 +1411,83 @@
     read_every_partition();
   endtask
 
+  // ======================================================= directed cases
+
+  // Merged misses take 17 - free of the sixteen waiter entries of partition
+  // p, in arrival order: hole of them for a slow flow, one for a quick flow
+  // and the rest for a second slow flow. The quick flow decides first and
+  // frees its entry, which leaves free entries, one of them at position
+  // hole. Hits of a cached flow must then issue in every cycle with two
+  // entries free, and at least every other cycle with one, apart from the
+  // blocker's fill and result.
+  task hits_beside_waiters(bit [2:0] p, int hole, int free, bit [113:0] quick_rule_key, int quick_slot);
+    bit [113:0]  hit_flow = key_in_partition(p);
+    bit [113:0]  quick;
+    bit [113:0]  blocker  = full_probe_key(p);
+    bit [113:0]  first    = full_probe_key(p);
+    bit [113:0]  second   = full_probe_key(p);
+    int unsigned quick_seq;
+    longint      accepted [$];
+    longint      span;
+
+    do quick = variant_in_partition(quick_rule_key, quick_slot, p);
+    while (classify(quick).visited != quick_slot + 1 || key_epoch.exists(quick));
+    lookup(hit_flow);
+    wait_idle(SETTLE_CYCLES);
+
+    lookup(quick);
+    quick_seq = tail_seq - 1;
+    lookup(blocker);
+    lookup(first);
+    repeat (hole) lookup(first);
+    lookup(quick);
+    lookup(second);
+    repeat (16 - free - hole) lookup(second);
+    while (head_seq <= quick_seq) @(negedge bus.clk);
+
+    for (int i = 0; i < 24; i++) begin
+      lookup(hit_flow, 1'b1);
+      accepted.push_back(last_accept_cycle);
+    end
+    // The first eight ride on credits, so the rest show the issue rate.
+    span = accepted[23] - accepted[8];
+    if (span > 15 * (3 - free) + 3) begin
+      fail($sformatf("hits beside merged misses, %0d free with a hole at %0d: 16 accepted in %0d cycles",
+                     free, hole, span + 1));
+    end
+    wait_idle();
+  endtask
+
+  // Results of four partitions meet at the retirement buffer: three return
+  // long runs of merged misses, and the fourth the merged misses of two of
+  // its own six new flows. Of the last two flows of the fourth partition,
+  // the later one in arrival order decides a cycle earlier, so its result
+  // waits behind the other's while its fill finishes. The counter reads
+  // behind them need every lookup reported complete. Lag moves the fourth
+  // partition's flows against the others.
+  task results_behind_fills(int first_partition, bit [113:0] bases [SLOTS], int lag);
+    bit [2:0]   target = 3'(first_partition);
+    bit [113:0] leaders [4];
+    bit [113:0] flows [6];
+    int         slots [6] = '{0, 0, 9, 9, 5, 4};
+    for (int q = 1; q < 4; q++) leaders[q] = full_probe_key(3'(first_partition + q));
+    foreach (flows[k]) begin
+      do flows[k] = variant_in_partition(bases[slots[k]], slots[k], target);
+      while (classify(flows[k]).visited != ((slots[k] == 0) ? 1 : slots[k] + 1) || key_epoch.exists(flows[k]));
+    end
+    for (int q = 1; q < 4; q++) lookup(leaders[q]);
+    idle_cycles(lag);
+    foreach (flows[k]) lookup(flows[k]);
+    for (int m = 0; m < 7; m++) begin
+      lookup(flows[2]);
+      lookup(flows[3]);
+    end
+    for (int m = 0; m < 12; m++) begin
+      for (int q = 1; q < 4; q++) lookup(leaders[q]);
+    end
+    for (int q = 0; q < 4; q++) counter_read(first_partition + q, CNT_FILLS);
+  endtask
+
   // ========================================================== model cases
 
   task test_cases();
@@ -1344,6 +1495,7 @@
     bit [113:0] other;
     bit [113:0] keys [$];
     bit [7:0]   buckets [8] = '{8'h00, 8'hff, 8'h0f, 8'hf0, 8'h33, 8'hcc, 8'h55, 8'haa};
+    bit [113:0] bases [SLOTS];
     bit [2:0]   p       = partition_for(flow);
     int         allowed = payload_of(1'b1, 1'b0, 1'b1, 2'd1, 5'd0);
     int         denied  = payload_of(1'b0, 1'b0, 1'b0, 2'd0, 5'd0);
@@ -1428,7 +1580,7 @@
       for (int q = 0; q < 8; q++) begin
         quick[q]        = key_in_partition(3'(q));
         quick[q][17:10] = 8'd17;
-        quick[q]        = steer(quick[q], 16'h0007, 16'(q), 16'h03ff);
+        quick[q]        = steer(quick[q], 11'h007, 11'(q), 114'h03ff);
         for (int k = 0; k < 4; k++) slow[q][k] = full_probe_key(3'(q));
       end
       for (int k = 0; k < 4; k++) begin
@@ -1440,6 +1592,32 @@
       for (int k = 3; k >= 0; k--) begin
         for (int q = 0; q < 8; q++) lookup(slow[q][k]);
       end
+    end
+
+    // Probes of known length: a rule in every slot at the slot's bound, so
+    // that a flow matching the rule of slot s stops after slot s wherever
+    // the next bound is lower.
+    apply_reset(4);
+    wait_ready_after_reset();
+    standard_table();
+    tuple_write(0, 1'b1, 0, 0, 4'b0010, 63, STATUS_DONE);
+    bases[0] = make_key(0, 0, 0, 0, 8'd17, 0);
+    rule_insert(0, 63, 3, 1'b1, bases[0], STATUS_DONE);
+    for (int s = 1; s < SLOTS; s++) begin
+      do bases[s] = random_key(); while (bases[s][17:10] == 8'd17);
+      rule_insert(s, slot_bound[s], s % 4, s[0], bases[s], STATUS_DONE);
+    end
+    for (int free = 1; free <= 2; free++) begin
+      for (int hole = 0; hole <= 16 - free; hole++) begin
+        hits_beside_waiters(3'(hole), hole, free, bases[9], 9);
+      end
+    end
+    for (int q = 0; q < 8; q++) begin
+      hits_beside_waiters(3'(q), 0, 1, bases[9], 9);
+      hits_beside_waiters(3'(q), 15, 1, bases[9], 9);
+    end
+    for (int lag = 0; lag < 8; lag++) begin
+      results_behind_fills(4 * (lag % 2), bases, lag);
     end
   endtask
 
