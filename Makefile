@@ -91,3 +91,34 @@ signoff:
 	@$(RELEASE) flat_timing $(MAKE) --no-print-directory flat-timing
 	@$(RELEASE) reset_xcheck $(MAKE) --no-print-directory reset-xcheck
 	@STEP_DIR=build/release scripts/ci_summary.sh $(RELEASE_STEPS)
+
+# ----------------------------------------------------------------------------
+# Flat timing and four-state reset check
+# ----------------------------------------------------------------------------
+
+# Whole sign-off runs of both levels, in their default folders
+FLAT_PARTITION_OUT ?= build/signoff/acl_partition-$(REVISION)
+FLAT_TOP_OUT       ?= build/signoff/titania_acl-$(REVISION)
+
+.PHONY: flat-timing reset-xcheck
+flat-timing:
+	scripts/flat_timing.sh --partition $(FLAT_PARTITION_OUT) --top $(FLAT_TOP_OUT) \
+	  --out build/flat_timing --threads $(THREADS)
+
+# Icarus 13 or later, which the machine provides; the distribution's 12
+# cannot parse the RTL's labelled assertions.
+reset-xcheck:
+	scripts/reset_xcheck.sh --out build/reset_xcheck
+
+# ----------------------------------------------------------------------------
+# Scan shift simulation
+# ----------------------------------------------------------------------------
+
+# Final netlists of both levels; the top links in the partition's
+SCAN_PARTITION_NETLIST ?= $(PARTITION_RESULTS)/6_final.v
+SCAN_TOP_NETLIST       ?= $(TOP_RESULTS)/6_final.v
+
+.PHONY: scan-flush
+scan-flush:
+	scripts/scan_flush.sh --partition $(SCAN_PARTITION_NETLIST) --top $(SCAN_TOP_NETLIST) \
+	  --out build/scan_flush/$(REVISION)

@@ -52,7 +52,7 @@ PARTITION_SOURCE = $(PARTITION_FILES) $(PARTITION_ROOT)/designs/acl_partition.js
                    $(PARTITION_DIR)/acl_partition/config.mk $(PARTITION_CONFIG)
 
 .PHONY: partition-synth partition-floorplan partition-place partition-cts \
-        partition-grt partition-route partition-final partition-abstract
+        partition-grt partition-route partition-final partition-eco partition-abstract
 
 partition-synth:
 	$(KEYED) $(PARTITION_KEYS)/synth.key $(PARTITION_RESULTS)/1_synth.odb $(PARTITION_SOURCE) -- \
@@ -119,9 +119,17 @@ partition-views:
 	    RUN_SCRIPT=$(PARTITION_DIR)/scripts/write_views.tcl || exit 1; \
 	done
 
-partition-abstract: partition-final
+# ECO on the routed database: threshold swaps, then the flow's final report
+# and GDS again from the repaired 6_1_fill.odb.
+partition-eco: partition-final
+	$(KEYED) $(PARTITION_KEYS)/eco.key $(PARTITION_REPORTS)/6_eco.rpt \
+	  $(PARTITION_KEYS)/final.key $(PARTITION_DIR)/scripts/eco.tcl -- \
+	  $(PARTITION_ORFS) run RUN_LOG_NAME_STEM=6_eco RUN_SCRIPT=$(PARTITION_DIR)/scripts/eco.tcl \
+	  do-6_report do-gds
+
+partition-abstract: partition-eco
 	$(KEYED) $(PARTITION_KEYS)/views.key $(PARTITION_RESULTS)/acl_partition_fast.lib \
-	  $(PARTITION_KEYS)/final.key $(PARTITION_DIR)/scripts/write_views.tcl -- \
+	  $(PARTITION_KEYS)/eco.key $(PARTITION_DIR)/scripts/write_views.tcl -- \
 	  $(MAKE) --no-print-directory partition-views PARTITION_VIEW_STAGE=6_final
 
 # ------------------------------------------------------------------------------

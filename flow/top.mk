@@ -27,11 +27,7 @@ TOP_MAKE          = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # Stages
 # ----------------------------------------------------------------------------
 
-TOP_FLOW_SDC      = $(TOP_ROOT)/build/flow_top/titania_acl_flow.sdc
-
-$(TOP_FLOW_SDC): $(TOP_ROOT)/constraints/titania_acl_func.sdc
-	mkdir -p $(dir $@)
-	grep -v set_case_analysis $< > $@
+TOP_FLOW_SDC      = $(TOP_ROOT)/constraints/titania_acl_flow.sdc
 
 # Each stage reruns only when the content of its inputs changes, as in
 # partition.mk. The partition's views are inputs of synthesis, so that a
@@ -45,7 +41,7 @@ TOP_VIEWS         = $(TOP_ROOT)/build/flow/results/asap7/acl_partition/$(REVISIO
 TOP_VIEW_FILES    = $(addprefix $(TOP_VIEWS)/,acl_partition.lef acl_partition_slow.lib \
                     acl_partition_typical.lib acl_partition_fast.lib)
 
-top-synth: $(TOP_FLOW_SDC)
+top-synth:
 	$(KEYED) $(TOP_KEYS)/synth.key $(TOP_RESULTS)/1_synth.odb \
 	  $(TOP_MODULE_FILES) $(TOP_FLOW_SDC) $(TOP_VIEW_FILES) \
 	  $(TOP_HOOKS)/config.mk $(TOP_CONFIG) -- \
@@ -65,7 +61,7 @@ top-place: top-floorplan
 
 top-cts: top-place
 	$(KEYED) $(TOP_KEYS)/cts.key $(TOP_RESULTS)/4_cts.odb \
-	  $(TOP_KEYS)/place.key $(addprefix $(TOP_HOOKS)/,post_cts.tcl) -- \
+	  $(TOP_KEYS)/place.key $(addprefix $(TOP_HOOKS)/,pre_cts.tcl clock_trunk.tcl post_cts.tcl) -- \
 	  $(TOP_MAKE) do-cts
 
 top-grt: top-cts
@@ -136,7 +132,7 @@ top-clean:
 TOP_FINAL_DB       ?= $(TOP_RESULTS)/6_final.odb
 TOP_PORT_INSERTION ?=
 .PHONY: top-final-check
-top-final-check: $(TOP_FLOW_SDC)
+top-final-check:
 	cd $(TOP_ROOT) && FINAL_CHECK_LEVEL=top FINAL_CHECK_DB=$(TOP_FINAL_DB) \
 	  FINAL_CHECK_SDC=$(TOP_FLOW_SDC) FINAL_CHECK_PARTITION_LIB=$(TOP_PARTITION_LIB_SLOW) \
 	  FINAL_CHECK_PORT_INSERTION=$(TOP_PORT_INSERTION) REVISION=$(REVISION) \

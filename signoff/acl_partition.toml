@@ -70,3 +70,19 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after floorplan and the chains stitched after global placement"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["result_payload[0]", "result_payload[1]", "result_payload[2]",
+          "result_payload[3]", "result_payload[4]", "result_payload[5]"]
+reason = "only lookup verdicts leave through the result port, and bits 5:0 of their payload are reserved as 0 (Interface Specification, section 6)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the partition has no reset synchronizer to bypass, since its reset comes registered from the top; the pin stays so that both levels share one scan interface"
+

@@ -27,10 +27,10 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_BLACKBOXES = acl_partition
 export SYNTH_HIER_SEPARATOR = /
 
-# The flow SDC is the functional one with scan_en and test_mode left free,
-# so that shift paths get hold repair too. top.mk derives it. POST_CTS reads
-# it again by this name, since SDC_FILE is unset by then.
-TOP_SDC                ?= $(PROJECT_ROOT)/build/flow_top/titania_acl_flow.sdc
+# The flow SDC leaves scan_en and test_mode free, so that shift paths get
+# hold repair too. POST_CTS reads it again by this name, since SDC_FILE is
+# unset by then.
+TOP_SDC                ?= $(PROJECT_ROOT)/constraints/titania_acl_flow.sdc
 export SDC_FILE         = $(TOP_SDC)
 export TOP_SDC_FILE     = $(TOP_SDC)
 
@@ -112,8 +112,12 @@ export GPL_TIMING_DRIVEN = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL     = $(TOP_FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
+# Gate cloning copied the register root of the clock tree as if it were logic.
+export SKIP_GATE_CLONING = 1
 export SETUP_SLACK_MARGIN = 0
-export CTS_BUF_DISTANCE = 60
+# The tree's own settings are in pre_cts.tcl, so that changing them reruns
+# the flow from the tree on.
+export PRE_CTS_TCL      = $(TOP_FLOW_DIR)/pre_cts.tcl
 
 # ----------------------------------------------------------------------------
 # Routing
