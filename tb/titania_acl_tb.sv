@@ -22,10 +22,19 @@ module titania_acl_tb;
   // The class writes the interface through a handle, and Verilator does not
   // re-evaluate continuous logic behind such writes. The inputs are therefore
   // copied into variables of this module, a quarter period after each edge.
-  logic         rst_n_pin         = 1'b0;
+  // rst_n starts high, so that the bench's first reset is an edge, which the
+  // synchronizer's asynchronous clear needs in simulation.
+  logic         rst_n_pin         = 1'b1;
   logic         desc_valid_pin    = 1'b0;
   logic [129:0] desc_data_pin     = '0;
   logic         verdict_ready_pin = 1'b0;
+
+  // The first copy comes before the first clock edge, so that the reset
+  // asserted at time zero clears the synchronizer ahead of that edge.
+  initial begin
+    #(period_ns / 8.0);
+    rst_n_pin = bus.rst_n;
+  end
 
   always @(clk) begin
     #(period_ns / 4.0);

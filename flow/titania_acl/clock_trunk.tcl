@@ -12,19 +12,20 @@
 # on a root buffer at the spine centre, below which the tree builder builds
 # their tree. post_cts.tcl then evens the two sides out.
 
-set block  [ord::get_db_block]
-set dbu    [$block getDbUnitsPerMicron]
-set driver [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 
+# The flow sources this file inside a procedure, so the procedures below find
+# the database themselves.
 proc um {value} {
-  global dbu
-  return [expr {round($value * $dbu)}]
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
 # Buffer at x, y um, driven from net input, on a new net that it returns
 proc trunk_buffer {name input x y} {
-  global block driver
-  set inst [odb::dbInst_create $block $driver $name]
+  set block  [ord::get_db_block]
+  set driver [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+  set inst   [odb::dbInst_create $block $driver $name]
   $inst setLocation [expr {[um $x] - [$driver getWidth] / 2}] [um $y]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input

@@ -9,6 +9,16 @@
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# Scan data passes the north pins only through an AND with scan_en, which
+# sign-off holds low in func, so these paths live only in shift at 10 ns. The
+# flow leaves scan_en free, and once the tree puts the partitions' flops
+# about 660 ps after the clock pin these paths would be chased at 900 MHz.
+# Their setup is taken over nine cycles here, and their hold stays as it is.
+set_multicycle_path -setup 9 -from [get_ports scan_in[*]]
+set_multicycle_path -hold 8 -from [get_ports scan_in[*]]
+set_multicycle_path -setup 9 -to [get_ports scan_out[*]]
+set_multicycle_path -hold 8 -to [get_ports scan_out[*]]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -59,6 +69,9 @@ for {set round 0} {$round < 40} {incr round} {
 utl::info FLW 182 [format "Registers at %.1f ps, partitions' flops at %.1f ps (internal %.1f), %d buffers added" \
   $registers $partitions $internal $trunk_delays]
 
-repair_timing_helper
+# The top's own registers spread over about 300 ps below the root, and hold
+# repair along the scan links needed more than the default fifth of the
+# instances in buffers (RSZ-0060 at 7,127).
+repair_timing_helper -max_buffer_percent 60
 detailed_placement
 check_placement -verbose
