@@ -107,7 +107,7 @@ the test or run that covers it.
      - moderate
      - The outline allows 25% growth and is corrected from the trial
        netlist, which placed at 52.7% in 176 x 168 um. The partition is now
-       192 x 168 um and the top 818 x 396 um.
+       192 x 168 um and the top 817.92 x 396 um.
      - utilization check on the routed partition of both revisions
      - planned
    * - DR-10

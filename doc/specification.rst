@@ -403,19 +403,23 @@ of 0.80 um.
 7.3 Top outline
 ---------------
 
-The top's width is four partitions and five 10 um channels,
-4 x 192 + 5 x 10 = 818 um. Its height is two partition rows, the 40 um spine
-and two 10 um channels to the die edge, 2 x 168 + 40 + 2 x 10 = 396 um. The
-aspect ratio is 818 / 396 = 2.07.
+The top's width is four partitions and five channels. Each partition must
+sit on the top's M5 track grid (48 nm pitch), because its pins lie on its
+own M5 tracks and the router finds no access point on a pin 16 nm off the
+grid. 202 um is no whole number of pitches, so the column step is
+201.984 um and every channel is 9.984 um, 4 x 192 + 5 x 9.984 = 817.92 um.
+Its height is two partition rows, the 40 um spine and two 10 um channels to
+the die edge, 2 x 168 + 40 + 2 x 10 = 396 um. The aspect ratio is
+817.92 / 396 = 2.07.
 
 7.4 Top placement
 -----------------
 
 Partitions 0 to 3 form the south row, west to east, with their pin edge north
 (R0). Partitions 4 to 7 form the north row mirrored (MX), with their pin edge
-south. Partition p of the south row spans x = 10 + 202p to 202 + 202p um, and
-the north row repeats these columns. Every channel between partitions and to
-the die edge is 10 um wide.
+south. Partition p of the south row spans x = 9.984 + 201.984p to
+201.984 + 201.984p um, and the north row repeats these columns. Every channel
+between partitions and to the west and east die edges is 9.984 um wide.
 
 The spine lies between the rows and runs the full width. It carries the lookup
 and configuration buses east, and the result buses and slot allocation toward
@@ -438,13 +442,13 @@ Revision b cedes a strip along the north edge of 3% of 396 um, 11.9 um. Each
 partition row gives up half of it, 5.94 um or exactly 22 cell rows, so the
 partition becomes 192 x 162.06 um and its logic band 78.06 um. With unchanged
 cells and macros its utilization is (11,236 + 4,700) / 30,734 = 52%, within
-the 56% allowed. The top becomes 818 x 384.12 um. The coordinates below are from the lower left corner, which
+the 56% allowed. The top becomes 817.92 x 384.12 um. The coordinates below are from the lower left corner, which
 both revisions share.
 
 ========================  ==================  ==================
 Feature                   Revision a          Revision b
 ========================  ==================  ==================
-top outline               818 x 396 um        818 x 384.12 um
+top outline               817.92 x 396 um     817.92 x 384.12 um
 partition outline         192 x 168 um        192 x 162.06 um
 south row                 y = 10 to 178 um    y = 10 to 172.06 um
 spine                     y = 178 to 218 um   y = 172.06 to 212.06 um
@@ -631,3 +635,23 @@ revision. The project's own scripts cover the rest: a scan shift simulation
 through every chain, a four-state simulation in which no control output is
 unknown after reset, flat timing across both levels, utilization, channel
 widths, SLVT share, pin sides, macro orientation and clock skew.
+
+12. Design status
+=================
+
+The RTL is frozen. Its last changes were the partition select over the whole
+flow hash (design review record, DR-16), the AND of the partitions' scan
+data with ``scan_en`` at the top, and the probe threads' stored rank and
+bucket. A later change is reviewed in the design review record and, once
+layouts exist, made as an ECO on the frozen database.
+
+The outlines below are those of revision a at the freeze.
+
+==========  ===============  ===================  =================
+Level       Die (um)         Core (um)            Core area (um2)
+==========  ===============  ===================  =================
+partition   192 x 168        0.54 to 191.46 x     31,868
+                             0.54 to 167.46
+top         817.92 x 396     1.08 to 816.84 x     321,279
+                             1.08 to 394.92
+==========  ===============  ===================  =================

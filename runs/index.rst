@@ -22,7 +22,21 @@ part-p6     partition  a    routed      +1.06      0           no viol.    0    
 top-t1      top        a    placement   -102.0     -66,657     +17.0       n/a       n/a    20,265 cells
 top-r9      top        a    placement   +27.0      0           n/a         n/a       n/a    17,432 cells
 ci-63c7ef5  partition  a    placement   +87.3      0           -3.4        n/a       n/a    48.5%
+part-r1     partition  a    routed      -10.3      -20.6       +14.5       0         0      50.57%
+part-r1e    partition  a    ECO         +8.4       0           +14.5       0         0      50.57%
+top-t2      top        a    tree        -1,045     n/a         stopped     n/a       n/a    trial tree
+top-t2k     top        a    tree        -109       -2,255      +15.0       n/a       n/a    trunk trial
+top-r10     top        a    placement   -63.2      -2,414      +20.8       n/a       n/a    817.92 x 396 um
+top-r10     top        a    tree        see note   see note    +15.0       n/a       n/a    6,453 hold buf.
 ==========  =========  ===  ==========  =========  ==========  ==========  ========  =====  ==============
+
+part-r1 is the release build of the partition on the RTL of da2ffcc; its
+figures are sign-off's (extracted parasitics), and part-r1e is the same
+database after the threshold-swap ECO. top-t2 and top-t2k are clock tree
+trials on a trial placement (runs/top_clock_tree.rst). top-r10 is the top
+flow on part-r1e's views; its tree stage left 45 setup endpoints unrepaired
+at the flow's estimate, and its routing had not finished when this table
+was written.
 
 part-p1 to part-p6 ran on RTL snapshots of the day's work before the
 committed partition RTL of 31f92ca; ci-63c7ef5 is the CI flow on a clean
@@ -36,6 +50,8 @@ abstract of the planned 176 um outline. DRC is the router's count.
 * Top-level timing at placement (top-t1, top-r9).
 * Mutant harness baseline (bench input drive).
 * TUPLE_SLOTS cell counts.
+* Partition release run, ECO and sign-off (part-r1, part-r1e).
+* Top-level clock tree trials and the clock trunk (top-t2, top-t2k).
 
 fn-bb10316 is ``signoff run --only lock,design,bench,mutants`` at both
 levels on a clean clone of commit bb10316: eleven bench runs pass, and the

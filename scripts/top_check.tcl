@@ -14,7 +14,7 @@ set config    $::env(TOP_CHECK_CONFIG)
 # Targets
 # ----------------------------------------------------------------------------
 
-set outline        [dict create a {818.0 396.0} b {818.0 384.12}]
+set outline        [dict create a {817.92 396.0} b {817.92 384.12}]
 set spine_rows     [dict create a {178.0 218.0} b {172.06 212.06}]
 set channel_max    10.0
 set aspect_low     1.8

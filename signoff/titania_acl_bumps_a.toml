@@ -4,7 +4,7 @@
 # ============================================================================
 
 # Written by scripts/top_bumps.tcl (make top-bumps REVISION=a) from
-# the grid of the 818.00 x 396.00 um outline. Do not edit by hand.
+# the grid of the 817.92 x 396.00 um outline. Do not edit by hand.
 
 [power]
 sources.VDD = [

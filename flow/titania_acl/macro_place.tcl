@@ -8,6 +8,16 @@ set dbu     [$block getDbUnitsPerMicron]
 set channel 10.0
 set spine   40.0
 
+# The partitions' pins sit on their own M5 tracks, so each partition's x must
+# be a whole number of the top's M5 pitches, or the router finds no access
+# point on the 24 nm clock pin (DRT-0073). The step from one column to the
+# next is rounded down to the pitch, which makes every channel 9.984 um in
+# the 817.92 um outline.
+set m5_pitch [lindex [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridPatternX 0] 2]
+proc pitch_floor {value pitch dbu} {
+  return [expr {floor($value * $dbu / $pitch) * $pitch / double($dbu)}]
+}
+
 # Partition instances by master
 set partitions {}
 foreach inst [$block getInsts] {
@@ -30,7 +40,8 @@ foreach inst $partitions {
   set width   [expr {[$master getWidth] / double($dbu)}]
   set height  [expr {[$master getHeight] / double($dbu)}]
   set column  [expr {$index % 4}]
-  set x       [expr {$channel + $column * ($width + $channel)}]
+  set x       [expr {[pitch_floor $channel $m5_pitch $dbu] + \
+                     $column * [pitch_floor [expr {$width + $channel}] $m5_pitch $dbu]}]
   if {$index < 4} {
     set y           $channel
     set orientation R0

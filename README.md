@@ -9,59 +9,85 @@ banks of `fakeram_256x128` each, 64 memories in all) sit under the top level
 `titania_acl` (dispatcher, update engine, spine, 64-entry retirement buffer),
 in ASAP7 at 900 MHz.
 
-![Placed partition, revision a](runs/images/acl_partition_a_placed.png)
+![Routed partition, revision a](runs/images/acl_partition_a_routed.png)
 
-The picture is the revision a partition (192 x 168 um) placed by the CI flow
-at commit 63c7ef5: the memory row of four facing pairs along the south edge,
+The picture is the revision a partition (192 x 168 um) routed by the release
+flow (run part-r1): the memory row of four facing pairs along the south edge,
 logic above it, every pin on the north edge.
 
-**Status: not signed off.** The RTL, testbench, models, constraints and the
-flow through placement are in place at both levels; routing, the full
-sign-off run and the RTL freeze are open (see below).
+**Status: not signed off.** The partition is routed to GDS and its whole
+`signoff run` leaves one check failing (rtl). The top is placed with the
+routed partition's views and its clock tree is built; its routing and its
+whole sign-off run are open. The RTL is frozen at commit da2ffcc (see below).
 
 ## Targets and measured results
 
-Layout figures come from the CI flow on a clean clone of commit 63c7ef5
-(run `ci-63c7ef5` in runs/index.rst). Bench and mutant figures come from
-`signoff run --only lock,design,bench,mutants` on a clean clone of commit
-bb10316, whose RTL is that of 63c7ef5 (run `fn-bb10316`).
+Partition figures come from run part-r1: `make partition-abstract` and
+`signoff run signoff/acl_partition.toml --record` on the files of commit
+e6a7fec, whose RTL is that of da2ffcc, then `--only gatesim` after the bench
+fix of 3f10a2b. Bench, coverage and mutant figures come from the CI run on
+a clean clone of commit 3f10a2b with an empty HOME (run ci-3f10a2b, 9 steps
+passed, about 25 minutes). Top figures come from run top-r10, the top flow on the routed
+partition's views (runs/index.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Hit latency | at most 9 cycles | 8 | bench test=workload, fn-bb10316 |
-| 16-slot miss latency | at most 42 cycles | 41 | bench test=workload, fn-bb10316 |
-| Hits of one flow, cycles per 1,000 | at most 1,000 | 1,000 | bench test=workload, fn-bb10316 |
-| All-slot probes, ratio to 8 per 16 cycles | at most 1.0 | 1.000 (2,000 cycles per 1,000, fitted after 300 of warm-up) | bench test=workload, fn-bb10316 |
-| Random-flow probes, cycles per 1,000 | reported | 2,366 | bench test=workload, fn-bb10316 |
-| Partition setup WNS at SS, placed, func | no worse than -55 ps at placement | +87.3 ps (TNS 0) | ci-63c7ef5 partition placement |
-| Partition setup WNS at SS, placed, shift | as above | +4,683 ps | ci-63c7ef5 partition placement |
-| Partition utilization, revision a | 50% within 2 points (final) | 48.5% placed | ci-63c7ef5 partition placement |
-| Top setup WNS at SS, placed, func | no worse than -55 ps | +27.0 ps with a stand-in partition abstract; real abstract open | top-r9 |
-| Partition cells at synthesis | estimate 24,000, limit 48,000 | 25,345 (1,828 buffers) | ci-63c7ef5 |
-| Top's own cells at synthesis | estimate 16,000, limit 32,000 | 17,432 | top-r9 |
-| SLVT share, partition | at most 32% | 15.3% at synthesis | ci-63c7ef5 |
-| Static IR drop, partition | 0.75% | 0.42% (placed trial, 176 um outline) | part-p2 |
-| Static IR drop, top | 2.25% | 1.41% (placed trial, stand-in abstract and estimated partition power) | top-t1 |
-| Mutants, top draw | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | fn-bb10316 |
-| Mutants, partition draw | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | fn-bb10316 |
+| Hit latency | at most 9 cycles | 8 | ci-3f10a2b |
+| 16-slot miss latency | at most 42 cycles | 41 | ci-3f10a2b |
+| Hits of one flow, cycles per 1,000 | at most 1,000 | 1,000 | ci-3f10a2b |
+| All-slot probes, ratio to 8 per 16 cycles | at most 1.0 | 1.000 (2,000 cycles per 1,000) | ci-3f10a2b |
+| Random-flow probes, cycles per 1,000 | reported | 2,378 | ci-3f10a2b |
+| Mutants, top | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 (1 proved equivalent) | ci-3f10a2b |
+| Mutants, partition | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | ci-3f10a2b |
+| Coverage, top bench | 90% lines and branches | 99.6% lines, 98.7% branches | ci-3f10a2b |
+| Partition setup, func, SS | 0 | +8.4 ps after the ECO (-10.3 ps before) | part-r1 |
+| Partition hold, func, FF | 0 | +14.5 ps | part-r1 |
+| Partition setup, shift, SS | 0 | +4,620 ps | part-r1 |
+| Partition utilization | 50% within 2 points | 50.57% | part-r1 |
+| Partition DRC, router violations | 0 | 0, 0 | part-r1 |
+| Partition static IR drop | 0.75% | 0.59% | part-r1 |
+| Partition SLVT share | at most 32% | 8.4% | part-r1, scripts/final_checks.tcl |
+| Partition clock skew, latency | none set | 65.5 ps, 265 ps | part-r1 |
+| Partition clock-pin slew | 60 ps | 57.8 ps at TT (sign-off); 61.7 ps at SS on one pin (own check, fails) | part-r1 |
+| Partition cells at synthesis | 48,000 | 24,333 (22,659 logic cells) | part-r1 |
+| Partition scan flush | every chain | 4 chains of 1,351, pass | part-r1 |
+| Top setup WNS at SS, placed | no worse than -55 ps | -63.2 ps (TNS -2,414 ps), shift +3,872 ps | top-r10 placement |
+| Top hold at placement | 0 | +20.8 ps | top-r10 placement |
+| Top static IR drop, placed | 2.25% | VDD 1.24%, VSS 1.62% | top-r10 placement |
+| Top outline, channels | 10 um channels | 817.92 x 396 um, 9.984 um channels, aspect 2.07 | top-r10 |
+| Top scan flush (placed netlist) | every chain | 36 chains pass | top-r10 placement |
 
 ## Closed and open
 
-Closed: interface and block specifications, design review record, Python
-reference model (34 tests), two Murphi models (each caught its seeded design
-review fault), RTL of both levels, the self-checking testbench (eleven runs,
-all passing; coverage 99.6% of lines and 98.9% of branches on an earlier
-RTL), mutant bars at both levels,
-SDC of both modes at both levels, the partition flow through placement with
-scan swap and stitching, own floorplan and top checks, early sign-off at both
-levels, TUPLE_SLOTS chosen at 16 (runs/tuple_slots_sweep.rst).
+Closed: interface and block specifications, design review record (DR-1 to
+DR-16), Python reference model (36 tests), two Murphi models, RTL of both
+levels (frozen), the testbench (eleven runs) with coverage in CI, mutant
+bars at both levels, SDC of both modes at both levels, the partition flow to
+GDS with its ECO stage and views written one corner a session, the
+partition's whole sign-off run but one check, the top's clock trunk and
+tree, own checks (final targets, scan flush, flat timing, four-state reset
+run), `make signoff` with stages keyed by content.
 
-Open: the top placed with the real partition abstract and the 818 um outline; clock tree and routing of the
-top; routing of the partition at the committed RTL (a routed run on an
-earlier RTL reached 0 router violations, setup +1.06 ps and no hold
-violation); views from the routed partition; full `signoff run` at both
-levels; scan shift simulation; four-state reset simulation; flat timing;
-revision b beyond placement; RTL freeze.
+Open, each in signoff/pending where sign-off or an own check measures it:
+
+- acl_partition rtl: synthesis re-encoded or merged 29 registers, which the
+  RTL comparison cannot match (equivalence synthesized to final passes).
+- The partition's clock-pin slew at SS on one pin (61.7 ps against 60 ps).
+- The top: routing, GDS, the whole `signoff run`, flat timing, the top's
+  final checks and IR on the final database. The top's own registers spread
+  over about 300 ps below the register root, and hold repair at the tree
+  took 6,453 buffers (runs/top_clock_tree.rst).
+- Revision b beyond placement.
+
+## RTL freeze
+
+The RTL is frozen at commit da2ffcc. Its last changes were the partition
+select over the whole flow hash (DR-16), the AND of the partitions' scan
+data with `scan_en` at the top (functional paths from the chain ends to the
+north pins), and the probe threads' stored rank and bucket. Later changes go
+through the design review record and, once layouts exist, an ECO. The
+outlines are 192 x 168 um (partition) and 817.92 x 396 um (top), each with a
+core 0.54 um (partition) or 1.08 um (top) inside the die.
 
 ## Building and testing
 
@@ -73,10 +99,17 @@ installs the registry packages (pytest) and fails on a missing tool. `make
 model` installs rumur from the distribution and runs the Murphi models.
 
 Test command (CI): `make ci`. It runs the model tests, `signoff run --only
-lock,design,bench,mutants` at both levels, the partition flow through
-placement with its checks, `scripts/check_floorplan.tcl`, the partition's
-views, the top's synthesis and `signoff run --early` at both levels, and ends
-with a line `ci: N passed, N failed`.
+lock,design,bench,coverage,mutants` at both levels, the partition flow
+through placement with its checks, `scripts/check_floorplan.tcl`, the
+partition's views, the top's synthesis and `signoff run --early` at both
+levels, and ends with a line `ci: N passed, N failed`.
+
+Release: `make signoff` builds both levels from the committed files to GDS
+on 8 threads (stages are skipped when the content of their inputs is
+unchanged, scripts/keyed_stage.sh), runs `signoff run` at both levels and
+the project's own scripts, and ends with `release: N passed, N failed`.
+Own scripts: `make partition-final-check`, `top-final-check`, `scan-flush`,
+`flat-timing` and `reset-xcheck` (Icarus Verilog 13 or later).
 
 Flow targets: `make partition-synth|partition-floorplan|partition-place|
 partition-cts|partition-route|partition-final|partition-views` and
