@@ -26,16 +26,20 @@ part-r1     partition  a    routed      -10.3      -20.6       +14.5       0    
 part-r1e    partition  a    ECO         +8.4       0           +14.5       0         0      50.57%
 top-t2      top        a    tree        -1,045     n/a         stopped     n/a       n/a    trial tree
 top-t2k     top        a    tree        -109       -2,255      +15.0       n/a       n/a    trunk trial
-top-r10     top        a    placement   -63.2      -2,414      +20.8       n/a       n/a    817.92 x 396 um
-top-r10     top        a    tree        see note   see note    +15.0       n/a       n/a    6,453 hold buf.
+top-r10     top        a    placement   -63.2      -2,414      +20.8       n/a       n/a    818 x 396 um
+top-r11     top        a    placement   -77.5      -77.5       +19.9       n/a       n/a    817.92 x 396 um
+top-r11     top        a    tree        see note   see note    +15.0       n/a       n/a    6,453 hold buf.
 ==========  =========  ===  ==========  =========  ==========  ==========  ========  =====  ==============
 
 part-r1 is the release build of the partition on the RTL of da2ffcc; its
 figures are sign-off's (extracted parasitics), and part-r1e is the same
 database after the threshold-swap ECO. top-t2 and top-t2k are clock tree
-trials on a trial placement (runs/top_clock_tree.rst). top-r10 is the top
-flow on part-r1e's views; its tree stage left 45 setup endpoints unrepaired
-at the flow's estimate, and its routing had not finished when this table
+trials on a trial placement (runs/top_clock_tree.rst). top-r10 and
+top-r11 are the top flow on part-r1e's views in the 818 um and the
+817.92 um outline. top-r10's global route stopped on DRT-0073 (no access
+point on the clock pins of partitions 0, 1, 4 and 5, which sat off the M5
+grid). top-r11's tree stage left 45 setup endpoints unrepaired at the
+flow's estimate, and its global route had not converged when this table
 was written.
 
 part-p1 to part-p6 ran on RTL snapshots of the day's work before the

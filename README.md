@@ -23,12 +23,15 @@ whole sign-off run are open. The RTL is frozen at commit da2ffcc (see below).
 ## Targets and measured results
 
 Partition figures come from run part-r1: `make partition-abstract` and
-`signoff run signoff/acl_partition.toml --record` on the files of commit
-e6a7fec, whose RTL is that of da2ffcc, then `--only gatesim` after the bench
-fix of 3f10a2b. Bench, coverage and mutant figures come from the CI run on
+`signoff run signoff/acl_partition.toml --record` on the RTL of da2ffcc,
+then `--only gatesim` after the bench fix of 3f10a2b. Every partition stage
+key matches the files of the README's commit, so `make signoff` keeps these
+results. Bench, coverage and mutant figures come from the CI run on
 a clean clone of commit 3f10a2b with an empty HOME (run ci-3f10a2b, 9 steps
 passed, about 25 minutes). Top figures come from run top-r10, the top flow on the routed
-partition's views (runs/index.rst).
+partition's views: top-r10 in the 818 um outline with the flow of commit
+3f10a2b, and top-r11 in the 817.92 um outline with the flow of commit
+346d928 (runs/index.rst). Both use the RTL of da2ffcc.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -51,10 +54,11 @@ partition's views (runs/index.rst).
 | Partition clock-pin slew | 60 ps | 57.8 ps at TT (sign-off); 61.7 ps at SS on one pin (own check, fails) | part-r1 |
 | Partition cells at synthesis | 48,000 | 24,333 (22,659 logic cells) | part-r1 |
 | Partition scan flush | every chain | 4 chains of 1,351, pass | part-r1 |
-| Top setup WNS at SS, placed | no worse than -55 ps | -63.2 ps (TNS -2,414 ps), shift +3,872 ps | top-r10 placement |
-| Top hold at placement | 0 | +20.8 ps | top-r10 placement |
-| Top static IR drop, placed | 2.25% | VDD 1.24%, VSS 1.62% | top-r10 placement |
-| Top outline, channels | 10 um channels | 817.92 x 396 um, 9.984 um channels, aspect 2.07 | top-r10 |
+| Top setup WNS at SS, placed | no worse than -55 ps | -77.5 ps on one path (generation to sweep_clear), shift +3,831 ps | top-r11 placement |
+| Top hold at placement | 0 | +19.9 ps | top-r11 placement |
+| Top static IR drop, placed | 2.25% | VDD 1.24%, VSS 1.62% | top-r11 placement |
+| Top outline, channels | 10 um channels | 817.92 x 396 um, 9.984 um channels, aspect 2.07 | top-r11 |
+| Top after the tree (flow estimate) | 0 | hold +15.0 ps with 6,453 hold buffers; 45 setup endpoints left | top-r11 tree |
 | Top scan flush (placed netlist) | every chain | 36 chains pass | top-r10 placement |
 
 ## Closed and open
@@ -73,8 +77,14 @@ Open, each in signoff/pending where sign-off or an own check measures it:
 - acl_partition rtl: synthesis re-encoded or merged 29 registers, which the
   RTL comparison cannot match (equivalence synthesized to final passes).
 - The partition's clock-pin slew at SS on one pin (61.7 ps against 60 ps).
-- The top: routing, GDS, the whole `signoff run`, flat timing, the top's
-  final checks and IR on the final database. The top's own registers spread
+- The top: global routing of top-r11 had not converged when this was
+  written (overflow at the retirement buffer, the router's second round of
+  30 extra iterations with non-default rules dropped). Routing, GDS, the
+  whole `signoff run`, flat timing, the top's final checks and IR on the
+  final database are therefore open.
+- The top's path from `u_update_engine/generation` to `sweep_clear` misses
+  by 77.5 ps at placement. It needs generation + 1 held in a register,
+  which is an RTL change after the freeze. The top's own registers spread
   over about 300 ps below the register root, and hold repair at the tree
   took 6,453 buffers (runs/top_clock_tree.rst).
 - Revision b beyond placement.
