@@ -31,3 +31,51 @@ generation wrap), run fn-bb10316 caught 28 of 30 and 16 of 20 at the top and
 27 of 30 and 19 of 20 in the partition, above both bars. The top's remaining
 survivors change only the return arbiter's round-robin order, which no port
 shows within the specification.
+
+Third pass
+==========
+
+With the partition select over the whole hash, new checks were added for
+each survivor of the partition's draw and for four of the top's, each seen
+to fail on a hand-made copy of its mutant first. Run ci-3f10a2b then caught
+30 of 30 and 20 of 20 in the partition and 29 of 30 and 18 of 20 at the top,
+with one more proved equivalent.
+
+=======================================  ==========================================
+Mutant                                   Check that kills it
+=======================================  ==========================================
+cache-set hash bit held at 0             flows in two sets differing in one bit
+                                         must all hit (test=merge)
+free-waiter count                        16 hits accepted within 15 or 27 cycles
+                                         with two or one waiter entries free
+                                         (test=cases)
+lost completion of context 5             counter reads behind four simultaneous
+                                         returns must complete (test=cases)
+return arbiter holds port 1              100 hits of one flow in 100 cycles beside
+                                         new flows in every partition
+                                         (test=backpressure)
+init address in one partition            a rule in every bucket, then reset, then
+                                         every lookup denied (test=config)
+cache-way replacement                    of eight new flows in one set, exactly
+                                         the last four hit (test=merge)
+=======================================  ==========================================
+
+Three survivors of the top's draw remain, and no check written from the
+interface can catch them:
+
+* Bit 6 of partition 1's outstanding count inverted. The count looks zero
+  only at 0 or 64, and a partition never holds 64 lookups (the most seen was
+  29), so a drain can end one cycle later. The interface does not fix that
+  cycle.
+* Port 1's round-robin pointer moved in cycles without a grant. The grant
+  order after an idle cycle changes, which moves a verdict by a few cycles
+  under contention. The interface does not bound that either.
+* The verdict load of context 3 in partition 7. A direct verdict happens
+  only with no slot enabled, where every verdict is zero, which is what the
+  mutant writes. No port shows it.
+
+Two weaknesses of the new checks are known. The waiter and context-5 cases
+reach their states through the present pipeline timing, so a later RTL
+change could make them pass without reaching those states. The context-5
+case kills its mutant only through the 3,000-cycle watchdog. The
+configuration run grew from 11,458 to 33,616 cycles with the 256 inserts.
