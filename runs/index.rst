@@ -39,8 +39,9 @@ top-r11 are the top flow on part-r1e's views in the 818 um and the
 817.92 um outline. top-r10's global route stopped on DRT-0073 (no access
 point on the clock pins of partitions 0, 1, 4 and 5, which sat off the M5
 grid). top-r11's tree stage left 45 setup endpoints unrepaired at the
-flow's estimate, and its global route had not converged when this table
-was written.
+flow's estimate, and its global route did not converge. It was stopped
+after 50 minutes, in the fourth round of 30 extra iterations, with the
+overflow at the retirement buffer.
 
 part-p1 to part-p6 ran on RTL snapshots of the day's work before the
 committed partition RTL of 31f92ca; ci-63c7ef5 is the CI flow on a clean

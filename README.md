@@ -77,9 +77,10 @@ Open, each in signoff/pending where sign-off or an own check measures it:
 - acl_partition rtl: synthesis re-encoded or merged 29 registers, which the
   RTL comparison cannot match (equivalence synthesized to final passes).
 - The partition's clock-pin slew at SS on one pin (61.7 ps against 60 ps).
-- The top: global routing of top-r11 had not converged when this was
-  written (overflow at the retirement buffer, the router's second round of
-  30 extra iterations with non-default rules dropped). Routing, GDS, the
+- The top: global routing of top-r11 did not converge and was stopped
+  after 50 minutes, in its fourth round of 30 extra iterations (overflow at
+  the retirement buffer; the router had dropped non-default rules from some
+  of its clock nets). Routing, GDS, the
   whole `signoff run`, flat timing, the top's final checks and IR on the
   final database are therefore open.
 - The top's path from `u_update_engine/generation` to `sweep_clear` misses
