@@ -88,7 +88,12 @@ Open, each in signoff/pending where sign-off or an own check measures it:
   which is an RTL change after the freeze. The top's own registers spread
   over about 300 ps below the register root, and hold repair at the tree
   took 6,453 buffers (runs/top_clock_tree.rst).
-- Revision b beyond placement.
+- `make signoff` has not run end to end. Its partition steps ran one by
+  one (part-r1), and its top steps stop at the top's global route.
+- Revision b beyond placement. Its bump file still carries the 818 um
+  outline in its header.
+- scripts/flat_timing.sh has run only on earlier development data, since
+  the top has no sign-off run yet.
 
 ## RTL freeze
 
