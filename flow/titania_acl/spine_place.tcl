@@ -18,6 +18,8 @@ set dbu   [$block getDbUnitsPerMicron]
 # Register anchors by instance name, in order of precedence:
 #   pins            the top-level pins that the register connects to
 #   west, east      that end of the spine
+#   spread LOW HIGH the retirement entries, each at its own x in order of
+#                   its index between those shares of the core's width
 #   hop END SHARE   on a partition pin, the point at SHARE of the whole hop
 #                   from END of the spine to the farthest copy of that pin
 # The forward registers sit at the middle of their hop, since both sides
@@ -34,8 +36,8 @@ set anchor_rules {
   u_spine_forward/*                           {hop west 0.5}
   u_spine_return/g_lane*u_result_buffer*      {hop east 0.5}
   u_spine_return/*                            {hop west 0.4}
-  u_retirement_buffer/g_entry*                east
-  u_retirement_buffer/done*                   east
+  u_retirement_buffer/g_entry*                {spread 0.68 1.0}
+  u_retirement_buffer/done*                   {spread 0.68 1.0}
   u_retirement_buffer/head*                   east
   u_verdict_output/*                          pins
 }
@@ -135,6 +137,20 @@ foreach inst [$block getInsts] {
   set ends [dict create west $west_end east $east_end]
   if {$rule in {west east}} {
     dict lappend registers $unit [list $inst [dict get $ends $rule] 1]
+    continue
+  }
+  # The 64 entries took the east 90 um at four times their width on top-r11,
+  # and their hold buffers and gated trees overflowed global route there.
+  # Spread by index, an entry's registers stay together between the write
+  # stage in the middle and the head's reader at the east pins.
+  if {[lindex $rule 0] eq "spread"} {
+    lassign $rule -> low high
+    if {![regexp {(?:g_entry\[|done\[)([0-9]+)\]} $name -> entry]} {
+      utl::error FLW 216 "No entry index in $name"
+    }
+    set span  [expr {$east_end - $west_end}]
+    set share [expr {$low + ($high - $low) * ($entry + 0.5) / 64.0}]
+    dict lappend registers $unit [list $inst [expr {$west_end + $share * $span}] 1]
     continue
   }
 
