@@ -66,7 +66,7 @@ top-cts: top-place
 
 top-grt: top-cts
 	$(KEYED) $(TOP_KEYS)/grt.key $(TOP_RESULTS)/5_1_grt.odb \
-	  $(TOP_KEYS)/cts.key $(TOP_HOOKS)/pre_grt.tcl -- \
+	  $(TOP_KEYS)/cts.key -- \
 	  $(TOP_MAKE) do-5_1_grt
 
 top-route: top-grt

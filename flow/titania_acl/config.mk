@@ -125,6 +125,5 @@ export PRE_CTS_TCL      = $(TOP_FLOW_DIR)/pre_cts.tcl
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_grt.tcl
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl
 export SKIP_REPORT_METRICS = 1

@@ -8,8 +8,8 @@
 # ----------------------------------------------------------------------------
 
 # The platform estimates clock wires at 51 ohm/um, which gave the top's tree
-# about 1 ns of insertion and 360 ps of skew. The tree is routed on M4 to
-# M7 (pre_grt.tcl), and M5's own figures give the tree that the router builds.
+# about 1 ns of insertion and 360 ps of skew. M5's own figures are used for
+# the tree's wires instead.
 set_wire_rc -clock -layer M5
 
 # ----------------------------------------------------------------------------
