@@ -126,6 +126,16 @@ top-early:
 top-clean:
 	rm -rf $(TOP_WORK)
 
+# Picture of the top: partitions, the spine's cells, pins and M6 straps
+TOP_IMAGE         ?= $(TOP_ROOT)/runs/images/titania_acl_$(REVISION)_$(TOP_STAGE).png
+.PHONY: top-image
+top-image:
+	mkdir -p $(dir $(TOP_IMAGE))
+	IMAGE_DB=$(TOP_RESULTS)/$(TOP_STAGE).odb IMAGE_BOXES=$(TOP_IMAGE:.png=.txt) \
+	  $(TOP_OPENROAD) $(TOP_ROOT)/flow/scripts/layout_image.tcl
+	$(PYTHON_EXE) $(TOP_ROOT)/flow/scripts/layout_image.py $(TOP_IMAGE:.png=.txt) $(TOP_IMAGE) 2000 1000
+	rm -f $(TOP_IMAGE:.png=.txt)
+
 # Targets that sign-off does not measure, on the final database: SLVT share,
 # channels, aspect ratio, orientation, pin sides, port-register insertion
 # delay and clock-pin slew. TOP_PORT_INSERTION is the specification's bound.

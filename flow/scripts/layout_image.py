@@ -1,6 +1,6 @@
 # ==============================================================================
 # layout_image.py
-# PNG picture of a placed partition
+# PNG picture of a placed partition or top level
 # ==============================================================================
 
 import sys
@@ -8,14 +8,17 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-# Usage: layout_image.py BOXES PNG, with BOXES from layout_image.tcl.
+# Usage: layout_image.py BOXES PNG [WIDTH HEIGHT], with BOXES from
+# layout_image.tcl. The picture is 1400 x 1340 pixels unless given.
 boxes_file, image_file = sys.argv[1], sys.argv[2]
+width, height = (int(sys.argv[3]), int(sys.argv[4])) if len(sys.argv) > 4 else (1400, 1340)
 
 style = {
     "die":    ("#000000", 1),
     "core":   ("#808080", 1),
     "strap":  ("#c8d8ff", 0),
     "memory": ("#3a7d3a", 0),
+    "partition": ("#d8ecd8", 0),
     "tap":    ("#b0b0b0", 0),
     "logic":  ("#4060c0", 0),
     "buffer": ("#e08020", 0),
@@ -62,4 +65,4 @@ for number, (kind, (colour, pattern)) in enumerate(style.items()):
     view.insert_layer(view.end_layers(), properties)
 view.max_hier()
 view.zoom_fit()
-view.save_image(image_file, 1400, 1340)
+view.save_image(image_file, width, height)

@@ -1,6 +1,6 @@
 # ==============================================================================
 # layout_image.tcl
-# Outline, memories, cells, pins and straps for the picture
+# Outline, memories, partitions, cells, pins and straps for the picture
 # ==============================================================================
 
 # Writes one box a line (kind x0 y0 x1 y1, um) for layout_image.py.
@@ -29,6 +29,7 @@ foreach inst [$block getInsts] {
   switch -glob -- $name {
     FILLER* - DECAP* { continue }
     fakeram*    { set kind memory }
+    acl_partition { set kind partition }
     TAPCELL*    { set kind tap }
     SDF* - DFF* { set kind flop }
     ICG*        { set kind gate }
