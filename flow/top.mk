@@ -20,7 +20,7 @@ TOP_MAKE          = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                     PROJECT_ROOT=$(TOP_ROOT) NUM_CORES=$(TOP_THREADS) \
                     DONT_USE_CELLS="$(TOP_DONT_USE)" $(TOP_OVERRIDES)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final \
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco \
         top-check top-timing top-ir top-bumps top-early top-clean
 
 # ----------------------------------------------------------------------------
@@ -78,6 +78,15 @@ top-final: top-route
 	$(KEYED) $(TOP_KEYS)/final.key $(TOP_RESULTS)/6_final.gds \
 	  $(TOP_KEYS)/route.key $(TOP_HOOKS)/layer_rc.tcl $(TOP_VIEWS)/6_final.gds -- \
 	  $(TOP_MAKE) do-finish do-gds
+
+# ECO on the routed top: delay buffers on hold misses and threshold swaps on
+# setup misses, timed with the final parasitics, then the flow's final report
+# and GDS again from the repaired 6_1_fill.odb.
+TOP_REPORT_DIR    = $(TOP_WORK)/reports/asap7/titania_acl/base
+top-eco: top-final
+	$(KEYED) $(TOP_KEYS)/eco.key $(TOP_REPORT_DIR)/6_eco.rpt \
+	  $(TOP_KEYS)/final.key $(TOP_HOOKS)/eco.tcl -- \
+	  $(TOP_MAKE) run RUN_LOG_NAME_STEM=6_eco RUN_SCRIPT=$(TOP_HOOKS)/eco.tcl do-6_report do-gds
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -1,0 +1,209 @@
+# ============================================================================
+# eco.tcl
+# Hold and setup repair on the routed top
+# ============================================================================
+
+# The routed top is timed with its extracted parasitics at both corners.
+# Endpoints that miss hold get a delay buffer in front of the pin, where
+# setup has room for it; cells on paths that miss setup are swapped one
+# threshold faster, which keeps their footprint. Only the new buffers are
+# legalized, and only the nets whose pins changed are routed again. The
+# repaired database replaces 6_1_fill.odb, from which the flow's final
+# report and GDS steps write 6_final again.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set ::clock_tree_built 1
+read_sdc $::env(RESULTS_DIR)/6_final.sdc
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc worst {kind} {
+  return [sta::time_sta_ui [sta::worst_slack_cmd $kind]]
+}
+
+set setup_before [worst max]
+set hold_before  [worst min]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# ----------------------------------------------------------------------------
+# Hold: a delay buffer ahead of each failing pin
+# ----------------------------------------------------------------------------
+
+# A BUFx2 adds about 12 ps at FF and 25 ps at SS, so a pin takes one only
+# where setup keeps 40 ps after it. The hold target leaves 5 ps, as the flow's
+# own margin does at the tree. Pins of partitions are data inputs like any
+# other, and the buffer goes on the top's side of them.
+set hold_target  5.0
+set setup_room   40.0
+set hold_cell    BUFx2_ASAP7_75t_R
+set hold_count   0
+set hold_skipped [dict create]
+set touched      [dict create]
+
+remove_fillers
+global_route -start_incremental
+
+for {set round 0} {$round < 6 && [worst min] < $hold_target} {incr round} {
+  set pins {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 2000 \
+                      -endpoint_path_count 1 -slack_max $hold_target] {
+    lappend pins [get_full_name [$path_end pin]]
+  }
+  set added 0
+  foreach name [lsort -unique $pins] {
+    set pin [get_pins $name]
+    if {[get_property $pin slack_max] < $setup_room} {
+      dict set hold_skipped $name [get_property $pin slack_max]
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net   [$iterm getNet]
+    set inst  [$iterm getInst]
+    set box   [$iterm getBBox]
+    set x     [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y     [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    if {[[$inst getMaster] isBlock]} {
+      # Beside the partition's pin edge, in the spine: north for the south
+      # row (R0), south for the mirrored north row (MX)
+      set y [expr {[$inst getOrient] eq "R0" ? $y + 1.0 : $y - 1.0}]
+    }
+    dict set touched [$net getName] 1
+    set buffer eco_hold_$hold_count
+    insert_buffer -buffer_cell $hold_cell -load_pins $pin -location [list $x $y] \
+      -buffer_name $buffer -net_name $buffer
+    incr hold_count
+    incr added
+  }
+  utl::info FLW 196 [format "ECO hold round %d: %d buffers, hold %.1f ps, setup %.1f ps" \
+    $round $added [worst min] [worst max]]
+  if {$added == 0} {
+    break
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Setup: threshold swaps on failing paths
+# ----------------------------------------------------------------------------
+
+proc faster {master} {
+  foreach {slow fast} {_ASAP7_75t_R _ASAP7_75t_L} {
+    if {[string match *$slow $master]} {
+      return [string range $master 0 end-[string length $slow]]$fast
+    }
+  }
+  return ""
+}
+
+set swaps 0
+for {set round 0} {$round < 4 && [worst max] < 0.0} {incr round} {
+  set targets [dict create]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 \
+                      -endpoint_path_count 3 -slack_max 0.0] {
+    foreach pin [[$path_end path] pins] {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set clocked 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          set clocked 1
+        }
+      }
+      if {!$clocked} {
+        dict set targets [$inst getName] $inst
+      }
+    }
+  }
+  set swapped 0
+  dict for {name inst} $targets {
+    set master [[ord::get_db] findMaster [faster [[$inst getMaster] getName]]]
+    if {$master ne "NULL" && [$master getWidth] == [[$inst getMaster] getWidth]} {
+      $inst swapMaster $master
+      incr swapped
+    }
+  }
+  incr swaps $swapped
+  utl::info FLW 197 [format "ECO setup round %d: %d cells swapped, setup %.1f ps, hold %.1f ps" \
+    $round $swapped [worst max] [worst min]]
+  if {$swapped == 0} {
+    break
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Legalize the new buffers only, then route what changed
+# ----------------------------------------------------------------------------
+
+set held {}
+foreach inst [$block getInsts] {
+  if {[dict exists $masters [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+dict for {name -} $touched {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 \
+  -or_seed 1 -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Record
+# ----------------------------------------------------------------------------
+
+set drc_count 0
+if {[file exists $::env(REPORTS_DIR)/6_eco_drc.rpt]} {
+  set handle [open $::env(REPORTS_DIR)/6_eco_drc.rpt]
+  set drc_count [regexp -all {violation type} [read $handle]]
+  close $handle
+}
+
+set report [open $::env(REPORTS_DIR)/6_eco.rpt w]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    puts $report "added $name [[$inst getMaster] getName]"
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    puts $report "swapped $name [dict get $masters $name] -> [[$inst getMaster] getName]"
+  }
+}
+dict for {name slack} $hold_skipped {
+  puts $report [format "hold left %s (setup slack %.1f ps)" $name $slack]
+}
+puts $report [format "before routing again: setup %.1f -> %.1f ps, hold %.1f -> %.1f ps (placement parasitics for new nets)" \
+  $setup_before [worst max] $hold_before [worst min]]
+puts $report [format "%d hold buffers, %d swaps, %d router violations" $hold_count $swaps $drc_count]
+close $report
+utl::info FLW 195 [format "ECO: %d hold buffers, %d swaps, %d router violations" \
+  $hold_count $swaps $drc_count]
+if {$drc_count > 0} {
+  utl::error FLW 198 "ECO routing left $drc_count violations"
+}
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
