@@ -65,3 +65,51 @@ The top's own registers still spread over about 300 ps below the root,
 mostly between gated and free branches, which the tree builder does not
 balance when it is given its nets. Hold repair took 5,495 buffers on the
 trial. The final figures are those of the release run.
+
+5. Leaf balancing and the retirement entries (top-r12)
+=======================================================
+
+top-r11's global route did not converge. Its overflow lay at the east end of
+the spine, where the 64 retirement entries had been packed at four times
+their width and where 1,827 of its 6,453 hold buffers lay in one 40 um
+stretch. Hold repair had needed so many buffers because the top's own
+registers arrived between 457 and 842 ps at SS: each net given to the tree
+builder is balanced on its own, so a clock gate's registers came a gate and
+a buffer after the free registers beside them. Most misses were on scan
+links, where one register feeds the next with no logic between, and both
+modes share the clock edges, so hold on them is real.
+
+Two changes went into top-r12 (commits 163b861 and 622bf58):
+
+* post_cts.tcl delays each leaf net whose registers arrive early against the
+  75th percentile of all registers' arrivals, by one BUFx4 (BUFx8 above 32
+  loads) per 30 ps, evens the trunk's four taps, balances the register root
+  against the partitions' flops as before, trims the leaves once more, and
+  reads the SDC again so that the port budgets follow the new arrivals.
+* spine_place.tcl places each retirement entry by its index over the east
+  32% of the core instead of at the east end.
+
+==================================  ===============  ==============
+Figure (SS, flow estimate)          top-r11          top-r12
+==================================  ===============  ==============
+Leaf delay buffers                  0                1,220
+Hold buffers at the tree            6,453            2,402
+Setup after the tree's repair       45 endpoints     +0.1 ps
+Global route                        not converged    no overflow
+                                    after 50 min     (4 min 21 s)
+Hold buffers at global route        not reached      294
+Slack after global route            not reached      setup -1.2 ps,
+                                                     hold -56.5 ps
+Placed setup (func / shift)         -77.5 / +3,831   +9.6 / +3,856
+==================================  ===============  ==============
+
+top-r12 ran on 6 threads in a scratch folder from top-r11's floorplan, so it
+is a trial of the flow of commit 622bf58, not its release build. A variant
+that held the clock nets to M4-M7 at global route (top-r12c) gave the same
+layer usage, the same 294 hold buffers and the same slack, and was dropped.
+
+Hold after global route still missed by up to 56.5 ps on scan links in the
+update engine, where the tree stage had met them with its 15 ps margin at
+the flow's estimate. The placement estimate of the same database puts the
+worst of them at +200 ps at SS; the difference between the estimate and
+the global route's parasitics on these links was not traced.

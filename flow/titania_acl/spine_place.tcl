@@ -253,15 +253,19 @@ set site_width [[[lindex $rows 0 0] getSite] getWidth]
 
 # Each register takes twice its width, so that the registers leave room for
 # the buffers that repair puts beside them. A register of an end unit takes
-# four times its width, because the unit's read multiplexers and decoders lie
-# among its registers. At twice, the retirement buffer filled the east end
-# so densely that global routing overflowed onto the partitions beside it.
+# eight times its width, because the unit's read multiplexers and decoders
+# and the hold buffers of its scan links lie among its registers. At twice,
+# the retirement buffer filled the east end so densely that global routing
+# overflowed onto the partitions beside it. At four (top-r12), the west
+# end's first 40 um held 1,225 registers and 2,385 hold buffers at 68%
+# utilization, and the first pass of detailed routing left 18,189
+# violations after 37 minutes.
 set placed_list [lsort -integer -index 2 [lsort -integer -index 1 $placed_list]]
 set moved 0
 foreach entry $placed_list {
   lassign $entry inst target order
   set width   [[$inst getMaster] getWidth]
-  set reserve [expr {($order ? 4 : 2) * $width}]
+  set reserve [expr {($order ? 8 : 2) * $width}]
   set best    {}
   set best_cost 1e18
   for {set index 0} {$index < [llength $rows]} {incr index} {
