@@ -12,7 +12,7 @@ include flow/top.mk
 
 .PHONY: all ci model model-test bench signoff clean-ci
 
-all: partition-abstract top-eco
+all: partition-abstract top-final
 
 # ----------------------------------------------------------------------------
 # Reference and protocol models
@@ -82,7 +82,7 @@ signoff:
 	  PARTITION_CORES=$(RELEASE_THREADS)
 	@$(RELEASE) partition_ir $(MAKE) --no-print-directory partition-ir PARTITION_STAGE=6_final \
 	  PARTITION_CORES=$(RELEASE_THREADS)
-	@$(RELEASE) top_flow $(MAKE) --no-print-directory top-eco TOP_THREADS=$(RELEASE_THREADS)
+	@$(RELEASE) top_flow $(MAKE) --no-print-directory top-final TOP_THREADS=$(RELEASE_THREADS)
 	@$(RELEASE) signoff_top signoff run signoff/titania_acl.toml -j $(RELEASE_THREADS)
 	@$(RELEASE) top_final_check $(MAKE) --no-print-directory top-final-check \
 	  TOP_THREADS=$(RELEASE_THREADS)

@@ -81,7 +81,9 @@ top-final: top-route
 
 # ECO on the routed top: delay buffers on hold misses and threshold swaps on
 # setup misses, timed with the final parasitics, then the flow's final report
-# and GDS again from the repaired 6_1_fill.odb.
+# and GDS again from the repaired 6_1_fill.odb. Not yet working: its one
+# trial stopped in detailed routing (eco.tcl), so make signoff ends the top
+# at top-final.
 TOP_REPORT_DIR    = $(TOP_WORK)/reports/asap7/titania_acl/base
 top-eco: top-final
 	$(KEYED) $(TOP_KEYS)/eco.key $(TOP_REPORT_DIR)/6_eco.rpt \

@@ -10,6 +10,14 @@
 # legalized, and only the nets whose pins changed are routed again. The
 # repaired database replaces 6_1_fill.odb, from which the flow's final
 # report and GDS steps write 6_final again.
+#
+# Status: tried once, on a copy of the routed partition with ECO_HOLD_TARGET
+# of 20 ps (53 buffers). With the wires of the touched nets and of every net
+# within 1 um of a new buffer removed (1,789 nets), the router's first pass
+# left 6,003 violations and its second 951, then it stopped on a scan enable
+# pin without an access point (DRT-1231). The fallback, 5 um around the new
+# buffers, removed 10,179 wires and was stopped. The stage is therefore not
+# part of make signoff, and no routed database has come out of it.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -25,6 +33,9 @@ foreach corner {slow fast} {
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+if {[info exists ::env(NUM_CORES)]} {
+  set_thread_count $::env(NUM_CORES)
+}
 
 proc worst {kind} {
   return [sta::time_sta_ui [sta::worst_slack_cmd $kind]]
@@ -43,9 +54,10 @@ foreach inst [$block getInsts] {
 
 # A BUFx2 adds about 12 ps at FF and 25 ps at SS, so a pin takes one only
 # where setup keeps 40 ps after it. The hold target leaves 5 ps, as the flow's
-# own margin does at the tree. Pins of partitions are data inputs like any
+# own margin does at the tree (ECO_HOLD_TARGET overrides it, to try the
+# stage on a database that meets hold). Pins of partitions are data inputs like any
 # other, and the buffer goes on the top's side of them.
-set hold_target  5.0
+set hold_target  [expr {[info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_TARGET) : 5.0}]
 set setup_room   40.0
 set hold_cell    BUFx2_ASAP7_75t_R
 set hold_count   0
@@ -160,15 +172,66 @@ foreach inst $held {
 }
 check_placement -verbose
 
-dict for {name -} $touched {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+proc destroy_wire {net} {
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+    return 1
   }
+  return 0
 }
+
+# The router stops on a pin without an access point (DRT-1231) where a new
+# buffer sits beside a routed pin, on nets that the ECO did not touch (seen
+# on the partition: a scan enable pin next to a new buffer). The wires of
+# every net on the cells within REACH of a new buffer are therefore removed
+# too, and rebuilt along their kept guides. Should the router still stop,
+# the reach is widened once and it runs again.
+proc clear_around {reach} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set grow  [expr {int($reach * $dbu)}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[string match eco_hold_* [$inst getName]]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
+        [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
+    }
+  }
+  set cleared 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach area $boxes {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+        foreach iterm [$inst getITerms] {
+          incr cleared [destroy_wire [$iterm getNet]]
+        }
+        break
+      }
+    }
+  }
+  return $cleared
+}
+
+set cleared 0
+dict for {name -} $touched {
+  incr cleared [destroy_wire [$block findNet $name]]
+}
+incr cleared [clear_around 1.0]
+utl::info FLW 199 "$cleared wires removed for routing again"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 \
-  -or_seed 1 -verbose 1
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 \
+  -or_seed 1 -verbose 1]
+if {[catch {detailed_route {*}$route_args} message]} {
+  utl::warn FLW 200 "detailed_route stopped ($message); clearing 5 um around the new buffers"
+  set cleared [clear_around 5.0]
+  utl::info FLW 199 "$cleared more wires removed for routing again"
+  detailed_route {*}$route_args
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
