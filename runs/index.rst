@@ -29,6 +29,12 @@ top-t2k     top        a    tree        -109       -2,255      +15.0       n/a  
 top-r10     top        a    placement   -63.2      -2,414      +20.8       n/a       n/a    818 x 396 um
 top-r11     top        a    placement   -77.5      -77.5       +19.9       n/a       n/a    817.92 x 396 um
 top-r11     top        a    tree        see note   see note    +15.0       n/a       n/a    6,453 hold buf.
+top-r12     top        a    placement   +9.6       0           +20.2       n/a       n/a    spread entries
+top-r12     top        a    global rt.  -1.2       flow est.   -56.5       0         n/a    2,402+294 hold
+top-r12c    top        a    global rt.  -1.2       flow est.   -56.5       0         n/a    clock M4-M7
+part-r2     partition  a    routed      +8.4       0           +14.5       0         0      50.57%
+top-r13     top        a    placement   +54.2      0           +20.3       n/a       n/a    8x end units
+top-r13     top        a    global rt.  +0.1       flow est.   +15.0       0         n/a    241+972 hold
 ==========  =========  ===  ==========  =========  ==========  ==========  ========  =====  ==============
 
 part-r1 is the release build of the partition on the RTL of da2ffcc; its
@@ -42,6 +48,16 @@ grid). top-r11's tree stage left 45 setup endpoints unrepaired at the
 flow's estimate, and its global route did not converge. It was stopped
 after 50 minutes, in the fourth round of 30 extra iterations, with the
 overflow at the retirement buffer.
+
+top-r12 and top-r12c are trials of the flow of 622bf58 on 6 threads in
+scratch folders (runs/top_clock_tree.rst, section 5). top-r12's detailed
+route was stopped in its second pass: its first pass took 37 minutes and
+left 18,189 violations, most of them at the crowded west end of the spine.
+part-r2 and top-r13 are the release build (``make signoff`` steps) on a
+clean clone: part-r2 at commit eb017ba, whose partition inputs are those of
+part-r1 and whose figures equal part-r1e's; top-r13 at commit 79197d8, with
+the end units' registers at eight times their width (runs/top_release.rst).
+Global-route figures are the flow's own after its repair.
 
 part-p1 to part-p6 ran on RTL snapshots of the day's work before the
 committed partition RTL of 31f92ca; ci-63c7ef5 is the CI flow on a clean
