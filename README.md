@@ -15,23 +15,35 @@ The picture is the revision a partition (192 x 168 um) routed by the release
 flow (run part-r1): the memory row of four facing pairs along the south edge,
 logic above it, every pin on the north edge.
 
+![Top at global route, revision a](runs/images/titania_acl_a_5_1_grt.png)
+
+The second picture is the top (817.92 x 396 um) after global route in the
+release build (run top-r13): eight partitions (green) in two mirrored rows,
+the spine between them with the dispatcher and update engine at the west
+end, the spine registers in the middle, the retirement entries spread over
+the east third, and the scan and test pins at the middle of the north edge.
+
 **Status: not signed off.** The partition is routed to GDS and its whole
-`signoff run` leaves one check failing (rtl). The top is placed with the
-routed partition's views and its clock tree is built; its routing and its
-whole sign-off run are open. The RTL is frozen at commit da2ffcc (see below).
+`signoff run` leaves one check open (rtl); a release rebuild from a clean
+clone (part-r2) gave the same figures. The top is placed, its clock tree
+built and its global route converged with no overflow and slack met at the
+flow's estimate (top-r13); its detailed routing, GDS and whole sign-off run
+are open. The RTL is frozen at commit da2ffcc (see below).
 
 ## Targets and measured results
 
 Partition figures come from run part-r1: `make partition-abstract` and
 `signoff run signoff/acl_partition.toml --record` on the RTL of da2ffcc,
-then `--only gatesim` after the bench fix of 3f10a2b. Every partition stage
-key matches the files of the README's commit, so `make signoff` keeps these
-results. Bench, coverage and mutant figures come from the CI run on
+then `--only gatesim` after the bench fix of 3f10a2b. Run part-r2 rebuilt
+the partition with the release steps of `make signoff` on a clean clone of
+commit eb017ba (whose partition inputs are this commit's): every figure
+below came out the same, and its sign-off run (852 s at -j 8) ended SIGNOFF
+OPEN with rtl as its only open check. Bench, coverage and mutant figures come from the CI run on
 a clean clone of commit 3f10a2b with an empty HOME (run ci-3f10a2b, 9 steps
-passed, about 25 minutes). Top figures come from run top-r10, the top flow on the routed
-partition's views: top-r10 in the 818 um outline with the flow of commit
-3f10a2b, and top-r11 in the 817.92 um outline with the flow of commit
-346d928 (runs/index.rst). Both use the RTL of da2ffcc.
+passed, about 25 minutes). Top figures come from run top-r13, the release steps of `make signoff` on
+a clean clone of commit 79197d8 with the RTL of da2ffcc, on part-r2's
+views; its top flow differs from this commit's only in files that no stage
+reads (runs/top_release.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -54,12 +66,13 @@ partition's views: top-r10 in the 818 um outline with the flow of commit
 | Partition clock-pin slew | 60 ps | 57.8 ps at TT (sign-off); 61.7 ps at SS on one pin (own check, fails) | part-r1 |
 | Partition cells at synthesis | 48,000 | 24,333 (22,659 logic cells) | part-r1 |
 | Partition scan flush | every chain | 4 chains of 1,351, pass | part-r1 |
-| Top setup WNS at SS, placed | no worse than -55 ps | -77.5 ps on one path (generation to sweep_clear), shift +3,831 ps | top-r11 placement |
-| Top hold at placement | 0 | +19.9 ps | top-r11 placement |
-| Top static IR drop, placed | 2.25% | VDD 1.24%, VSS 1.62% | top-r11 placement |
-| Top outline, channels | 10 um channels | 817.92 x 396 um, 9.984 um channels, aspect 2.07 | top-r11 |
-| Top after the tree (flow estimate) | 0 | hold +15.0 ps with 6,453 hold buffers; 45 setup endpoints left | top-r11 tree |
-| Top scan flush (placed netlist) | every chain | 36 chains pass | top-r10 placement |
+| Top setup WNS at SS, placed | no worse than -55 ps | +54.2 ps, shift +3,905.6 ps | top-r13 placement |
+| Top hold at placement | 0 | +20.3 ps | top-r13 placement |
+| Top static IR drop, placed | 2.25% | VDD 1.53%, VSS 2.01%, with each partition at the script's own estimate of 79.95 mW (part-r1 signed off 64.5 mW) | top-r13 placement, `make top-ir TOP_STAGE=3_place` |
+| Top outline, channels | 10 um channels | 817.92 x 396 um, 9.984 um channels, aspect 2.07 | top-r13 |
+| Top after the tree (flow estimate) | 0 | setup +7.6 ps; 694 leaf delay buffers, 241 hold buffers | top-r13 tree |
+| Top global route | no overflow | 0 overflow; setup +0.1 ps, hold +15.0 ps at the flow's estimate after 972 more hold buffers | top-r13 global route |
+| Top scan flush (global-route netlist) | every chain | 36 chains pass (top chains 886, 886, 1,474, 1,474) | top-r13 global route |
 
 ## Closed and open
 
@@ -69,31 +82,38 @@ levels (frozen), the testbench (eleven runs) with coverage in CI, mutant
 bars at both levels, SDC of both modes at both levels, the partition flow to
 GDS with its ECO stage and views written one corner a session, the
 partition's whole sign-off run but one check, the top's clock trunk and
-tree, own checks (final targets, scan flush, flat timing, four-state reset
-run), `make signoff` with stages keyed by content.
+tree with leaf balancing, a top global route without overflow, own checks
+(final targets, scan flush, flat timing, four-state reset run), `make
+signoff` with stages keyed by content, its partition steps on a clean clone
+(part-r2).
 
 Open, each in signoff/pending where sign-off or an own check measures it:
 
 - acl_partition rtl: synthesis re-encoded or merged 29 registers, which the
   RTL comparison cannot match (equivalence synthesized to final passes).
 - The partition's clock-pin slew at SS on one pin (61.7 ps against 60 ps).
-- The top: global routing of top-r11 did not converge and was stopped
-  after 50 minutes, in its fourth round of 30 extra iterations (overflow at
-  the retirement buffer; the router had dropped non-default rules from some
-  of its clock nets). Routing, GDS, the
-  whole `signoff run`, flat timing, the top's final checks and IR on the
-  final database are therefore open.
-- The top's path from `u_update_engine/generation` to `sweep_clear` misses
-  by 77.5 ps at placement. It needs generation + 1 held in a register,
-  which is an RTL change after the freeze. The top's own registers spread
-  over about 300 ps below the register root, and hold repair at the tree
-  took 6,453 buffers (runs/top_clock_tree.rst).
-- `make signoff` has not run end to end. Its partition steps ran one by
-  one (part-r1), and its top steps stop at the top's global route.
+- The top's detailed routing. top-r13's router had run two passes when
+  this commit was made: the first took 22 minutes and left 16,563
+  violations, the second took about 45 minutes (runs/top_release.rst). The
+  top's GDS, its whole `signoff run`, flat timing on sign-off data, the
+  top's final checks and IR on the final database wait for it.
+- The top's ECO stage (`make top-eco`, flow/titania_acl/eco.tcl) does not
+  work yet: on its one trial, on a copy of the routed partition, the router
+  stopped on a pin without an access point (DRT-1231). `make signoff` ends
+  the top at `top-final`.
+- `make signoff` has not run end to end. Its partition steps ran on a clean
+  clone (part-r2); its top steps ran there up to global route (top-r13).
+- The top's hold at global route: the flow's repair met it, but on top-r12
+  scan links in the update engine missed by up to 56.5 ps at global route
+  after the tree stage had met them, and the cause of that difference was
+  not traced.
 - Revision b beyond placement. Its bump file still carries the 818 um
   outline in its header.
 - scripts/flat_timing.sh has run only on earlier development data, since
   the top has no sign-off run yet.
+- The generation to sweep_clear path that missed by 77.5 ps on top-r11
+  meets on top-r13 (placed WNS +54.2 ps over all paths), so the RTL change
+  it would have needed was not made.
 
 ## RTL freeze
 
