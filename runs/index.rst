@@ -53,6 +53,9 @@ top-r12 and top-r12c are trials of the flow of 622bf58 on 6 threads in
 scratch folders (runs/top_clock_tree.rst, section 5). top-r12's detailed
 route was stopped in its second pass: its first pass took 37 minutes and
 left 18,189 violations, most of them at the crowded west end of the spine.
+ci-0957149 is ``.ci/run`` on a clean clone of commit 0957149 with an empty
+HOME on 6 threads: 9 of 9 steps passed.
+
 part-r2 and top-r13 are the release build (``make signoff`` steps) on a
 clean clone: part-r2 at commit eb017ba, whose partition inputs are those of
 part-r1 and whose figures equal part-r1e's; top-r13 at commit 79197d8, with

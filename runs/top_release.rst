@@ -39,8 +39,12 @@ clock tree and repair    2 min 22 s    512 + 182 leaf delay buffers, 2 on
 global route and repair  18 min 08 s   no overflow (M2 22%, M4 20%);
                                        setup +0.1 ps; 972 hold buffers,
                                        hold +15.0 ps
-detailed route           running       first pass 27 min 22 s, 16,563
-                                       violations; second pass over 45 min
+detailed route           running       violations after each pass:
+                                       16,563 (27 min 22 s), 4,791
+                                       (48 min 22 s), 3,326 (29 min 52 s),
+                                       605 (31 min 53 s); the fifth pass
+                                       was running at 02:55 UTC, 2 h 16 min
+                                       after the router started
 =======================  ============  ====================================
 
 The first pass's violations by kind, summed over layers: eolKeepOut 5,216,

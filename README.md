@@ -27,8 +27,9 @@ the east third, and the scan and test pins at the middle of the north edge.
 `signoff run` leaves one check open (rtl); a release rebuild from a clean
 clone (part-r2) gave the same figures. The top is placed, its clock tree
 built and its global route converged with no overflow and slack met at the
-flow's estimate (top-r13); its detailed routing, GDS and whole sign-off run
-are open. The RTL is frozen at commit da2ffcc (see below).
+flow's estimate (top-r13); its detailed routing was down to 605
+violations after four passes and still running, and its GDS and whole
+sign-off run are open. The RTL is frozen at commit da2ffcc (see below).
 
 ## Targets and measured results
 
@@ -43,7 +44,9 @@ a clean clone of commit 3f10a2b with an empty HOME (run ci-3f10a2b, 9 steps
 passed, about 25 minutes). Top figures come from run top-r13, the release steps of `make signoff` on
 a clean clone of commit 79197d8 with the RTL of da2ffcc, on part-r2's
 views; its top flow differs from this commit's only in files that no stage
-reads (runs/top_release.rst).
+reads (runs/top_release.rst). `.ci/run` on a clean clone of commit 0957149 with an empty HOME
+(ci-0957149) passed 9 of 9 steps; the commits after it change only
+README.md and runs/.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -92,10 +95,10 @@ Open, each in signoff/pending where sign-off or an own check measures it:
 - acl_partition rtl: synthesis re-encoded or merged 29 registers, which the
   RTL comparison cannot match (equivalence synthesized to final passes).
 - The partition's clock-pin slew at SS on one pin (61.7 ps against 60 ps).
-- The top's detailed routing. top-r13's router had run two passes when
-  this commit was made: the first took 22 minutes and left 16,563
-  violations, the second took about 45 minutes (runs/top_release.rst). The
-  top's GDS, its whole `signoff run`, flat timing on sign-off data, the
+- The top's detailed routing. top-r13's router had run four passes when
+  this commit was made, leaving 16,563, 4,791, 3,326 and then 605
+  violations in 2 h 16 min (runs/top_release.rst), and was still running.
+  The top's GDS, its whole `signoff run`, flat timing on sign-off data, the
   top's final checks and IR on the final database wait for it.
 - The top's ECO stage (`make top-eco`, flow/titania_acl/eco.tcl) does not
   work yet: on its one trial, on a copy of the routed partition, the router
