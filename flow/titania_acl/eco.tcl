@@ -11,13 +11,22 @@
 # repaired database replaces 6_1_fill.odb, from which the flow's final
 # report and GDS steps write 6_final again.
 #
-# Status: tried once, on a copy of the routed partition with ECO_HOLD_TARGET
-# of 20 ps (53 buffers). With the wires of the touched nets and of every net
-# within 1 um of a new buffer removed (1,789 nets), the router's first pass
-# left 6,003 violations and its second 951, then it stopped on a scan enable
-# pin without an access point (DRT-1231). The fallback, 5 um around the new
-# buffers, removed 10,179 wires and was stopped. The stage is therefore not
-# part of make signoff, and no routed database has come out of it.
+# Status: not working. Three trials ran on a copy of the routed partition
+# with ECO_HOLD_TARGET of 20 ps (53 buffers), on 4 threads:
+#  1. Wires removed from every net within 1 um of a new buffer (1,789
+#     nets): the router's third pass stopped on a scan enable pin without an
+#     access point (DRT-1231).
+#  2. This version: one free site on each side of a new buffer, only the 53
+#     touched nets' wires removed, and on DRT-1231 the reported pin's net
+#     removed and the router run again. It stopped on DRT-1231 three times,
+#     each time on another scan flop's SE pin, and the count after a start's
+#     first pass rose (953, then 1,533); about 20 minutes a pass. Stopped
+#     in its fourth start.
+#  3. As 2, with pin_access before the incremental global route: no
+#     DRT-1231 in its first pass, but 12,503 violations after it, where the
+#     kept wires presumably met access points chosen anew (not traced).
+#     Stopped.
+# The stage is therefore not part of make signoff.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -160,11 +169,21 @@ for {set round 0} {$round < 4 && [worst max] < 0.0} {incr round} {
 # ----------------------------------------------------------------------------
 
 set held {}
+set added_insts {}
 foreach inst [$block getInsts] {
-  if {[dict exists $masters [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
+  if {[dict exists $masters [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  } else {
+    lappend added_insts [$inst getName]
   }
+}
+# A new buffer that abuts a routed cell can take its pins' access points;
+# one free site on each side keeps them.
+if {[llength $added_insts] > 0} {
+  set_placement_padding -instances [get_cells $added_insts] -left 1 -right 1
 }
 detailed_placement
 foreach inst $held {
@@ -180,57 +199,53 @@ proc destroy_wire {net} {
   return 0
 }
 
-# The router stops on a pin without an access point (DRT-1231) where a new
-# buffer sits beside a routed pin, on nets that the ECO did not touch (seen
-# on the partition: a scan enable pin next to a new buffer). The wires of
-# every net on the cells within REACH of a new buffer are therefore removed
-# too, and rebuilt along their kept guides. Should the router still stop,
-# the reach is widened once and it runs again.
-proc clear_around {reach} {
-  set block [ord::get_db_block]
-  set dbu   [$block getDbUnitsPerMicron]
-  set grow  [expr {int($reach * $dbu)}]
-  set boxes {}
-  foreach inst [$block getInsts] {
-    if {[string match eco_hold_* [$inst getName]]} {
-      set box [$inst getBBox]
-      lappend boxes [list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
-        [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
-    }
+# Pins that the router reported without an access point, read from this
+# step's log (the router's error carries only its number). The names keep
+# the database's escapes, as findITerm wants them.
+proc unreachable_pins {seen} {
+  set stem [expr {[info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "6_eco"}]
+  set log $::env(LOG_DIR)/$stem.log
+  set pins {}
+  if {![file exists $log]} {
+    return $pins
   }
-  set cleared 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      continue
-    }
-    set box [$inst getBBox]
-    foreach area $boxes {
-      lassign $area x0 y0 x1 y1
-      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-        foreach iterm [$inst getITerms] {
-          incr cleared [destroy_wire [$iterm getNet]]
-        }
-        break
+  set handle [open $log]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+      if {[lsearch -exact $seen $pin] < 0 && [lsearch -exact $pins $pin] < 0} {
+        lappend pins $pin
       }
     }
   }
-  return $cleared
+  close $handle
+  return $pins
 }
 
 set cleared 0
 dict for {name -} $touched {
   incr cleared [destroy_wire [$block findNet $name]]
 }
-incr cleared [clear_around 1.0]
 utl::info FLW 199 "$cleared wires removed for routing again"
 global_route -end_incremental
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 \
   -or_seed 1 -verbose 1]
-if {[catch {detailed_route {*}$route_args} message]} {
-  utl::warn FLW 200 "detailed_route stopped ($message); clearing 5 um around the new buffers"
-  set cleared [clear_around 5.0]
-  utl::info FLW 199 "$cleared more wires removed for routing again"
-  detailed_route {*}$route_args
+set seen {}
+set attempt 0
+while {[catch {detailed_route {*}$route_args} message]} {
+  incr attempt
+  set pins [unreachable_pins $seen]
+  if {$attempt > 3 || [llength $pins] == 0} {
+    utl::error FLW 200 "detailed_route stopped ($message) after $attempt attempts"
+  }
+  set cleared 0
+  foreach pin $pins {
+    lappend seen $pin
+    set iterm [$block findITerm $pin]
+    if {$iterm ne "NULL"} {
+      incr cleared [destroy_wire [$iterm getNet]]
+    }
+  }
+  utl::warn FLW 201 "detailed_route stopped ($message) on [join $pins {, }]; $cleared nets removed, routing again"
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
