@@ -35,6 +35,10 @@ top-r12c    top        a    global rt.  -1.2       flow est.   -56.5       0    
 part-r2     partition  a    routed      +8.4       0           +14.5       0         0      50.57%
 top-r13     top        a    placement   +54.2      0           +20.3       n/a       n/a    8x end units
 top-r13     top        a    global rt.  +0.1       flow est.   +15.0       0         n/a    241+972 hold
+top-r13     top        a    det. route  n/a        n/a         n/a         n/a       31     pass 12, running
+top-x1      top        a    tree        -122.0     flow est.   -211.9      stopped   n/a    7,269 hold buf.
+top-x2      top        a    global rt.  -27.5      flow est.   +15.0       0         n/a    5,052+260 hold
+ci-5b5c0ea  both       a    CI          n/a        n/a         n/a         n/a       n/a    9 of 9 pass
 ==========  =========  ===  ==========  =========  ==========  ==========  ========  =====  ==============
 
 part-r1 is the release build of the partition on the RTL of da2ffcc; its
@@ -61,6 +65,16 @@ clean clone: part-r2 at commit eb017ba, whose partition inputs are those of
 part-r1 and whose figures equal part-r1e's; top-r13 at commit 79197d8, with
 the end units' registers at eight times their width (runs/top_release.rst).
 Global-route figures are the flow's own after its repair.
+
+top-r13's detailed route was started again on 2026-12-25 from its kept
+global-route database; the DRC column is the router's count after its
+twelfth pass (runs/top_release.rst, section 3). top-x1 and top-x2 are
+trials of the result lanes' placement from top-r13's floorplan, on 6
+threads in scratch folders (section 4 there); top-x1's WNS is the tree
+stage's before repair and its hold the worst miss before repair. top-x2's
+spine_place.tcl is that of the commit after 5b5c0ea. ci-5b5c0ea is
+``.ci/run`` on a clean clone of commit 5b5c0ea with an empty HOME on 6
+threads: 9 of 9 steps passed.
 
 part-p1 to part-p6 ran on RTL snapshots of the day's work before the
 committed partition RTL of 31f92ca; ci-63c7ef5 is the CI flow on a clean

@@ -22,19 +22,26 @@ set dbu   [$block getDbUnitsPerMicron]
 #                   its index between those shares of the core's width
 #   hop END SHARE   on a partition pin, the point at SHARE of the whole hop
 #                   from END of the spine to the farthest copy of that pin
+#   lanes END SHARE STEP
+#                   as hop, moved by STEP um for each lane index from the
+#                   middle lane, so that the eight lanes lie side by side
 # The forward registers sit at the middle of their hop, since both sides
 # are bare wires. The returns to the dispatcher and update engine sit at 40%
 # of theirs from the west end, because the credit, completion and sweep
 # checks there read them through logic, while the partition side is a bare
 # wire from the partition's output register. The result lanes face the
-# return arbiter in the east. A register that connects to no pin takes the
+# return arbiter in the east. On top-r13, with every lane at one x, the 32
+# result entries, their clock gates and gated trees took one 13 um square
+# at x 456 um (97% of it covered after global route), and all 217 router
+# violations left after the sixth pass lay in it; the lanes are therefore
+# set 6 um apart. A register that connects to no pin takes the
 # mean target of its unit.
 set anchor_rules {
   u_descriptor_input/*                        pins
   u_dispatcher/*                              west
   u_update_engine/*                           west
   u_spine_forward/*                           {hop west 0.5}
-  u_spine_return/g_lane*u_result_buffer*      {hop east 0.5}
+  u_spine_return/g_lane*u_result_buffer*      {lanes east 0.5 6.0}
   u_spine_return/*                            {hop west 0.4}
   u_retirement_buffer/g_entry*                {spread 0.68 1.0}
   u_retirement_buffer/done*                   {spread 0.68 1.0}
@@ -186,12 +193,19 @@ foreach inst [$block getInsts] {
     lassign $anchor kind value
     if {$kind eq "port" && $rule eq "pins"} {
       lappend xs $value
-    } elseif {$kind eq "partition" && [lindex $rule 0] eq "hop"} {
-      lassign $rule -> side share
+    } elseif {$kind eq "partition" && [lindex $rule 0] in {hop lanes}} {
+      lassign $rule -> side share step
       set end [dict get $ends $side]
       lassign [dict get $pin_span $value] low high
       set far [expr {abs($end - $low) > abs($end - $high) ? $low : $high}]
-      lappend xs [expr {$end + $share * ($far - $end)}]
+      set x [expr {$end + $share * ($far - $end)}]
+      if {[lindex $rule 0] eq "lanes"} {
+        if {![regexp {g_lane\[([0-9]+)\]} $name -> lane]} {
+          utl::error FLW 217 "No lane index in $name"
+        }
+        set x [expr {$x + ($lane - 3.5) * $step * $dbu}]
+      }
+      lappend xs $x
     }
   }
   set target [expr {[llength $xs] ? [tcl::mathop::+ {*}$xs] / [llength $xs] : ""}]

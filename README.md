@@ -27,9 +27,12 @@ the east third, and the scan and test pins at the middle of the north edge.
 `signoff run` leaves one check open (rtl); a release rebuild from a clean
 clone (part-r2) gave the same figures. The top is placed, its clock tree
 built and its global route converged with no overflow and slack met at the
-flow's estimate (top-r13); its detailed routing was down to 605
-violations after four passes and still running, and its GDS and whole
-sign-off run are open. The RTL is frozen at commit da2ffcc (see below).
+flow's estimate (top-r13). Its detailed routing, started again from the
+kept global-route database, was down to 31 violations after twelve passes
+(4 h 12 min) and still running when this commit was made; every violation
+left after its sixth pass lies in one 8 um box in the middle of the spine
+where the eight result lanes crowd. The top's GDS and whole sign-off run
+are open. The RTL is frozen at commit da2ffcc (see below).
 
 ## Targets and measured results
 
@@ -43,10 +46,12 @@ OPEN with rtl as its only open check. Bench, coverage and mutant figures come fr
 a clean clone of commit 3f10a2b with an empty HOME (run ci-3f10a2b, 9 steps
 passed, about 25 minutes). Top figures come from run top-r13, the release steps of `make signoff` on
 a clean clone of commit 79197d8 with the RTL of da2ffcc, on part-r2's
-views; its top flow differs from this commit's only in files that no stage
-reads (runs/top_release.rst). `.ci/run` on a clean clone of commit 0957149 with an empty HOME
-(ci-0957149) passed 9 of 9 steps; the commits after it change only
-README.md and runs/.
+views; its top flow differs from this commit's in the result lanes' placement
+rule of spine_place.tcl, whose trial is top-x2, and in files that no stage
+reads (runs/top_release.rst). `.ci/run` on a clean clone of commit 5b5c0ea with an empty HOME
+(ci-5b5c0ea) passed 9 of 9 steps in about 23 minutes; the commits after it
+change README.md, runs/ and flow/titania_acl/spine_place.tcl, which CI
+does not run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -76,6 +81,8 @@ README.md and runs/.
 | Top after the tree (flow estimate) | 0 | setup +7.6 ps; 694 leaf delay buffers, 241 hold buffers | top-r13 tree |
 | Top global route | no overflow | 0 overflow; setup +0.1 ps, hold +15.0 ps at the flow's estimate after 972 more hold buffers | top-r13 global route |
 | Top scan flush (global-route netlist) | every chain | 36 chains pass (top chains 886, 886, 1,474, 1,474) | top-r13 global route |
+| Top detailed route | 0 violations | 31 after pass 12, still running (16,563 after pass 1) | top-r13 detailed route |
+| Top global route with the lanes 6 um apart (this commit's spine_place.tcl) | no overflow | 0 overflow in 8 min 50 s; setup -27.5 ps, hold +15.0 ps at the flow's estimate | top-x2 (trial) |
 
 ## Closed and open
 
@@ -95,15 +102,24 @@ Open, each in signoff/pending where sign-off or an own check measures it:
 - acl_partition rtl: synthesis re-encoded or merged 29 registers, which the
   RTL comparison cannot match (equivalence synthesized to final passes).
 - The partition's clock-pin slew at SS on one pin (61.7 ps against 60 ps).
-- The top's detailed routing. top-r13's router had run four passes when
-  this commit was made, leaving 16,563, 4,791, 3,326 and then 605
-  violations in 2 h 16 min (runs/top_release.rst), and was still running.
-  The top's GDS, its whole `signoff run`, flat timing on sign-off data, the
-  top's final checks and IR on the final database wait for it.
+- The top's detailed routing. top-r13's router, started again from the
+  kept global-route database, left 16,563 violations after its first pass
+  and 31 after its twelfth (4 h 12 min), and was still running when this
+  commit was made (runs/top_release.rst, section 3). From the sixth pass on
+  all violations lay in one 13 um square at x 456 um, which global route
+  had left 97% covered: spine_place.tcl gave every result lane the same
+  target. This commit sets the lanes 6 um apart; the trial of that
+  (top-x2) routed globally with no overflow in half the time, but with
+  setup -27.5 ps at the flow's estimate (+0.1 ps on top-r13) and 5,052 hold
+  buffers at the tree stage. Its detailed route had not ended at this
+  commit. The top's GDS, its whole `signoff run`, flat timing on sign-off
+  data, the top's final checks and IR on the final database wait for a
+  routed top.
 - The top's ECO stage (`make top-eco`, flow/titania_acl/eco.tcl) does not
-  work yet: on its one trial, on a copy of the routed partition, the router
-  stopped on a pin without an access point (DRT-1231). `make signoff` ends
-  the top at `top-final`.
+  work yet: in three trials on a copy of the routed partition the router
+  either stopped on scan enable pins without an access point (DRT-1231) or,
+  with pin access run again, left 12,503 violations after its first pass
+  (header of eco.tcl). `make signoff` ends the top at `top-final`.
 - `make signoff` has not run end to end. Its partition steps ran on a clean
   clone (part-r2); its top steps ran there up to global route (top-r13).
 - The top's hold at global route: the flow's repair met it, but on top-r12
