@@ -63,8 +63,9 @@ modes  = ["shift"]
 reason = "test_mode bypasses the reset synchronizer, so rst_n drives the synchronized reset directly during scan"
 
 [[crossing]]
-scheme = "synchroniser"
+scheme = "reset"
 from   = ["rst_n"]
+to     = ["u_sync_reset.stage_1", "u_sync_reset.stage_2"]
 modes  = ["func"]
 reason = "rst_n is asserted asynchronously at the pin and released through the two-stage reset synchronizer"
 
