@@ -35,7 +35,7 @@ top-r12c    top        a    global rt.  -1.2       flow est.   -56.5       0    
 part-r2     partition  a    routed      +8.4       0           +14.5       0         0      50.57%
 top-r13     top        a    placement   +54.2      0           +20.3       n/a       n/a    8x end units
 top-r13     top        a    global rt.  +0.1       flow est.   +15.0       0         n/a    241+972 hold
-top-r13     top        a    det. route  n/a        n/a         n/a         n/a       31     pass 12, running
+top-r13     top        a    routed      -61.4      -2,108      -20.7       0         0      27,289 cells
 top-x1      top        a    tree        -122.0     flow est.   -211.9      stopped   n/a    7,269 hold buf.
 top-x2      top        a    global rt.  -27.5      flow est.   +15.0       0         n/a    5,052+260 hold
 ci-5b5c0ea  both       a    CI          n/a        n/a         n/a         n/a       n/a    9 of 9 pass
@@ -67,8 +67,9 @@ the end units' registers at eight times their width (runs/top_release.rst).
 Global-route figures are the flow's own after its repair.
 
 top-r13's detailed route was started again on 2026-12-25 from its kept
-global-route database; the DRC column is the router's count after its
-twelfth pass (runs/top_release.rst, section 3). top-x1 and top-x2 are
+global-route database and ended with 0 violations after 13 passes
+(runs/top_release.rst, section 3); its routed figures are sign-off's
+(runs/top_signoff.rst), its DRC the router's count. top-x1 and top-x2 are
 trials of the result lanes' placement from top-r13's floorplan, on 6
 threads in scratch folders (section 4 there); top-x1's WNS is the tree
 stage's before repair and its hold the worst miss before repair. top-x2's
@@ -89,6 +90,8 @@ abstract of the planned 176 um outline. DRC is the router's count.
 * Mutant harness baseline (bench input drive).
 * TUPLE_SLOTS cell counts.
 * Partition release run, ECO and sign-off (part-r1, part-r1e).
+* Top release run, result lane trials and ECO trials (top-r13, top-x1,
+  top-x2); top sign-off excerpts (top-r13).
 * Top-level clock tree trials and the clock trunk (top-t2, top-t2k).
 
 fn-bb10316 is ``signoff run --only lock,design,bench,mutants`` at both

@@ -39,7 +39,9 @@ clock tree and repair    2 min 22 s    512 + 182 leaf delay buffers, 2 on
 global route and repair  18 min 08 s   no overflow (M2 22%, M4 20%);
                                        setup +0.1 ps; 972 hold buffers,
                                        hold +15.0 ps
-detailed route           restarted     see section 3
+detailed route           4 h 54 min    0 violations after 13 passes
+                                       (section 3)
+fill, final report, GDS  5 min 43 s
 =======================  ============  ====================================
 
 3. Detailed route
@@ -68,6 +70,7 @@ Pass  Violations  Elapsed       CPU time  Memory
 10    55          12 min 10 s   0 h 15    9.9 GB
 11    31          18 min 59 s   0 h 19    9.9 GB
 12    31          14 min 10 s   0 h 14    9.9 GB
+13    0           32 min 31 s   3 h 56    9.9 GB
 ====  ==========  ============  ========  ===========
 
 The first pass's violations by kind, summed over layers: eolKeepOut 5,216,
@@ -76,10 +79,12 @@ spacing 829. M2 holds 6,348 of them and M3 4,253. top-r12, with the west
 end's registers at half the room, left 18,189 after a 37-minute first pass
 on 6 threads, so the crowding at the west end was not the main cause.
 
-Peak memory was 12.6 GB. From the fifth pass on, CPU time is little more
-than elapsed time on 8 threads (equal from the eleventh): one routing
-region holds up each pass. The router was in its thirteenth pass when
-this record was written.
+The router ended with 0 violations after its thirteenth pass, 4 h 54 min
+after it started (12.9 GB peak). From the fifth pass on, CPU time is
+little more than elapsed time on 8 threads (equal in the eleventh and
+twelfth): one routing region held up each pass. Fill took 11 s, the
+flow's final report 5 min 12 s; the whole ``top_flow`` step took 17,994 s
+(5 h 00 min), all but six minutes of it in the router.
 
 The router's report after the sixth pass (``5_route_drc.rpt-5.rpt``)
 places all 217 violations in one box of 7.4 x 7.9 um, x 453.1 to 460.5 um
@@ -144,10 +149,23 @@ netlist written from top-r13's global-route database: all 36 chains of the
 top flush, the top's own chains holding 886, 886, 1,474 and 1,474 flops,
 each partition's four chains 1,351 (1,627 shift cycles in all, 207 s).
 
-7. Open
-=======
+7. After routing
+================
 
-Detailed routing, the final report, GDS and the whole top ``signoff run``
-of top-r13, and the steps after it in ``make signoff`` (top final checks,
-top IR, scan flush on the final netlists, flat timing, four-state reset
-run).
+The release chain's steps after ``top_flow`` on top-r13's final database:
+
+* top_final_check (scripts/final_checks.tcl) failed on two items: the
+  clock-pin slew at SS, 266.0 ps at the result lanes' read-data clock gates
+  (399 of 6,765 clock pins over 60 ps), and the port registers' maximum
+  insertion delay, for which no bound is given (592.2 to 647.2 ps, spread
+  54.9 ps). It passed SLVT share (0 of 27,289 cells), aspect ratio 2.065,
+  channels 9.984 to 10.000 um, orientations and pin sides. Clock skew 94.6
+  ps, insertion delay 583.0 to 677.6 ps.
+* top_ir (``make top-ir TOP_STAGE=6_final``) passed: VDD 10.31 mV (1.474%),
+  VSS 13.54 mV (1.935%) of 0.70 V against 2.25%, with the top at 20.09 mW
+  and each partition at the script's estimate of 76.87 mW (635.03 mW in
+  all), 279 s.
+* scan_flush on both final netlists passed: the partition's 4 chains of
+  1,351 (5,404 scan flops) and the top's 36 chains (47,952 scan flops,
+  1,627 shift cycles).
+* signoff_top: runs/top_signoff.rst.

@@ -1,0 +1,113 @@
+=======================================
+Top Sign-off Run, Revision a (top-r13)
+=======================================
+
+1. Run
+======
+
+``signoff run signoff/titania_acl.toml -j 8`` (signoff 1.6d) on top-r13's
+final database, started by the release chain at 08:23 UTC on 2026-12-25,
+with the configuration of commit 82e62e6. Excerpts below are copied from
+its console output and reports (build/signoff/titania_acl-a/); the run had
+not ended when this record was first written, and the checks still running
+are listed in section 4.
+
+2. Checks reported so far
+=========================
+
+=============  ==========  ==============================================
+Check          Result      Items
+=============  ==========  ==============================================
+lock           pass        2 of 2
+size           pass        2 of 2
+structure      pass        6 of 6
+crossings      fail        2 of 4 (see below; 4 of 4 with the corrected
+                           entry of commit b3bc2f2, run with ``--only
+                           crossings`` on the same netlist)
+placement      pass        4 of 4
+design         pass        14 of 14
+equiv          pass        6 of 6
+grid           pass        7 of 7
+macros         pass        7 of 7
+bench          pass        14 of 14
+coverage       pass        3 of 3
+parasitics     pass        3 of 3
+electrical     fail        6 of 13
+slack          fail        29 of 39
+corners        pass        11 of 11
+exceptions     pass        3 of 3
+constrained    pass        19 of 19
+clocks         fail        8 of 10
+sdc            pass        20 of 20
+power          pass        3 of 3
+gatesim        pass        22 of 22
+rtl            pass        7 of 7
+lvs            pass        7 of 7
+ir             pass        2 of 2
+routing        pass        6 of 6
+mutants        pass        2 of 2
+antenna        n/a         the kit has no antenna rules
+=============  ==========  ==============================================
+
+3. Failing items
+================
+
+::
+
+    FAIL  crossings    2 of 4 items passed, 42 s
+            fail unlisted/func: 2 crossings with no [[crossing]] entry: rst_n (asynchronous) to u_sync_reset.stage_2 (core_clk). Mend the design, or list them (drafts in /var/cache/titania-release/signoff/titania_acl-a/crossings/unlisted.toml)
+                scheme = "reset"; from = ["rst_n"]; to = ["u_sync_reset.stage_1", "u_sync_reset.stage_2"]
+            fail synchroniser/rst_n: rst_n: matches no crossing that an earlier entry has not taken; see crossings/crossings.tsv (an input that the SDC times as synchronous counts once from names it)
+    FAIL  electrical   6 of 13 items passed, 300 s
+            fail slew/func/SS: 68 pins over; worst _19574_/A 4.093 ns (at most 0.32), _19574_/Y 0.7081 ns (at most 0.32)
+            fail slew/func/TT: 26 pins over; worst _19574_/A 3.97 ns (at most 0.32), _19574_/Y 0.5369 ns (at most 0.32)
+            fail slew/func/FF: 20 pins over; worst _19574_/A 3.906 ns (at most 0.32), place12268/A 0.4375 ns (at most 0.32)
+            fail slew/shift/SS: 68 pins over; worst _19574_/A 4.093 ns (at most 0.32), _19574_/Y 0.7081 ns (at most 0.32)
+            fail slew/shift/TT: 26 pins over; worst _19574_/A 3.97 ns (at most 0.32), _19574_/Y 0.5369 ns (at most 0.32)
+            fail slew/shift/FF: 20 pins over; worst _19574_/A 3.906 ns (at most 0.32), place12268/A 0.4375 ns (at most 0.32)
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_out[3]
+    FAIL  slack        29 of 39 items passed, 301 s
+            fail setup/func/SS: -0.061364 ns (at least 0), u_retirement_buffer/g_entry[2].payload[15]$_DFF_P_/QN to u_verdict_output/verdict_data[15]$_SDFF_PN0_/D; 75 of 11100 endpoints miss, by 2.108 ns in all
+            fail hold/func/SS: -0.001622 ns (at least 0), scan_in[2] to u_spine_return/g_lane[7].u_result_buffer/head[1]$_SDFF_PN0_/SI; 1 of 11099 endpoints miss, by 0.001622 ns in all
+            fail hold/func/TT: -0.00629 ns (at least 0), scan_in[2] to u_spine_return/g_lane[7].u_result_buffer/head[1]$_SDFF_PN0_/SI; 2 of 11099 endpoints miss, by 0.01002 ns in all
+            fail hold/func/FF: -0.020732 ns (at least 0), u_spine_return/config_ready_return[6]$_SDFF_PN0_/QN to u_spine_return/g_lane[3].read_data[9]$_DFF_P_/SI; 16 of 11099 endpoints miss, by 0.06841 ns in all
+            fail removal/shift/SS: -0.020314 ns (at least 0), rst_n to u_sync_reset/stage_1$_DFF_PN0_/RESETN; 2 of 2 endpoints miss, by 0.03422 ns in all
+            fail hold/shift/SS: -0.001622 ns (at least 0), scan_in[2] to u_spine_return/g_lane[7].u_result_buffer/head[1]$_SDFF_PN0_/SI; 1 of 11131 endpoints miss, by 0.001622 ns in all
+            fail removal/shift/TT: -0.020621 ns (at least 0), rst_n to u_sync_reset/stage_1$_DFF_PN0_/RESETN; 2 of 2 endpoints miss, by 0.03259 ns in all
+            fail hold/shift/TT: -0.00629 ns (at least 0), scan_in[2] to u_spine_return/g_lane[7].u_result_buffer/head[1]$_SDFF_PN0_/SI; 2 of 11131 endpoints miss, by 0.01002 ns in all
+            fail removal/shift/FF: -0.018901 ns (at least 0), rst_n to u_sync_reset/stage_1$_DFF_PN0_/RESETN; 2 of 2 endpoints miss, by 0.02935 ns in all
+            fail hold/shift/FF: -0.020732 ns (at least 0), u_spine_return/config_ready_return[6]$_SDFF_PN0_/QN to u_spine_return/g_lane[3].read_data[9]$_DFF_P_/SI; 16 of 11131 endpoints miss, by 0.06841 ns in all
+    --
+    FAIL  clocks       8 of 10 items passed, 352 s
+            fail slew/func/TT: 212.87 ps (at most 60), u_spine_return/config_ready_return[0]$_SDFF_PN0_/CLK; 82 of 4722 pins over
+            fail slew/shift/TT: 212.87 ps (at most 60), u_spine_return/config_ready_return[0]$_SDFF_PN0_/CLK; 82 of 4722 pins over
+
+The worst setup path at SS (``timing/func/SS/setup.rpt``, cut to its
+stages): the launch clock reaches the retirement entry through its gated
+tree and four leaf delay buffers at 654.7 ps, the capture clock the verdict
+output register at 579.8 ps (690.8 ps less the period)::
+
+    Startpoint: u_retirement_buffer/g_entry[2].payload[15]$_DFF_P_
+    Endpoint: u_verdict_output/verdict_data[15]$_SDFF_PN0_
+         1    0.6116    0.0113    0.0254    0.5711 ^ clock_leaf_delay_22712813/Y (BUFx4_ASAP7_75t_L)
+         1    0.6521    0.0114    0.0257    0.5967 ^ clock_leaf_delay_22812814/Y (BUFx4_ASAP7_75t_L)
+         1    0.5494    0.0111    0.0255    0.6222 ^ clock_leaf_delay_22912815/Y (BUFx4_ASAP7_75t_L)
+         8    4.3971    0.0219    0.0318    0.6540 ^ clock_leaf_delay_50113087/Y (BUFx4_ASAP7_75t_L)
+                        0.0219    0.0007    0.6547 ^ u_retirement_buffer/g_entry[2].payload[15]$_DFF_P_/CLK (SDFHx1_
+         2    1.5832    0.0332    0.0677    0.7224 ^ u_retirement_buffer/g_entry[2].payload[15]$_DFF_P_/QN (SDFHx1_A
+                        0.0175    0.0002    1.7424 v u_verdict_output/verdict_data[15]$_SDFF_PN0_/D (SDFHx1_ASAP7_75
+                                            1.7424   data arrival time
+                        0.0130    0.0005    1.6908 ^ u_verdict_output/verdict_data[15]$_SDFF_PN0_/CLK (SDFHx1_ASAP7_
+                                 -0.0300    1.6608   clock uncertainty
+                                  0.0407    1.7015   clock reconvergence pessimism
+                                 -0.0204    1.6811   library setup time
+                                            1.6811   data required time
+                                            1.6811   data required time
+                                           -1.7424   data arrival time
+                                           -0.0614   slack (VIOLATED)
+
+4. Not yet reported at this record
+==================================
+
+drc, levels, goals and the run's verdict; then the release chain's flat
+timing and four-state reset steps.

@@ -15,24 +15,24 @@ The picture is the revision a partition (192 x 168 um) routed by the release
 flow (run part-r1): the memory row of four facing pairs along the south edge,
 logic above it, every pin on the north edge.
 
-![Top at global route, revision a](runs/images/titania_acl_a_5_1_grt.png)
+![Routed top, revision a](runs/images/titania_acl_a_routed.png)
 
-The second picture is the top (817.92 x 396 um) after global route in the
-release build (run top-r13): eight partitions (green) in two mirrored rows,
-the spine between them with the dispatcher and update engine at the west
-end, the spine registers in the middle, the retirement entries spread over
-the east third, and the scan and test pins at the middle of the north edge.
+The second picture is the routed top (817.92 x 396 um, run top-r13), drawn
+by the flow's final report stage (its routing view, copied unchanged):
+eight partitions in two mirrored rows, the routed spine between them with
+the dispatcher and update engine at the west end, the result lanes in the
+middle (the dense patch near x 456 um) and the retirement entries over the
+east third, the scan and test pins at the middle of the north edge.
 
 **Status: not signed off.** The partition is routed to GDS and its whole
 `signoff run` leaves one check open (rtl); a release rebuild from a clean
-clone (part-r2) gave the same figures. The top is placed, its clock tree
-built and its global route converged with no overflow and slack met at the
-flow's estimate (top-r13). Its detailed routing, started again from the
-kept global-route database, was down to 31 violations after twelve passes
-(4 h 12 min) and still running when this commit was made; every violation
-left after its sixth pass lies in one 8 um box in the middle of the spine
-where the eight result lanes crowd. The top's GDS and whole sign-off run
-are open. The RTL is frozen at commit da2ffcc (see below).
+clone (part-r2) gave the same figures. The top is routed to GDS (top-r13:
+0 router violations after 13 passes, 4 h 54 min of detailed routing) and
+its whole `signoff run` was started on it; the checks reported at this
+commit fail on setup (-61.4 ps at SS), hold (-20.7 ps at FF), removal in
+shift, clock-pin slew and pin slew, and pass LVS, routing, IR, equivalence,
+gate-level simulation and 17 more (runs/top_signoff.rst). Each failure
+stands in signoff/pending. The RTL is frozen at commit da2ffcc (see below).
 
 ## Targets and measured results
 
@@ -81,7 +81,18 @@ does not run.
 | Top after the tree (flow estimate) | 0 | setup +7.6 ps; 694 leaf delay buffers, 241 hold buffers | top-r13 tree |
 | Top global route | no overflow | 0 overflow; setup +0.1 ps, hold +15.0 ps at the flow's estimate after 972 more hold buffers | top-r13 global route |
 | Top scan flush (global-route netlist) | every chain | 36 chains pass (top chains 886, 886, 1,474, 1,474) | top-r13 global route |
-| Top detailed route | 0 violations | 31 after pass 12, still running (16,563 after pass 1) | top-r13 detailed route |
+| Top detailed route | 0 violations | 0 after pass 13 (16,563 after pass 1), 4 h 54 min | top-r13 |
+| Top setup, func, SS (sign-off) | 0 | -61.4 ps, TNS -2,108 ps, 75 of 11,100 endpoints | top-r13 sign-off |
+| Top hold, func (sign-off) | 0 | SS -1.6 ps, TT -6.3 ps, FF -20.7 ps (16 endpoints) | top-r13 sign-off |
+| Top hold and removal, shift (sign-off) | 0 | hold as func; removal -20.3 ps at SS on rst_n to the synchronizer | top-r13 sign-off |
+| Top LVS, routing, IR, equivalence, gate-level simulation (sign-off) | pass | lvs 7 of 7, routing 6 of 6, ir 2 of 2, equiv 6 of 6, gatesim 22 of 22 | top-r13 sign-off |
+| Top clock-pin slew | 60 ps | 212.9 ps at TT (sign-off, 82 of 4,722 pins); 266.0 ps at SS (own check) | top-r13 |
+| Top pin slew | 320 ps | 4.09 ns on test_mode's unbuffered net; 68 pins over at SS | top-r13 sign-off |
+| Top static IR drop, final | 2.25% | VDD 1.47%, VSS 1.94% (own script, partitions at its estimate of 76.87 mW); sign-off ir passes | top-r13 |
+| Top SLVT share | at most 32% | 0.0% of 27,289 cells | top-r13, scripts/final_checks.tcl |
+| Top clock skew, insertion | none set | 94.6 ps, 583.0 to 677.6 ps; port registers 592.2 to 647.2 ps (spread 54.9 ps) | top-r13 |
+| Top channels, aspect, pin sides | 10 um, 2.07 | 9.984 to 10.000 um, 2.065, all pins on their sides | top-r13 |
+| Top scan flush (final netlists) | every chain | 36 chains pass (1,627 shift cycles) | top-r13 |
 | Top global route with the lanes 6 um apart (this commit's spine_place.tcl) | no overflow | 0 overflow in 8 min 50 s; setup -27.5 ps, hold +15.0 ps at the flow's estimate | top-x2 (trial) |
 
 ## Closed and open
@@ -102,34 +113,38 @@ Open, each in signoff/pending where sign-off or an own check measures it:
 - acl_partition rtl: synthesis re-encoded or merged 29 registers, which the
   RTL comparison cannot match (equivalence synthesized to final passes).
 - The partition's clock-pin slew at SS on one pin (61.7 ps against 60 ps).
-- The top's detailed routing. top-r13's router, started again from the
-  kept global-route database, left 16,563 violations after its first pass
-  and 31 after its twelfth (4 h 12 min), and was still running when this
-  commit was made (runs/top_release.rst, section 3). From the sixth pass on
-  all violations lay in one 13 um square at x 456 um, which global route
-  had left 97% covered: spine_place.tcl gave every result lane the same
-  target. This commit sets the lanes 6 um apart; the trial of that
-  (top-x2) routed globally with no overflow in half the time, but with
-  setup -27.5 ps at the flow's estimate (+0.1 ps on top-r13) and 5,052 hold
-  buffers at the tree stage. Its detailed route had not ended at this
-  commit. The top's GDS, its whole `signoff run`, flat timing on sign-off
-  data, the top's final checks and IR on the final database wait for a
-  routed top.
+- The top's sign-off failures (signoff/pending): setup -61.4 ps at SS on
+  retirement entry to verdict output paths, whose launch clock arrives
+  75 ps after the capture clock once the leaf delay buffers are in; hold
+  misses up to -20.7 ps at FF on scan links; removal in shift on rst_n;
+  clock-pin slew up to 212.9 ps at TT; test_mode's net left unbuffered by
+  the flow (inputs under case analysis are not buffered); scan_out[3]
+  without an output buffer. They need a top rebuild (the flow changes are
+  not made yet) or a working ECO stage.
+- The top's router spent 4 h 54 min in 13 passes, from the sixth pass on
+  in one 13 um square at x 456 um that global route had left 97% covered:
+  spine_place.tcl gave every result lane the same target. This commit sets
+  the lanes 6 um apart; its trial (top-x2) routed globally with no
+  overflow in half the time, but with setup -27.5 ps at the flow's
+  estimate (+0.1 ps on top-r13) and 5,052 hold buffers at the tree stage.
 - The top's ECO stage (`make top-eco`, flow/titania_acl/eco.tcl) does not
   work yet: in three trials on a copy of the routed partition the router
   either stopped on scan enable pins without an access point (DRT-1231) or,
   with pin access run again, left 12,503 violations after its first pass
   (header of eco.tcl). `make signoff` ends the top at `top-final`.
-- `make signoff` has not run end to end. Its partition steps ran on a clean
-  clone (part-r2); its top steps ran there up to global route (top-r13).
+- `make signoff` has not run end to end in one go. Its partition steps ran
+  on a clean clone (part-r2); its top steps ran in the same clone across
+  two sessions (top-r13), the router started again from the kept
+  global-route database. Its top sign-off, flat timing and four-state
+  reset steps were still running at this commit.
 - The top's hold at global route: the flow's repair met it, but on top-r12
   scan links in the update engine missed by up to 56.5 ps at global route
   after the tree stage had met them, and the cause of that difference was
   not traced.
 - Revision b beyond placement. Its bump file still carries the 818 um
   outline in its header.
-- scripts/flat_timing.sh has run only on earlier development data, since
-  the top has no sign-off run yet.
+- scripts/flat_timing.sh has run only on earlier development data; it waits
+  for the top's sign-off run to end.
 - The generation to sweep_clear path that missed by 77.5 ps on top-r11
   meets on top-r13 (placed WNS +54.2 ps over all paths), so the RTL change
   it would have needed was not made.
