@@ -8,12 +8,14 @@ Top Sign-off Run, Revision a (top-r13)
 ``signoff run signoff/titania_acl.toml -j 8`` (signoff 1.6d) on top-r13's
 final database, started by the release chain at 08:23 UTC on 2026-12-25,
 with the configuration of commit 82e62e6. Excerpts below are copied from
-its console output and reports (build/signoff/titania_acl-a/); the run had
-not ended when this record was first written, and the checks still running
-are listed in section 4.
+its console output, report.json and reports (build/signoff/titania_acl-a/).
+It ended ``SIGNOFF FAIL titania_acl-a (not signed off): 24 passed; failed:
+crossings, slack, clocks, electrical, record; open: levels; not
+applicable: frozen, antenna, rebuilt, faults`` about 57 minutes after it
+started; drc took 3,268 s of them.
 
-2. Checks reported so far
-=========================
+2. Checks
+=========
 
 =============  ==========  ==============================================
 Check          Result      Items
@@ -46,6 +48,13 @@ lvs            pass        7 of 7
 ir             pass        2 of 2
 routing        pass        6 of 6
 mutants        pass        2 of 2
+drc            pass        3 of 3: 0 violations; 771,492 markers in rules
+                           that stock blocks break too, not judged
+levels         open        0 of 1: the partition's run is OPEN (its rtl
+                           row)
+goals          pass        4 of 4 (probe throughput ratio 1.0)
+record         error       no row for titania_acl-a in runs/signoff.csv
+                           (a run with ``--record`` was started after it)
 antenna        n/a         the kit has no antenna rules
 =============  ==========  ==============================================
 
@@ -106,8 +115,26 @@ output register at 579.8 ps (690.8 ps less the period)::
                                            -1.7424   data arrival time
                                            -0.0614   slack (VIOLATED)
 
-4. Not yet reported at this record
-==================================
+4. Figures
+==========
 
-drc, levels, goals and the run's verdict; then the release chain's flat
-timing and four-state reset steps.
+Slack per mode and corner (ns; hold includes removal):
+
+=====  ======  ==========  ==========
+Mode   Corner  Setup       Hold
+=====  ======  ==========  ==========
+func   SS      -0.0614     -0.0016
+func   TT      +0.1712     -0.0063
+func   FF      +0.2563     -0.0207
+shift  SS      +3.7925     -0.0203
+shift  TT      +4.1156     -0.0206
+shift  FF      +4.2815     -0.0207
+=====  ======  ==========  ==========
+
+Setup TNS at func SS -2.108 ns over 75 of 11,100 endpoints. Clock arrival
+629.5 ps at SS (489.1 at TT, 408.9 at FF), skew 94.6 ps, port skew 46.5 ps,
+clock-pin slew 212.9 ps at TT. Static IR drop 2.17% (15.16 mV) against
+2.25%. Routing: 708,122 um of wire, 383,203 vias, 0 router violations
+(M2 217,155 um, M4 208,470, M3 123,203, M6 109,919, M5 46,427, M7 2,950).
+Power 521.52 mW at TT. Cells at all levels 196,363; the top's own
+synthesis 16,382 cells.

@@ -28,11 +28,13 @@ east third, the scan and test pins at the middle of the north edge.
 `signoff run` leaves one check open (rtl); a release rebuild from a clean
 clone (part-r2) gave the same figures. The top is routed to GDS (top-r13:
 0 router violations after 13 passes, 4 h 54 min of detailed routing) and
-its whole `signoff run` was started on it; the checks reported at this
-commit fail on setup (-61.4 ps at SS), hold (-20.7 ps at FF), removal in
-shift, clock-pin slew and pin slew, and pass LVS, routing, IR, equivalence,
-gate-level simulation and 17 more (runs/top_signoff.rst). Each failure
-stands in signoff/pending. The RTL is frozen at commit da2ffcc (see below).
+its whole `signoff run` ended SIGNOFF FAIL: 24 checks pass (DRC with 0
+violations, LVS, routing, IR at 2.17%, equivalence, gate-level simulation
+among them); setup (-61.4 ps at SS), hold (-20.7 ps at FF), removal in
+shift, clock-pin slew, pin slew and the record fail, levels is open on the
+partition's rtl row, and crossings failed on a configuration entry that
+commit b3bc2f2 corrects (runs/top_signoff.rst). Each failure stands in
+signoff/pending but the record, for which a run with `--record` was started. The RTL is frozen at commit da2ffcc (see below).
 
 ## Targets and measured results
 
@@ -85,7 +87,11 @@ does not run.
 | Top setup, func, SS (sign-off) | 0 | -61.4 ps, TNS -2,108 ps, 75 of 11,100 endpoints | top-r13 sign-off |
 | Top hold, func (sign-off) | 0 | SS -1.6 ps, TT -6.3 ps, FF -20.7 ps (16 endpoints) | top-r13 sign-off |
 | Top hold and removal, shift (sign-off) | 0 | hold as func; removal -20.3 ps at SS on rst_n to the synchronizer | top-r13 sign-off |
-| Top LVS, routing, IR, equivalence, gate-level simulation (sign-off) | pass | lvs 7 of 7, routing 6 of 6, ir 2 of 2, equiv 6 of 6, gatesim 22 of 22 | top-r13 sign-off |
+| Top setup, func, TT and FF; shift (sign-off) | 0 | +171.2 ps, +256.3 ps; shift +3,792.5 ps at SS | top-r13 sign-off |
+| Top DRC (sign-off deck) | 0 | 0 (771,492 markers of rules that stock blocks break, not judged) | top-r13 sign-off |
+| Top LVS, routing, equivalence, gate-level simulation (sign-off) | pass | lvs 7 of 7, routing 6 of 6 (708,122 um, 383,203 vias), equiv 6 of 6, gatesim 22 of 22 | top-r13 sign-off |
+| Top static IR drop (sign-off) | 2.25% | 2.17% (15.16 mV) | top-r13 sign-off |
+| Cells at all levels | about 208,000 | 196,363 | top-r13 sign-off |
 | Top clock-pin slew | 60 ps | 212.9 ps at TT (sign-off, 82 of 4,722 pins); 266.0 ps at SS (own check) | top-r13 |
 | Top pin slew | 320 ps | 4.09 ns on test_mode's unbuffered net; 68 pins over at SS | top-r13 sign-off |
 | Top static IR drop, final | 2.25% | VDD 1.47%, VSS 1.94% (own script, partitions at its estimate of 76.87 mW); sign-off ir passes | top-r13 |
