@@ -168,4 +168,7 @@ The release chain's steps after ``top_flow`` on top-r13's final database:
 * scan_flush on both final netlists passed: the partition's 4 chains of
   1,351 (5,404 scan flops) and the top's 36 chains (47,952 scan flops,
   1,627 shift cycles).
-* signoff_top: runs/top_signoff.rst.
+* signoff_top: runs/top_signoff.rst (SIGNOFF FAIL, 24 checks passed).
+* flat_timing failed on negative slack (runs/top_signoff.rst, section 5).
+* reset_xcheck passed: 600 cycles after release, 0 unknown values.
+* The chain's summary: ``release: 7 passed, 4 failed``.

@@ -138,3 +138,33 @@ clock-pin slew 212.9 ps at TT. Static IR drop 2.17% (15.16 mV) against
 (M2 217,155 um, M4 208,470, M3 123,203, M6 109,919, M5 46,427, M7 2,950).
 Power 521.52 mW at TT. Cells at all levels 196,363; the top's own
 synthesis 16,382 cells.
+
+5. Flat timing
+==============
+
+``make flat-timing`` (scripts/flat_timing.sh, sta on both final netlists
+with sign-off's extracted parasitics of each level, 274,265 leaf cells,
+about 3.5 minutes a run on 4 threads) failed on negative slack. Its
+summary (ps), from build/flat_timing/flat_timing.rpt::
+
+    Run           Setup WNS    Setup TNS   Hold WNS     Hold TNS   Bound. setup    Bound. hold  Seconds  Status
+    func_slow         -61.4      -2063.8      -32.0        -95.7           61.7          -10.5      207  violated
+    shift_slow       3798.8          0.0      -23.1        -44.2         3920.3            0.5      167  violated
+    func_fast         241.4          0.0      -25.7       -426.2          478.4          -25.4      205  violated
+    shift_fast       4297.6          0.0      -30.3       -110.7         4324.4          -12.0      168  violated
+
+The worst hold paths across the partition boundary at the fast corner,
+func (func_fast.rpt): partition result payload registers into the result
+lanes' entries, which the top's run against the partition's timing view
+did not show (its worst hold at FF, -20.7 ps, lies elsewhere)::
+
+    Slack (ps)  Startpoint                                                   Endpoint
+         -25.4  u_partition_6/u_result_queue/result_payload[15]$_SDFFE_PN0P_/QN u_spine_return/g_lane[6].u_result_buffer/g_entry[3].payload[9]$_
+         -23.9  u_partition_6/u_result_queue/result_payload[14]$_SDFFE_PN0P_/QN u_spine_return/g_lane[6].u_result_buffer/g_entry[3].payload[8]$_
+         -12.0  u_partition_1/u_cache_scrubber/sweep_generation[3]$_SDFFE_PN0P_/QN u_spine_return/config_sweep_gen_return[7]$_SDFF_PN0_/D
+         -11.4  u_partition_6/u_result_queue/result_payload[6]$_SDFFE_PN0P_/QN u_spine_return/g_lane[6].u_result_buffer/g_entry[3].payload[0]$_D
+         -10.5  u_partition_6/u_result_queue/result_payload[7]$_SDFFE_PN0P_/QN u_spine_return/g_lane[6].u_result_buffer/g_entry[3].payload[1]$_D
+         -10.5  u_partition_2/u_result_queue/result_payload[6]$_SDFFE_PN0P_/QN u_spine_return/g_lane[2].u_result_buffer/g_entry[2].payload[0]$_D
+
+Inside each partition the flat run reads setup +378.9 ps and hold +15.4 ps
+at the fast corner, the same for all eight.

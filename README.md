@@ -99,6 +99,8 @@ does not run.
 | Top clock skew, insertion | none set | 94.6 ps, 583.0 to 677.6 ps; port registers 592.2 to 647.2 ps (spread 54.9 ps) | top-r13 |
 | Top channels, aspect, pin sides | 10 um, 2.07 | 9.984 to 10.000 um, 2.065, all pins on their sides | top-r13 |
 | Top scan flush (final netlists) | every chain | 36 chains pass (1,627 shift cycles) | top-r13 |
+| Flat timing, func (own script) | 0 | setup -61.4 ps at SS; hold -32.0 ps at SS, -25.7 ps at FF; boundary hold -25.4 ps | top-r13 with part-r2 |
+| Four-state reset run | no unknown control output | 600 cycles after release, 0 unknown values | top-r13 release chain |
 | Top global route with the lanes 6 um apart (this commit's spine_place.tcl) | no overflow | 0 overflow in 8 min 50 s; setup -27.5 ps, hold +15.0 ps at the flow's estimate | top-x2 (trial) |
 
 ## Closed and open
@@ -138,19 +140,23 @@ Open, each in signoff/pending where sign-off or an own check measures it:
   either stopped on scan enable pins without an access point (DRT-1231) or,
   with pin access run again, left 12,503 violations after its first pass
   (header of eco.tcl). `make signoff` ends the top at `top-final`.
-- `make signoff` has not run end to end in one go. Its partition steps ran
-  on a clean clone (part-r2); its top steps ran in the same clone across
-  two sessions (top-r13), the router started again from the kept
-  global-route database. Its top sign-off, flat timing and four-state
-  reset steps were still running at this commit.
+- `make signoff` has not run end to end in one go. Its steps ran on one
+  clean clone across two sessions (part-r2, top-r13), the router started
+  again from the kept global-route database: `release: 7 passed, 4
+  failed` (partition_final_check, top_final_check, signoff_top,
+  flat_timing failed; partition and top flows, partition sign-off, both IR
+  steps, scan flush and the four-state reset run passed).
 - The top's hold at global route: the flow's repair met it, but on top-r12
   scan links in the update engine missed by up to 56.5 ps at global route
   after the tree stage had met them, and the cause of that difference was
   not traced.
 - Revision b beyond placement. Its bump file still carries the 818 um
   outline in its header.
-- scripts/flat_timing.sh has run only on earlier development data; it waits
-  for the top's sign-off run to end.
+- Flat timing (scripts/flat_timing.sh on sign-off data of top-r13 and
+  part-r2) fails: func setup -61.4 ps at SS, hold -32.0 ps at SS and -25.7
+  ps at FF; across the partition boundary hold -25.4 ps at FF on result
+  payload paths into the result lanes, which the top's run with the
+  partition's view did not show (runs/top_signoff.rst, section 5).
 - The generation to sweep_clear path that missed by 77.5 ps on top-r11
   meets on top-r13 (placed WNS +54.2 ps over all paths), so the RTL change
   it would have needed was not made.
