@@ -38,6 +38,7 @@ top-r13     top        a    global rt.  +0.1       flow est.   +15.0       0    
 top-r13     top        a    routed      -61.4      -2,108      -20.7       0         0      27,289 cells
 top-x1      top        a    tree        -122.0     flow est.   -211.9      stopped   n/a    7,269 hold buf.
 top-x2      top        a    global rt.  -27.5      flow est.   +15.0       0         n/a    5,052+260 hold
+top-x2      top        a    det. route  n/a        n/a         n/a         n/a       2,035  pass 3, stopped
 ci-5b5c0ea  both       a    CI          n/a        n/a         n/a         n/a       n/a    9 of 9 pass
 ==========  =========  ===  ==========  =========  ==========  ==========  ========  =====  ==============
 

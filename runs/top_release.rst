@@ -125,7 +125,10 @@ Two trials from top-r13's floorplan, in scratch folders on 6 threads:
   on top-r13), 260 hold buffers, hold +15.0 ps, setup -27.5 ps at the
   flow's estimate (41 endpoints from the descriptor input's
   ``head_partition`` to the partitions' ``config_tuple``; top-r13 +0.1 ps).
-  Its detailed route was started on 6 threads; see the run table.
+  Its detailed route on 6 threads left 13,872, 3,239 and 2,035 violations
+  after its first three passes (21 min 36 s, 35 min 57 s, 24 min 21 s;
+  top-r13 on 8 threads: 16,563, 4,791, 3,326) and was stopped in its
+  fourth, to free the cores for the sign-off record run and CI.
 
 5. Top ECO stage
 ================
