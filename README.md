@@ -134,7 +134,10 @@ Open, each in signoff/pending where sign-off or an own check measures it:
   spine_place.tcl gave every result lane the same target. This commit sets
   the lanes 6 um apart; its trial (top-x2) routed globally with no
   overflow in half the time, but with setup -27.5 ps at the flow's
-  estimate (+0.1 ps on top-r13) and 5,052 hold buffers at the tree stage.
+  estimate (+0.1 ps on top-r13) and 5,052 hold buffers at the tree stage;
+  its router left 2,035 violations after three passes (top-r13: 3,326) and
+  was stopped. `make signoff` at this commit rebuilds the top from
+  placement with the lanes apart; that build has not been run.
 - The top's ECO stage (`make top-eco`, flow/titania_acl/eco.tcl) does not
   work yet: in three trials on a copy of the routed partition the router
   either stopped on scan enable pins without an access point (DRT-1231) or,
