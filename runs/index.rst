@@ -40,6 +40,7 @@ top-x1      top        a    tree        -122.0     flow est.   -211.9      stopp
 top-x2      top        a    global rt.  -27.5      flow est.   +15.0       0         n/a    5,052+260 hold
 top-x2      top        a    det. route  n/a        n/a         n/a         n/a       2,035  pass 3, stopped
 ci-5b5c0ea  both       a    CI          n/a        n/a         n/a         n/a       n/a    9 of 9 pass
+ci-a7a9149  both       a    CI          n/a        n/a         n/a         n/a       n/a    9 of 9 pass
 ==========  =========  ===  ==========  =========  ==========  ==========  ========  =====  ==============
 
 part-r1 is the release build of the partition on the RTL of da2ffcc; its
@@ -76,7 +77,7 @@ threads in scratch folders (section 4 there); top-x1's WNS is the tree
 stage's before repair and its hold the worst miss before repair. top-x2's
 spine_place.tcl is that of the commit after 5b5c0ea. ci-5b5c0ea is
 ``.ci/run`` on a clean clone of commit 5b5c0ea with an empty HOME on 6
-threads: 9 of 9 steps passed.
+threads: 9 of 9 steps passed; ci-a7a9149 the same on commit a7a9149.
 
 part-p1 to part-p6 ran on RTL snapshots of the day's work before the
 committed partition RTL of 31f92ca; ci-63c7ef5 is the CI flow on a clean

@@ -50,10 +50,9 @@ passed, about 25 minutes). Top figures come from run top-r13, the release steps 
 a clean clone of commit 79197d8 with the RTL of da2ffcc, on part-r2's
 views; its top flow differs from this commit's in the result lanes' placement
 rule of spine_place.tcl, whose trial is top-x2, and in files that no stage
-reads (runs/top_release.rst). `.ci/run` on a clean clone of commit 5b5c0ea with an empty HOME
-(ci-5b5c0ea) passed 9 of 9 steps in about 23 minutes; the commits after it
-change README.md, runs/ and flow/titania_acl/spine_place.tcl, which CI
-does not run.
+reads (runs/top_release.rst). `.ci/run` on a clean clone of commit a7a9149 with an empty HOME
+(ci-a7a9149) passed 9 of 9 steps in about 27 minutes; the commits after it
+change only README.md and runs/.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
