@@ -18,3 +18,24 @@ acl_partition-a,setup_slack_ns,0.008358
 acl_partition-a,synth_cells,24333
 acl_partition-a,timed_endpoints,24100
 acl_partition-a,wire_length_um,265862
+titania_acl-a,bench_hit_cycles_per_kilo,1000
+titania_acl-a,bench_hit_latency_cycles,8
+titania_acl-a,bench_init_cycles,264
+titania_acl-a,bench_probe16_latency_cycles,41
+titania_acl-a,bench_probe_cycles_per_kilo,2000
+titania_acl-a,bench_random_probe_cycles_per_kilo,2378
+titania_acl-a,bench_tuple_slots,16
+titania_acl-a,cell_area_um2,3987.63
+titania_acl-a,core_area_um2,321118
+titania_acl-a,die_area_um2,323896
+titania_acl-a,excepted_endpoints,6
+titania_acl-a,exceptions,6
+titania_acl-a,hold_slack_ns,-0.020732
+titania_acl-a,max_delays_ns,1.111
+titania_acl-a,period_ns,1.111
+titania_acl-a,power_mw,521.525
+titania_acl-a,probe_throughput_ratio,1
+titania_acl-a,setup_slack_ns,-0.061364
+titania_acl-a,synth_cells,16382
+titania_acl-a,timed_endpoints,22343
+titania_acl-a,wire_length_um,708122

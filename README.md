@@ -28,13 +28,13 @@ east third, the scan and test pins at the middle of the north edge.
 `signoff run` leaves one check open (rtl); a release rebuild from a clean
 clone (part-r2) gave the same figures. The top is routed to GDS (top-r13:
 0 router violations after 13 passes, 4 h 54 min of detailed routing) and
-its whole `signoff run` ended SIGNOFF FAIL: 24 checks pass (DRC with 0
-violations, LVS, routing, IR at 2.17%, equivalence, gate-level simulation
-among them); setup (-61.4 ps at SS), hold (-20.7 ps at FF), removal in
-shift, clock-pin slew, pin slew and the record fail, levels is open on the
-partition's rtl row, and crossings failed on a configuration entry that
-commit b3bc2f2 corrects (runs/top_signoff.rst). Each failure stands in
-signoff/pending but the record, for which a run with `--record` was started. The RTL is frozen at commit da2ffcc (see below).
+its whole `signoff run` ends SIGNOFF OPEN (the second run, with
+`--record`): 25 checks pass, among them DRC with 0 violations, LVS,
+routing, IR at 2.17%, crossings, equivalence and gate-level simulation;
+slack (setup -61.4 ps at SS, hold -20.7 ps at FF, removal in shift),
+clocks (clock-pin slew) and electrical (pin slew) fail and stand in
+signoff/pending, and levels is open on the partition's rtl row
+(runs/top_signoff.rst). The RTL is frozen at commit da2ffcc (see below).
 
 ## Targets and measured results
 
@@ -113,7 +113,9 @@ partition's whole sign-off run but one check, the top's clock trunk and
 tree with leaf balancing, a top global route without overflow, own checks
 (final targets, scan flush, flat timing, four-state reset run), `make
 signoff` with stages keyed by content, its partition steps on a clean clone
-(part-r2).
+(part-r2), the top routed to GDS with 0 router violations and its whole
+sign-off run (top-r13, SIGNOFF OPEN), scan flush of all 36 chains on both
+final netlists, flat timing and the four-state reset run on sign-off data.
 
 Open, each in signoff/pending where sign-off or an own check measures it:
 
@@ -212,4 +214,4 @@ Results go to `build/`.
 | scripts/ | own checks and CI steps |
 | signoff/ | sign-off configuration, locked limits, pending items |
 | doc/ | specifications, design review record, integration notes |
-| runs/ | run table, run records, layout picture |
+| runs/ | run table, run records, layout pictures, signoff.csv (figures written by `signoff run --record`) |
