@@ -96,7 +96,7 @@ data nets beside them. The global-route database holds 918 cells in the
 13 x 13 um square at x 450 to 463 um, y 192 to 205 um, covering 164.2 of
 its 169 um2: all 32 entry clock gates of the eight result lanes
 (ICGx4), 97 BUFx12 of their gated trees, 228 scan flops and 134 BUFx2
-hold buffers. At the tree stage the 13 um bin there was 83% covered, the
+(hold or repair buffers; not told apart). At the tree stage the 13 um bin there was 83% covered, the
 most of any bin in the top. The cause is spine_place.tcl: every result
 lane's registers take the same target, the middle of the hop from the east
 end to the farthest copy of their partition pin, whatever partition they
