@@ -33,3 +33,8 @@ macro_mw.fakeram_256x128 = 5.0
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# outline at RTL freeze: 192 x 168 um, from 50% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 32257

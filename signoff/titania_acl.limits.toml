@@ -72,3 +72,8 @@ max = 9
 [[goal]]
 figure = "bench_probe16_latency_cycles"
 max = 42
+
+# outline at RTL freeze: 817.92 x 396 um, partitions at 50% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 323897
