@@ -114,7 +114,10 @@ export POST_CTS_TCL     = $(TOP_FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
 # Gate cloning copied the register root of the clock tree as if it were logic.
 export SKIP_GATE_CLONING = 1
-export SETUP_SLACK_MARGIN = 0
+# On top-r13 sign-off read setup 61 ps worse than the flow's estimate after
+# global route (-61.4 against +0.1 ps), on long spine wires that repair had
+# left to BUFx2 and BUFx3. Repair aims 40 ps above zero.
+export SETUP_SLACK_MARGIN = 40
 # The tree's own settings are in pre_cts.tcl, so that changing them reruns
 # the flow from the tree on.
 export PRE_CTS_TCL      = $(TOP_FLOW_DIR)/pre_cts.tcl

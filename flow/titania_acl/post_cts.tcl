@@ -60,14 +60,64 @@ proc pins_mean {pins} {
   return [expr {$total / [llength $pins]}]
 }
 
+# sta::pin_location gives metres
+proc pins_centre {pins} {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [sta::pin_location $pin] pin_x pin_y
+    set x [expr {$x + $pin_x}]
+    set y [expr {$y + $pin_y}]
+  }
+  set count [llength $pins]
+  return [list [expr {1e6 * $x / $count}] [expr {1e6 * $y / $count}]]
+}
+
+# Input pins of the delay chain's first buffer, or the loads themselves
+proc chain_head {pins} {
+  set net    [get_nets -of_objects [lindex $pins 0]]
+  set driver [get_pins -of_objects $net -filter "direction==output"]
+  set head   $pins
+  while {[llength $driver] == 1 &&
+         [string match clock_leaf_delay_* [get_full_name [get_cells -of_objects $driver]]]} {
+    set head   [get_pins [get_full_name [get_cells -of_objects $driver]]/A]
+    set net    [get_nets -of_objects $head]
+    set driver [get_pins -of_objects $net -filter "direction==output"]
+  }
+  return $head
+}
+
+# The buffer next to the loads is as strong as the tree's leaf buffers, so
+# the loads keep the tree's slew. Further buffers go ahead of the chain,
+# where each drives one input.
 set ::leaf_delay_count 0
 proc delay_loads {pins count} {
-  set cell [expr {[llength $pins] > 32 ? "BUFx8_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+  lassign [pins_centre $pins] x y
   for {set index 0} {$index < $count} {incr index} {
+    set head [chain_head $pins]
+    set cell [expr {$head eq $pins ? "BUFx12_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
     set name clock_leaf_delay_$::leaf_delay_count
-    insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name $name -net_name $name
+    insert_buffer -buffer_cell $cell -load_pins $head -location [list $x $y] \
+      -buffer_name $name -net_name $name
     incr ::leaf_delay_count
   }
+}
+
+# Delaying a group's clock takes the same time from every path that it
+# launches. A group whose registers launch a path with less than the guard
+# of setup slack is delayed only as far as that slack allows, so that the
+# retirement entries stay on time for their read into verdict_data.
+proc launch_slack {pins} {
+  set worst 1e9
+  foreach pin $pins {
+    foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction==output"] {
+      set slack [get_property $output slack_max]
+      if {$slack ne "INF" && $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
 }
 
 # Target: the arrival below which three quarters of the registers lie
@@ -85,6 +135,10 @@ proc balance_leaves {pass} {
     dict for {net pins} [leaf_groups] {
       set count [expr {int(round(($target - [pins_mean $pins]) / $::leaf_step))}]
       if {$count > 0} {
+        set room [expr {int(floor(([launch_slack $pins] - $::launch_guard) / $::leaf_step))}]
+        set count [expr {min($count, max($room, 0))}]
+      }
+      if {$count > 0} {
         delay_loads $pins $count
         incr delayed
       }
@@ -97,7 +151,8 @@ proc balance_leaves {pass} {
     }
   }
 }
-set ::leaf_step 30.0
+set ::leaf_step    30.0
+set ::launch_guard 40.0
 balance_leaves 0
 
 set taps [get_cells clock_trunk_tap_*]
@@ -165,12 +220,15 @@ for {set round 0} {$round < 40} {incr round} {
     break
   }
   if {$difference > 0} {
-    set loads [get_pins {clock_trunk_west/A clock_trunk_east/A}]
+    set loads {clock_trunk_west/A clock_trunk_east/A}
   } else {
-    set loads [get_pins clock_register_root/A]
+    set loads {clock_register_root/A}
   }
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads \
-    -buffer_name clock_balance_$round -net_name clock_balance_$round
+  foreach load $loads {
+    set name clock_balance_${round}_[lindex [split $load _/] 2]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $load] \
+      -buffer_name $name -net_name $name
+  }
   estimate_parasitics -placement
   incr trunk_delays
 }
@@ -183,6 +241,309 @@ utl::info FLW 182 [format "Registers at %.1f ps, partitions' flops at %.1f ps (i
 balance_leaves 1
 read_flow_constraints
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Scan chains by clock arrival
+# ----------------------------------------------------------------------------
+
+# Stitched by location after global placement, a chain crosses from one
+# clock group to another at nearly every turn, and each link whose capture
+# clock arrives later than its launch needs hold buffers: top-x2's tree stage
+# found 2,769 hold misses down to -106 ps, most on such links, and added
+# 5,052 buffers. Each chain keeps its flops, but is walked again by leaf
+# clock net, from the latest group to the earliest and, inside a group, from
+# the latest flop to the earliest, so that a link captures no later than it
+# launches, give or take 2 ps.
+set block      [ord::get_db_block]
+set dbu        [$block getDbUnitsPerMicron]
+set scan_slack 2.0
+
+set arrivals [dict create]
+foreach pin [all_registers -clock_pins] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  dict set arrivals [$inst getName] [get_property $pin arrival_max_rise]
+}
+
+# Each chain's flops in order, walked from scan_in through the SI links and
+# any buffers on them. The buffers passed on the way are kept in
+# ::link_buffers, so that those left driving nothing can be removed.
+set ::link_buffers {}
+proc next_flop {net} {
+  set queue [list $net]
+  set found {}
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend found $inst
+      } elseif {[regexp {^(BUF|HB)} $master]} {
+        lappend ::link_buffers $inst
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend queue $output
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set chains [dict create]
+for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set flops {}
+  while {[llength [set next [next_flop $net]]] == 1} {
+    lappend flops [$next getName]
+    set net [[$next findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+  }
+  if {[llength $next] > 1} {
+    utl::error FLW 224 "Chain $chain forks after [llength $flops] flops"
+  }
+  if {[llength $flops]} {
+    dict set chains $chain $flops
+  }
+}
+
+proc net_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT"} {
+      incr loads
+    }
+  }
+  return [expr {$loads + [llength [$net getBTerms]]}]
+}
+
+# Buffer at x, y (dbu) from net input to a new net
+proc scan_buffer {name input x y} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+  set inst   [odb::dbInst_create $block $master $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block ${name}_net]
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+dict for {chain names} $chains {
+  set scan_in  [$block findBTerm "scan_in\[$chain\]"]
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+
+  # The chain starts behind scan_in's port buffer, where there is one.
+  set start [$scan_in getNet]
+  set loads {}
+  foreach iterm [$start getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+    set start [[[lindex $loads 0] findITerm Y] getNet]
+  }
+  set box [$scan_in getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+  # Flops by leaf clock net, each group in order of falling arrival
+  set groups [dict create]
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![dict exists $arrivals $name]} {
+      utl::error FLW 221 "Scan flop $name of chain $chain has no clock arrival"
+    }
+    set cell [$inst getBBox]
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] [list $inst \
+      [dict get $arrivals $name] [expr {([$cell xMin] + [$cell xMax]) / 2}] \
+      [expr {([$cell yMin] + [$cell yMax]) / 2}]]
+    [$inst findITerm SI] disconnect
+  }
+  set clusters {}
+  dict for {net flops} $groups {
+    set flops [lsort -real -decreasing -index 1 $flops]
+    set total 0.0
+    set cluster_x 0
+    set cluster_y 0
+    foreach flop $flops {
+      lassign $flop - arrival flop_x flop_y
+      set total [expr {$total + $arrival}]
+      incr cluster_x $flop_x
+      incr cluster_y $flop_y
+    }
+    set count [llength $flops]
+    lappend clusters [list $flops [expr {$total / $count}] [expr {$cluster_x / $count}] \
+      [expr {$cluster_y / $count}]]
+  }
+
+  # From the latest group on, the nearest group that arrives no later than
+  # the last flop taken, or else the latest group left
+  set ordered {}
+  set last inf
+  while {[llength $clusters]} {
+    set best -1
+    set best_distance inf
+    set latest 0
+    set index 0
+    foreach cluster $clusters {
+      lassign $cluster - mean cluster_x cluster_y
+      if {$mean > [lindex $clusters $latest 1]} {
+        set latest $index
+      }
+      set distance [expr {abs($cluster_x - $x) + abs($cluster_y - $y)}]
+      if {$mean <= $last + $scan_slack && $distance < $best_distance} {
+        set best_distance $distance
+        set best $index
+      }
+      incr index
+    }
+    if {$best < 0} {
+      set best $latest
+    }
+    foreach flop [lindex $clusters $best 0] {
+      lassign $flop inst last x y
+      lappend ordered $inst
+    }
+    set clusters [lreplace $clusters $best $best]
+  }
+  set steps [dict size $groups]
+
+  set net $start
+  set index 0
+  foreach inst $ordered {
+    [$inst findITerm SI] connect $net
+    set output [$inst findITerm QN]
+    set net    [$output getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "scan_link_${chain}_$index"]
+      $output connect $net
+    }
+    puts $report [format "%d %5d %s" $chain $index [$inst getName]]
+    incr index
+  }
+
+  # scan_out gets a buffer of its own beside the pin.
+  $scan_out disconnect
+  set box [$scan_out getBBox]
+  set output [scan_buffer scan_out_buffer_$chain $net \
+    [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMin] - round(2 * $dbu)}]]
+  $scan_out connect $output
+  puts $report [format "%d length %d inversions %d" $chain $index $index]
+  utl::info FLW 222 "Chain $chain: $index flops in $steps leaf groups"
+}
+close $report
+
+# Buffers of the old links left driving nothing
+set removed 1
+set swept   0
+set candidates [lsort -unique $::link_buffers]
+while {$removed} {
+  set removed 0
+  set kept {}
+  foreach inst $candidates {
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [net_loads $output] == 0} {
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      incr removed
+      incr swept
+    } else {
+      lappend kept $inst
+    }
+  }
+  set candidates $kept
+}
+utl::info FLW 223 "$swept unloaded buffers removed after restitching"
+estimate_parasitics -placement
+repair_design
+
+# ----------------------------------------------------------------------------
+# Clock-pin slew
+# ----------------------------------------------------------------------------
+
+# Sign-off allows 60 ps at a clock pin, and the tree builder works to the
+# buffers' own Liberty limit. Every clock buffer that drives a pin above
+# 50 ps at SS goes one size up. Where the largest size still does, the pins
+# over the limit get a buffer of their own at their centre. The 10 ps left
+# are for routing.
+# Nets of the register tree, from the clock pins up to the root
+proc clock_nets {} {
+  set nets [dict create]
+  set queue [get_nets -of_objects [all_registers -clock_pins]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    set name [get_full_name $net]
+    if {[dict exists $nets $name]} {
+      continue
+    }
+    dict set nets $name $net
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set cell [get_cells -of_objects $driver]
+    if {[get_property $cell is_hierarchical] || [string match acl_partition [get_property $cell ref_name]]} {
+      continue
+    }
+    foreach input [get_pins -of_objects $cell -filter "direction==input"] {
+      if {[sta::is_clock $input]} {
+        lappend queue [get_nets -of_objects $input]
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+set slew_limit 50.0
+set sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+           BUFx24_ASAP7_75t_L}
+set slew_buffers 0
+for {set round 0} {$round < 5} {incr round} {
+  estimate_parasitics -placement
+  set changed 0
+  foreach net [clock_nets] {
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set over {}
+    foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+      if {[get_property $pin slew_max] > $slew_limit} {
+        lappend over $pin
+      }
+    }
+    if {![llength $over]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$driver instance]]
+    set size [lsearch -exact $sizes [[$inst getMaster] getName]]
+    if {$size >= 0 && $size < [llength $sizes] - 1} {
+      $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$size + 1}]]]
+    } else {
+      lassign [pins_centre $over] x y
+      set name clock_slew_$slew_buffers
+      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $over -location [list $x $y] \
+        -buffer_name $name -net_name $name
+      incr slew_buffers
+    }
+    incr changed
+  }
+  utl::info FLW 225 "Clock slew round $round: $changed nets changed, $slew_buffers buffers added"
+  if {!$changed} {
+    break
+  }
+}
 
 # Hold repair along the scan links needed more than the default fifth of the
 # instances in buffers (RSZ-0060 at 7,127 on an early trial).
