@@ -149,12 +149,11 @@ top-image:
 
 # Targets that sign-off does not measure, on the final database: SLVT share,
 # channels, aspect ratio, orientation, pin sides, port-register insertion
-# delay and clock-pin slew. TOP_PORT_INSERTION is the specification's bound.
+# delay and clock-pin slew.
 TOP_FINAL_DB       ?= $(TOP_RESULTS)/6_final.odb
-TOP_PORT_INSERTION ?=
 .PHONY: top-final-check
 top-final-check:
 	cd $(TOP_ROOT) && FINAL_CHECK_LEVEL=top FINAL_CHECK_DB=$(TOP_FINAL_DB) \
 	  FINAL_CHECK_SDC=$(TOP_FLOW_SDC) FINAL_CHECK_PARTITION_LIB=$(TOP_PARTITION_LIB_SLOW) \
-	  FINAL_CHECK_PORT_INSERTION=$(TOP_PORT_INSERTION) REVISION=$(REVISION) \
+	  REVISION=$(REVISION) \
 	  $(TOP_OPENROAD) scripts/final_checks.tcl

@@ -26,12 +26,12 @@ if {$revision ni {a b}} {
 # ------------------------------------------------------------------------------
 
 # The partition's register skew is held to 10% of the 1111 ps period. The
-# maximum insertion delay at the top's port registers is fixed when the top's
-# tree is built and comes in as FINAL_CHECK_PORT_INSERTION.
-set port_insertion ""
-if {[info exists ::env(FINAL_CHECK_PORT_INSERTION)]} {
-  set port_insertion $::env(FINAL_CHECK_PORT_INSERTION)
-}
+# port budgets count from the mean clock arrival at the top's port registers,
+# and the chip clocks the parser and the action stage at that mean. A port
+# register away from the mean moves its paths against the neighbour by the
+# difference, which only the budgets' 30 ps setup uncertainty covers, so
+# every port register must lie within 30 ps of the mean.
+set port_insertion 30.0
 
 # Utilization in percent, revision a within 2 points of 50, revision b at
 # most 56. Widths in um, times in ps.
@@ -435,7 +435,7 @@ if {!$built} {
   if {$level eq "partition"} {
     judge 0 clock_skew_ps unbuilt <=$skew_limit
   } else {
-    judge 0 port_insertion_delay_max_ps unbuilt <=[expr {$port_limit eq "" ? "unset" : $port_limit}]
+    judge 0 port_insertion_delay_max_ps unbuilt <=mean+$port_limit
   }
 } else {
   lassign [clock_figures "$level registers" [insertion_delays $registers]] low high skew
@@ -448,20 +448,22 @@ if {!$built} {
     # purpose, so the skew over all the top's registers is a figure only.
     puts [format "info %-28s %10.1f" clock_skew_ps $skew]
     if {![llength $port_registers]} {
-      judge 0 port_insertion_delay_max_ps none <=[expr {$port_limit eq "" ? "unset" : $port_limit}]
+      judge 0 port_insertion_delay_max_ps none <=mean+$port_limit
       detail "no register found on the stream ports"
     } else {
       lassign [clock_figures "port registers" [insertion_delays $port_registers]] \
         port_low port_high port_skew
       puts [format "info %-28s %10.1f" port_insertion_delay_min_ps $port_low]
       puts [format "info %-28s %10.1f" port_skew_ps $port_skew]
-      if {$port_limit eq ""} {
-        judge 0 port_insertion_delay_max_ps [format %.1f $port_high] <=unset
-        detail "the maximum insertion delay of the port registers is not given"
-      } else {
-        judge [expr {$port_high <= $port_limit}] port_insertion_delay_max_ps \
-          [format %.1f $port_high] <=$port_limit
-      }
+      set port_delays [insertion_delays $port_registers]
+      set port_mean [expr {[tcl::mathop::+ {*}[lmap delay $port_delays {lindex $delay 0}]] /
+                           [llength $port_delays]}]
+      set port_bound [expr {$port_mean + $port_limit}]
+      puts [format "info %-28s %10.1f" port_insertion_delay_mean_ps $port_mean]
+      judge [expr {$port_high <= $port_bound}] port_insertion_delay_max_ps \
+        [format %.1f $port_high] <=[format %.1f $port_bound]
+      judge [expr {$port_low >= $port_mean - $port_limit}] port_insertion_delay_min_ps \
+        [format %.1f $port_low] >=[format %.1f [expr {$port_mean - $port_limit}]]
     }
   }
 }
