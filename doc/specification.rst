@@ -317,7 +317,11 @@ Port budgets are counted from the mean clock arrival at the port registers,
 that is the descriptor input and skid registers, the ``desc_ready`` register,
 the verdict output register and every register that ``verdict_ready``
 enables. These registers are on the same tree as the rest of the top, and
-their insertion delay and spread are published with each release.
+their insertion delay and spread are published with each release. The chip
+clocks the parser and the action stage at that mean, so a port register that
+arrives earlier or later moves its paths against the neighbour by the
+difference, which only the 30 ps setup uncertainty of the budgets covers.
+Every port register therefore lies within 30 ps of the mean.
 
 5.3 Scan
 --------
