@@ -55,6 +55,11 @@ export ADDER_MAP_FILE       =
 export ABC_AREA             = 0
 export ASAP7_USE_VT        ?= LVT RVT SLVT
 
+# Sign-off's rtl check pairs each RTL register with a flop of the layout. The
+# hook keeps the two kinds of register that synthesis otherwise recodes or
+# folds into constants.
+export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/synth_keep_registers.tcl
+
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
