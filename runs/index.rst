@@ -41,6 +41,7 @@ top-x2      top        a    global rt.  -27.5      flow est.   +15.0       0    
 top-x2      top        a    det. route  n/a        n/a         n/a         n/a       2,035  pass 3, stopped
 ci-5b5c0ea  both       a    CI          n/a        n/a         n/a         n/a       n/a    9 of 9 pass
 ci-a7a9149  both       a    CI          n/a        n/a         n/a         n/a       n/a    9 of 9 pass
+part-k1     partition  a    placement   +62.0      0           -8.5        n/a       n/a    48.42%
 ==========  =========  ===  ==========  =========  ==========  ==========  ========  =====  ==============
 
 part-r1 is the release build of the partition on the RTL of da2ffcc; its
@@ -79,6 +80,11 @@ spine_place.tcl is that of the commit after 5b5c0ea. ci-5b5c0ea is
 ``.ci/run`` on a clean clone of commit 5b5c0ea with an empty HOME on 6
 threads: 9 of 9 steps passed; ci-a7a9149 the same on commit a7a9149.
 
+part-k1 is the partition synthesized with the hook that keeps its flops'
+names and placed in the build folder on 3 threads (run record "Partition
+rtl check and flop names"). Sign-off's rtl check proves its placed database
+equal to the RTL.
+
 part-p1 to part-p6 ran on RTL snapshots of the day's work before the
 committed partition RTL of 31f92ca; ci-63c7ef5 is the CI flow on a clean
 clone of commit 63c7ef5. top-t1 and top-r9 used a stand-in partition
@@ -95,6 +101,7 @@ abstract of the planned 176 um outline. DRC is the router's count.
 * Top release run, result lane trials and ECO trials (top-r13, top-x1,
   top-x2); top sign-off excerpts (top-r13).
 * Top-level clock tree trials and the clock trunk (top-t2, top-t2k).
+* Partition rtl check and flop names (part-k1).
 
 fn-bb10316 is ``signoff run --only lock,design,bench,mutants`` at both
 levels on a clean clone of commit bb10316: eleven bench runs pass, and the
