@@ -55,7 +55,8 @@ PARTITION_SOURCE = $(PARTITION_FILES) $(PARTITION_ROOT)/designs/acl_partition.js
         partition-grt partition-route partition-final partition-eco partition-abstract
 
 partition-synth:
-	$(KEYED) $(PARTITION_KEYS)/synth.key $(PARTITION_RESULTS)/1_synth.odb $(PARTITION_SOURCE) -- \
+	$(KEYED) $(PARTITION_KEYS)/synth.key $(PARTITION_RESULTS)/1_synth.odb $(PARTITION_SOURCE) \
+	  $(PARTITION_HOOKS)/synth_keep_registers.tcl -- \
 	  $(PARTITION_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	$(PARTITION_OPENROAD) $(PARTITION_DIR)/scripts/count_cells.tcl
 
