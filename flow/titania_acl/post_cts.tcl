@@ -465,8 +465,6 @@ while {$removed} {
   set candidates $kept
 }
 utl::info FLW 223 "$swept unloaded buffers removed after restitching"
-estimate_parasitics -placement
-repair_design
 
 # ----------------------------------------------------------------------------
 # Clock-pin slew
@@ -544,6 +542,10 @@ for {set round 0} {$round < 5} {incr round} {
     break
   }
 }
+
+# The new links and scan_out buffers are repaired with the rest.
+estimate_parasitics -placement
+repair_design
 
 # Hold repair along the scan links needed more than the default fifth of the
 # instances in buffers (RSZ-0060 at 7,127 on an early trial).
