@@ -126,9 +126,9 @@ top-ir:
 
 # Supply feed points of the revision for sign-off, from its power grid
 TOP_BUMPS_FILE    = $(TOP_ROOT)/signoff/titania_acl_bumps_$(REVISION).toml
-top-bumps:
+top-bumps: top-floorplan
 	cd $(TOP_ROOT) && TOP_BUMPS_ODB=$(TOP_RESULTS)/2_floorplan.odb TOP_BUMPS_REVISION=$(REVISION) \
-	  TOP_BUMPS_OUT=$(TOP_BUMPS_FILE) $(TOP_OPENROAD) scripts/top_bumps.tcl
+	  TOP_BUMPS_CONFIG=$(TOP_CONFIG) TOP_BUMPS_OUT=$(TOP_BUMPS_FILE) $(TOP_OPENROAD) scripts/top_bumps.tcl
 
 top-early:
 	cd $(TOP_ROOT) && signoff run signoff/titania_acl.toml -D revision=$(REVISION) \

@@ -74,6 +74,29 @@ if {[info exists ::env(TOP_BUMPS_ODB)]} {
   set revision $::env(TOP_BUMPS_REVISION)
   set die      [[ord::get_db_block] getDieArea]
   set dbu      [[ord::get_db_block] getDbUnitsPerMicron]
+
+  # A floorplan left from an earlier outline would give the file that
+  # outline's grid, as the revision b file once had the 818 um one. The die
+  # must therefore be the outline of the revision's flow settings.
+  set outline [dict create]
+  set handle  [open $::env(TOP_BUMPS_CONFIG)]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*export\s+(TOP_WIDTH|TOP_HEIGHT)\s*\??=\s*(\S+)} $line -> key value]} {
+      dict set outline $key $value
+    }
+  }
+  close $handle
+  if {![dict exists $outline TOP_WIDTH] || ![dict exists $outline TOP_HEIGHT]} {
+    error "$::env(TOP_BUMPS_CONFIG) sets no TOP_WIDTH and TOP_HEIGHT"
+  }
+  if {[$die xMin] != 0 || [$die yMin] != 0
+      || [$die dx] != round([dict get $outline TOP_WIDTH] * $dbu)
+      || [$die dy] != round([dict get $outline TOP_HEIGHT] * $dbu)} {
+    error [format "%s is %.3f x %.3f um, revision %s is %s x %s um: rebuild its floorplan" \
+      $::env(TOP_BUMPS_ODB) [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}] \
+      $revision [dict get $outline TOP_WIDTH] [dict get $outline TOP_HEIGHT]]
+  }
+
   set handle   [open $::env(TOP_BUMPS_OUT) w]
   set rule     "# [string repeat = 76]"
   puts $handle $rule
