@@ -9,6 +9,7 @@ THREADS     ?= 4
 
 include flow/partition.mk
 include flow/top.mk
+include flow/handoff.mk
 
 .PHONY: all ci model model-test bench signoff clean-ci
 
