@@ -3,7 +3,7 @@
 # Sign-off configuration of the lookup partition
 # ==============================================================================
 
-include = "signoff/acl_partition.limits.toml"
+include = ["signoff/acl_partition.limits.toml", "signoff/acl_partition_$revision.toml"]
 design  = "designs/acl_partition.json"
 name    = "acl_partition-$revision"
 
@@ -18,6 +18,16 @@ revision = "a"
 synth = "build/flow/results/asap7/acl_partition/$revision/1_2_yosys.v"
 odb   = "build/flow/results/asap7/acl_partition/$revision/6_final.odb"
 gds   = "build/flow/results/asap7/acl_partition/$revision/6_final.gds"
+
+# The committed abstracts that the top is built and timed with must equal the
+# views of this build (make committed-views writes them).
+[[rebuilt]]
+committed = "views/$revision/acl_partition.lef"
+built     = "build/flow/results/asap7/acl_partition/$revision/acl_partition.lef"
+
+[[rebuilt]]
+committed = "views/$revision/acl_partition_*.lib"
+built     = "build/flow/results/asap7/acl_partition/$revision/acl_partition_*.lib"
 
 # ------------------------------------------------------------------------------
 # Modes

@@ -3,7 +3,8 @@
 # Sign-off configuration of the top level
 # ============================================================================
 
-include = ["signoff/titania_acl.limits.toml", "signoff/titania_acl_bumps_$revision.toml"]
+include = ["signoff/titania_acl.limits.toml", "signoff/titania_acl_$revision.toml",
+           "signoff/titania_acl_bumps_$revision.toml"]
 design  = "design.json"
 name    = "titania_acl-$revision"
 
@@ -45,6 +46,16 @@ name = "acl_partition"
 lef  = "$partition/acl_partition.lef"
 gds  = "$partition/6_final.gds"
 lib  = { slow = "$partition/acl_partition_slow.lib", typical = "$partition/acl_partition_typical.lib", fast = "$partition/acl_partition_fast.lib" }
+
+# The partition's committed abstracts equal the views that this top is built
+# and timed with.
+[[rebuilt]]
+committed = "views/$revision/acl_partition.lef"
+built     = "$partition/acl_partition.lef"
+
+[[rebuilt]]
+committed = "views/$revision/acl_partition_*.lib"
+built     = "$partition/acl_partition_*.lib"
 
 # ----------------------------------------------------------------------------
 # Scan and reset
