@@ -4,7 +4,7 @@
 # ============================================================================
 
 # Written by scripts/top_bumps.tcl (make top-bumps REVISION=b) from
-# the grid of the 818.00 x 384.12 um outline. Do not edit by hand.
+# the grid of the 817.92 x 384.12 um outline. Do not edit by hand.
 
 [power]
 sources.VDD = [
