@@ -41,6 +41,8 @@ top-x2      top        a    global rt.  -27.5      flow est.   +15.0       0    
 top-x2      top        a    det. route  n/a        n/a         n/a         n/a       2,035  pass 3, stopped
 ci-5b5c0ea  both       a    CI          n/a        n/a         n/a         n/a       n/a    9 of 9 pass
 ci-a7a9149  both       a    CI          n/a        n/a         n/a         n/a       n/a    9 of 9 pass
+part-b1     partition  b    placement   +28.3      0           -1.4        n/a       n/a    50.0%
+top-b1      top        b    placement   +42.9      0           +21.9       n/a       n/a    19,470 cells
 ==========  =========  ===  ==========  =========  ==========  ==========  ========  =====  ==============
 
 part-r1 is the release build of the partition on the RTL of da2ffcc; its
@@ -79,6 +81,11 @@ spine_place.tcl is that of the commit after 5b5c0ea. ci-5b5c0ea is
 ``.ci/run`` on a clean clone of commit 5b5c0ea with an empty HOME on 6
 threads: 9 of 9 steps passed; ci-a7a9149 the same on commit a7a9149.
 
+part-b1 and top-b1 are revision b's trials to placement on 4 threads, the
+top on part-b1's placed views (record "Revision b Trials to Placement").
+Their hold is at ideal clocks, and the top's area is its own cell count at
+placement.
+
 part-p1 to part-p6 ran on RTL snapshots of the day's work before the
 committed partition RTL of 31f92ca; ci-63c7ef5 is the CI flow on a clean
 clone of commit 63c7ef5. top-t1 and top-r9 used a stand-in partition
@@ -95,6 +102,7 @@ abstract of the planned 176 um outline. DRC is the router's count.
 * Top release run, result lane trials and ECO trials (top-r13, top-x1,
   top-x2); top sign-off excerpts (top-r13).
 * Top-level clock tree trials and the clock trunk (top-t2, top-t2k).
+* Revision b trials to placement (part-b1, top-b1).
 
 fn-bb10316 is ``signoff run --only lock,design,bench,mutants`` at both
 levels on a clean clone of commit bb10316: eleven bench runs pass, and the

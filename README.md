@@ -154,8 +154,11 @@ Open, each in signoff/pending where sign-off or an own check measures it:
   scan links in the update engine missed by up to 56.5 ps at global route
   after the tree stage had met them, and the cause of that difference was
   not traced.
-- Revision b beyond placement. Its bump file still carries the 818 um
-  outline in its header.
+- Revision b beyond placement. Its partition and top were placed as trials
+  (part-b1, top-b1: partition utilization 50.0%, top setup +42.9 ps at
+  placement, pin check against revision a passed), and its committed
+  abstracts and pin tables come from those placed databases until its
+  release build (`make committed-views REVISION=b`).
 - Flat timing (scripts/flat_timing.sh on sign-off data of top-r13 and
   part-r2) fails: func setup -61.4 ps at SS, hold -32.0 ps at SS and -25.7
   ps at FF; across the partition boundary hold -25.4 ps at FF on result
@@ -197,6 +200,12 @@ the project's own scripts, and ends with `release: N passed, N failed`.
 Own scripts: `make partition-final-check`, `top-final-check`, `scan-flush`,
 `flat-timing` and `reset-xcheck` (Icarus Verilog 13 or later).
 
+Hand-off: `make handoff REVISION=a` (or `b`) writes the hand-off views of
+both levels from their final databases into `build/handoff/`; `make
+committed-views` rewrites the committed partition abstracts (`views/`) and
+pin tables (`doc/pins/`), and `make pin-check REVISION=b` holds revision b's
+west, east and south pins to revision a's.
+
 Flow targets: `make partition-synth|partition-floorplan|partition-place|
 partition-cts|partition-route|partition-final|partition-views` and
 `make top-synth|top-floorplan|top-place|...`, each with `REVISION=a` or `b`.
@@ -213,5 +222,6 @@ Results go to `build/`.
 | flow/ | flow settings and hooks per level and revision |
 | scripts/ | own checks and CI steps |
 | signoff/ | sign-off configuration, locked limits, pending items |
-| doc/ | specifications, design review record, integration notes |
+| doc/ | specifications, design review record, integration notes, pin tables (doc/pins/, generated) |
+| views/ | partition abstract LEF and Liberty of each revision (generated, held to the build by sign-off) |
 | runs/ | run table, run records, layout pictures, signoff.csv (figures written by `signoff run --record`) |
