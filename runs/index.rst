@@ -42,6 +42,8 @@ top-x2      top        a    det. route  n/a        n/a         n/a         n/a  
 ci-5b5c0ea  both       a    CI          n/a        n/a         n/a         n/a       n/a    9 of 9 pass
 ci-a7a9149  both       a    CI          n/a        n/a         n/a         n/a       n/a    9 of 9 pass
 part-k1     partition  a    placement   +62.0      0           -8.5        n/a       n/a    48.42%
+part-b1     partition  b    placement   +28.3      0           -1.4        n/a       n/a    50.0%
+top-b1      top        b    placement   +42.9      0           +21.9       n/a       n/a    19,470 cells
 ==========  =========  ===  ==========  =========  ==========  ==========  ========  =====  ==============
 
 part-r1 is the release build of the partition on the RTL of da2ffcc; its
@@ -85,6 +87,11 @@ names and placed in the build folder on 3 threads (run record "Partition
 rtl check and flop names"). Sign-off's rtl check proves its placed database
 equal to the RTL.
 
+part-b1 and top-b1 are revision b's trials to placement on 4 threads, the
+top on part-b1's placed views (record "Revision b Trials to Placement").
+Their hold is at ideal clocks, and the top's area is its own cell count at
+placement.
+
 part-p1 to part-p6 ran on RTL snapshots of the day's work before the
 committed partition RTL of 31f92ca; ci-63c7ef5 is the CI flow on a clean
 clone of commit 63c7ef5. top-t1 and top-r9 used a stand-in partition
@@ -102,6 +109,7 @@ abstract of the planned 176 um outline. DRC is the router's count.
   top-x2); top sign-off excerpts (top-r13).
 * Top-level clock tree trials and the clock trunk (top-t2, top-t2k).
 * Partition rtl check and flop names (part-k1).
+* Revision b trials to placement (part-b1, top-b1).
 
 fn-bb10316 is ``signoff run --only lock,design,bench,mutants`` at both
 levels on a clean clone of commit bb10316: eleven bench runs pass, and the
