@@ -510,6 +510,8 @@ set slew_buffers 0
 for {set round 0} {$round < 5} {incr round} {
   estimate_parasitics -placement
   set changed 0
+  set resized {}
+  set split {}
   foreach net [clock_nets] {
     set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
     if {[llength $driver] != 1} {
@@ -527,15 +529,25 @@ for {set round 0} {$round < 5} {incr round} {
     set inst [sta::sta_to_db_inst [$driver instance]]
     set size [lsearch -exact $sizes [[$inst getMaster] getName]]
     if {$size >= 0 && $size < [llength $sizes] - 1} {
-      $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$size + 1}]]]
+      lappend resized [list $inst [lindex $sizes [expr {$size + 1}]]]
     } else {
-      lassign [pins_centre $over] x y
-      set name clock_slew_$slew_buffers
-      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $over -location [list $x $y] \
-        -buffer_name $name -net_name $name
-      incr slew_buffers
+      lappend split $over
     }
     incr changed
+  }
+
+  # Buffers first, since insert_buffer refuses to run on parasitics that a
+  # master swap has left stale (EST-0104).
+  foreach over $split {
+    lassign [pins_centre $over] x y
+    set name clock_slew_$slew_buffers
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $over -location [list $x $y] \
+      -buffer_name $name -net_name $name
+    incr slew_buffers
+  }
+  foreach entry $resized {
+    lassign $entry inst master
+    $inst swapMaster [[ord::get_db] findMaster $master]
   }
   utl::info FLW 225 "Clock slew round $round: $changed nets changed, $slew_buffers buffers added"
   if {!$changed} {
