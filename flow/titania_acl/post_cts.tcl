@@ -507,9 +507,10 @@ set slew_limit 50.0
 set sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
            BUFx24_ASAP7_75t_L}
 set slew_buffers 0
-for {set round 0} {$round < 5} {incr round} {
+for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
   set changed 0
+  set over_pins 0
   set resized {}
   set split {}
   foreach net [clock_nets] {
@@ -531,15 +532,21 @@ for {set round 0} {$round < 5} {incr round} {
     if {$size >= 0 && $size < [llength $sizes] - 1} {
       lappend resized [list $inst [lindex $sizes [expr {$size + 1}]]]
     } else {
-      lappend split $over
+      lappend split [list $driver $over]
     }
     incr changed
+    incr over_pins [llength $over]
   }
 
-  # Buffers first, since insert_buffer refuses to run on parasitics that a
-  # master swap has left stale (EST-0104).
-  foreach over $split {
-    lassign [pins_centre $over] x y
+  # A largest buffer still over the limit drives a long wire, so the new
+  # buffer goes half way along it. Buffers first, since insert_buffer refuses
+  # to run on parasitics that a master swap has left stale (EST-0104).
+  foreach entry $split {
+    lassign $entry driver over
+    lassign [pins_centre $over] load_x load_y
+    lassign [pins_centre [list $driver]] driver_x driver_y
+    set x [expr {($load_x + $driver_x) / 2.0}]
+    set y [expr {($load_y + $driver_y) / 2.0}]
     set name clock_slew_$slew_buffers
     insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $over -location [list $x $y] \
       -buffer_name $name -net_name $name
@@ -549,7 +556,7 @@ for {set round 0} {$round < 5} {incr round} {
     lassign $entry inst master
     $inst swapMaster [[ord::get_db] findMaster $master]
   }
-  utl::info FLW 225 "Clock slew round $round: $changed nets changed, $slew_buffers buffers added"
+  utl::info FLW 225 "Clock slew round $round: $over_pins pins over $slew_limit ps on $changed nets, $slew_buffers buffers added"
   if {!$changed} {
     break
   }
