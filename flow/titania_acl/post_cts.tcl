@@ -431,8 +431,14 @@ dict for {chain names} $chains {
     incr index
   }
 
-  # scan_out gets a buffer of its own beside the pin.
+  # scan_out gets a buffer of its own beside the pin. The net that drove it
+  # keeps its other loads and takes a new name, since Verilog would join a
+  # net named after the port to the port.
+  set old_net [$scan_out getNet]
   $scan_out disconnect
+  if {$old_net ne "NULL" && [$old_net getName] eq [$scan_out getName]} {
+    $old_net rename scan_out_link_$chain
+  }
   set box [$scan_out getBBox]
   set output [scan_buffer scan_out_buffer_$chain $net \
     [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMin] - round(2 * $dbu)}]]
@@ -507,7 +513,7 @@ set slew_limit 50.0
 set sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
            BUFx24_ASAP7_75t_L}
 set slew_buffers 0
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$round < 6} {incr round} {
   estimate_parasitics -placement
   set changed 0
   set over_pins 0
