@@ -140,7 +140,7 @@ run_session() {
   FLAT_LIBS=$libs \
   FLAT_PARTITION_NETLIST=$partition_netlist FLAT_TOP_NETLIST=$top_netlist \
   FLAT_PARTITION_SPEF=$3 FLAT_TOP_SPEF=$4 \
-  FLAT_REPORT=$out/$name.rpt \
+  FLAT_REPORT=$out/$name.rpt FLAT_PINS=$out/$name.pins \
     timeout "$limit" sta -no_init -no_splash -exit -threads "$session_threads" \
       "$root/scripts/flat_timing.tcl" >"$out/$name.log" 2>&1
   status=$?
@@ -155,7 +155,7 @@ for corner in slow fast; do
     || error "no single $corner SPEF for the top"
 done
 
-rm -f "$out"/*.rpt "$out"/*.status "$out"/*.log
+rm -f "$out"/*.rpt "$out"/*.status "$out"/*.log "$out"/*.pins
 runs=()
 for corner in slow fast; do
   for mode in func shift; do

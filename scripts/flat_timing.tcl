@@ -101,11 +101,39 @@ note "Leaf cells [llength [get_cells -hierarchical *]]"
 note "Linked after [elapsed]"
 
 # ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+
+# Port delays count from the mean clock arrival once the tree is built, as
+# in sign-off. A top without a tree is timed with ideal clocks instead.
+set ::clock_tree_built [expr {$clocks eq "propagated"}]
+read_sdc $sdc
+if {$clocks eq "propagated"} {
+  set_propagated_clock [all_clocks]
+}
+
+# The memories have only a typical view, so the partition SDC derates them
+# by 10%. The top SDC sees the partition as a macro and can't, so the same
+# derate is set here.
+set memories [get_lib_cells -quiet */fakeram_256x128]
+if {![llength $memories]} {
+  stop "no Liberty cell fakeram_256x128 to derate"
+}
+set_timing_derate -early 0.90 -cell_delay $memories
+set_timing_derate -late  1.10 -cell_delay $memories
+note ""
+note "Constraints read after [elapsed]"
+
+# ------------------------------------------------------------------------------
 # Parasitics
 # ------------------------------------------------------------------------------
 
 section "Parasitic annotation"
 
+# A boundary net is one network keyed on its top net. The top's SPEF makes
+# it, and each partition's SPEF adds the partition side through the shared
+# pin node. Reading the top's SPEF again would replace every such network
+# with the top side alone, so each file is read exactly once, after the SDC.
 note "Top       $top_spef"
 read_spef $top_spef
 note "Partition $part_spef"
@@ -140,44 +168,58 @@ foreach line [split $annotation \n] {
 if {$none < 0 || $partial < 0 || $none != $dangling + [llength $missing]} {
   stop "report_parasitic_annotation printed no counts that add up"
 }
+
+# Boundary nets
+foreach pin [concat $missing $partly] {
+  set open($pin) 1
+}
+set boundary_nets {}
+set boundary_open {}
+set undriven {}
+foreach name $partitions {
+  foreach pin [get_pins $name/*] {
+    set net [$pin net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set key [get_full_name [$net highest_connected_net]]
+    if {[info exists seen($key)]} {
+      continue
+    }
+    set seen($key) 1
+    lappend boundary_nets $key
+    set drivers [sta::net_driver_pins $net]
+    if {![llength $drivers]} {
+      lappend undriven $key
+    }
+    foreach driver $drivers {
+      if {[info exists open([get_full_name $driver])]} {
+        lappend boundary_open $key
+        break
+      }
+    }
+  }
+}
+
 note "Unannotated drivers without a net  $dangling"
 note "Unannotated drivers of a net       [llength $missing]"
 note "Partially annotated drivers        $partial"
+note "Boundary nets                      [llength $boundary_nets]"
+note "Boundary nets not annotated        [llength $boundary_open]"
+note "Boundary nets without a driver     [llength $undriven]"
 foreach pin [lrange [concat $missing $partly] 0 19] {
   note "  $pin"
+}
+foreach net [lrange $undriven 0 19] {
+  note "  undriven $net"
+}
+if {![llength $boundary_nets]} {
+  stop "no net joins a partition pin"
 }
 if {[llength $missing] > 0 || $partial > 0} {
   stop "nets without parasitics: $top_spef or $part_spef does not annotate the netlist"
 }
 note "Annotated after [elapsed]"
-
-# ------------------------------------------------------------------------------
-# Constraints
-# ------------------------------------------------------------------------------
-
-# Port delays count from the mean clock arrival once the tree is built, as
-# in sign-off. A top without a tree is timed with ideal clocks instead.
-set ::clock_tree_built [expr {$clocks eq "propagated"}]
-read_sdc $sdc
-if {$clocks eq "propagated"} {
-  set_propagated_clock [all_clocks]
-}
-
-# The memories have only a typical view, so the partition SDC derates them
-# by 10%. The top SDC sees the partition as a macro and can't, so the same
-# derate is set here.
-set memories [get_lib_cells -quiet */fakeram_256x128]
-if {![llength $memories]} {
-  stop "no Liberty cell fakeram_256x128 to derate"
-}
-set_timing_derate -early 0.90 -cell_delay $memories
-set_timing_derate -late  1.10 -cell_delay $memories
-
-# A port load set after timing has run is ignored until the SPEF is read
-# again, so the top's SPEF is read once more after the SDC.
-read_spef $top_spef
-note ""
-note "Constraints read after [elapsed]"
 
 # ------------------------------------------------------------------------------
 # Whole design
@@ -279,6 +321,47 @@ foreach {side check} {max setup min hold} {
   }
 }
 note "Reported after [elapsed]"
+
+# ------------------------------------------------------------------------------
+# Slack at each partition pin
+# ------------------------------------------------------------------------------
+
+# The worst slack through a pin is read at the partition's own cells on its
+# net, the drivers of an output or the loads of an input. The table has the
+# same form as the one of the top's run on the partition views.
+proc worst_slack {pins property} {
+  set worst ""
+  foreach pin $pins {
+    set slack [get_property $pin $property]
+    if {$slack < 1e20 && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  expr {$worst eq "" ? "none" : [format %.1f $worst]}
+}
+
+set pins_file [open $::env(FLAT_PINS) w]
+puts $pins_file [format "%-36s %-6s %10s %10s" Pin Side Setup Hold]
+foreach name $partitions {
+  foreach pin [get_pins $name/*] {
+    set full [get_full_name $pin]
+    if {$full eq "$name/clk" || [$pin net] eq "NULL"} {
+      continue
+    }
+    set side [get_property $pin direction]
+    set cells {}
+    foreach other [sta::net_connected_pins_sorted [$pin net]] {
+      if {![get_property $other is_hierarchical]
+          && [string first $name/ [get_full_name $other]] == 0
+          && [get_property $other direction] eq $side} {
+        lappend cells $other
+      }
+    }
+    puts $pins_file [format "%-36s %-6s %10s %10s" $full $side \
+                       [worst_slack $cells slack_max] [worst_slack $cells slack_min]]
+  }
+}
+close $pins_file
 
 # ------------------------------------------------------------------------------
 # Verdict
