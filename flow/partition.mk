@@ -105,16 +105,25 @@ partition-final: partition-route
 # every arc, and the derates, which the top applies to the partition's arcs
 # itself. partition-views writes them from any database, the placed one for
 # the top's trial (PARTITION_VIEW_STAGE=3_place).
-PARTITION_VIEW_STAGE ?= 6_final
-PARTITION_VIEWS_SDC   = $(PARTITION_RESULTS)/acl_partition_views.sdc
+PARTITION_VIEW_STAGE   ?= 6_final
+PARTITION_VIEW_CORNERS ?= slow typical fast
+PARTITION_VIEWS_SDC     = $(PARTITION_RESULTS)/acl_partition_views.sdc
+
+# The model's input arcs are scalars taken at one slew. Data inputs take the
+# kit's 320 ps transition limit as their late slew, which the top is held to
+# at the partition pins. The clock pin stays ideal, because the model's
+# clock-to-output arcs come from late paths, and a real edge there would make
+# the top's hold checks out of the partition more optimistic still.
+PARTITION_VIEW_INPUT_SLEW = 320
 
 .PHONY: partition-views
 partition-views:
 	mkdir -p $(PARTITION_RESULTS)
 	grep -v -e '^ *set_driving_cell' -e '^ *set_timing_derate' \
 	  $(PARTITION_ROOT)/constraints/acl_partition_flow.sdc > $(PARTITION_VIEWS_SDC)
-	for corner in slow typical fast; do \
+	for corner in $(PARTITION_VIEW_CORNERS); do \
 	  VIEW_CORNER=$$corner VIEW_STAGE=$(PARTITION_VIEW_STAGE) VIEW_SDC=$(PARTITION_VIEWS_SDC) \
+	  VIEW_INPUT_SLEW=$(PARTITION_VIEW_INPUT_SLEW) \
 	    $(PARTITION_ORFS) run RUN_LOG_NAME_STEM=$@_$$corner \
 	    RUN_SCRIPT=$(PARTITION_DIR)/scripts/write_views.tcl || exit 1; \
 	done

@@ -37,6 +37,9 @@ if {$built} {
   set_propagated_clock [all_clocks]
 }
 
+# Setup arcs at the slowest edge the top may deliver, hold arcs at an ideal one
+set_input_transition -max $::env(VIEW_INPUT_SLEW) [all_inputs -no_clocks]
+
 # ------------------------------------------------------------------------------
 # Views
 # ------------------------------------------------------------------------------
@@ -44,8 +47,23 @@ if {$built} {
 # write_timing_model puts the clock's source latency into every arc, and the
 # top adds its own.
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name acl_partition_$corner -cell_name acl_partition \
-  $::env(RESULTS_DIR)/acl_partition_$corner.lib
+set view $::env(RESULTS_DIR)/acl_partition_$corner.lib
+write_timing_model -library_name acl_partition_$corner -cell_name acl_partition $view
+
+# The model's pins carry no transition limit of their own, so the top's
+# electrical check would not see a slow edge at a partition pin. Each input
+# gets the limit its arcs were taken at.
+set file [open $view]
+set text [read $file]
+close $file
+set count [regsub -all {(\n\s*)(direction : input;)} $text \
+             "\\1\\2\\1max_transition : $::env(VIEW_INPUT_SLEW);" text]
+if {!$count} {
+  utl::error FLW 172 "no input pin in $view"
+}
+set file [open $view w]
+puts -nonewline $file $text
+close $file
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/acl_partition.lef
