@@ -326,9 +326,10 @@ note "Reported after [elapsed]"
 # Slack at each partition pin
 # ------------------------------------------------------------------------------
 
-# The worst slack through a pin is read at the partition's own cells on its
-# net, the drivers of an output or the loads of an input. The table has the
-# same form as the one of the top's run on the partition views.
+# The worst slack through a pin is read at the loads beyond it, outside the
+# partition for an output and inside for an input. A driver's own slack would
+# also count the partition's internal fanout of a register that drives a pin.
+# The table has the same form as the one of the top's run on the views.
 proc worst_slack {pins property} {
   set worst ""
   foreach pin $pins {
@@ -349,16 +350,17 @@ foreach name $partitions {
       continue
     }
     set side [get_property $pin direction]
-    set cells {}
+    set inside [expr {$side eq "input"}]
+    set loads {}
     foreach other [sta::net_connected_pins_sorted [$pin net]] {
       if {![get_property $other is_hierarchical]
-          && [string first $name/ [get_full_name $other]] == 0
-          && [get_property $other direction] eq $side} {
-        lappend cells $other
+          && [get_property $other direction] eq "input"
+          && ([string first $name/ [get_full_name $other]] == 0) == $inside} {
+        lappend loads $other
       }
     }
     puts $pins_file [format "%-36s %-6s %10s %10s" $full $side \
-                       [worst_slack $cells slack_max] [worst_slack $cells slack_min]]
+                       [worst_slack $loads slack_max] [worst_slack $loads slack_min]]
   }
 }
 close $pins_file
