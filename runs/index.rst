@@ -41,6 +41,7 @@ top-x2      top        a    global rt.  -27.5      flow est.   +15.0       0    
 top-x2      top        a    det. route  n/a        n/a         n/a         n/a       2,035  pass 3, stopped
 ci-5b5c0ea  both       a    CI          n/a        n/a         n/a         n/a       n/a    9 of 9 pass
 ci-a7a9149  both       a    CI          n/a        n/a         n/a         n/a       n/a    9 of 9 pass
+flat-r2     both       a    flat        -61.4      -2,184      -20.7       n/a       n/a    274,265 cells
 ==========  =========  ===  ==========  =========  ==========  ==========  ========  =====  ==============
 
 part-r1 is the release build of the partition on the RTL of da2ffcc; its
@@ -95,6 +96,8 @@ abstract of the planned 176 um outline. DRC is the router's count.
 * Top release run, result lane trials and ECO trials (top-r13, top-x1,
   top-x2); top sign-off excerpts (top-r13).
 * Top-level clock tree trials and the clock trunk (top-t2, top-t2k).
+* Flat timing across the partition boundary against the partition views
+  (flat-r1, flat-r2, views-r2, views-r2w).
 
 fn-bb10316 is ``signoff run --only lock,design,bench,mutants`` at both
 levels on a clean clone of commit bb10316: eleven bench runs pass, and the

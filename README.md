@@ -98,7 +98,7 @@ change only README.md and runs/.
 | Top clock skew, insertion | none set | 94.6 ps, 583.0 to 677.6 ps; port registers 592.2 to 647.2 ps (spread 54.9 ps) | top-r13 |
 | Top channels, aspect, pin sides | 10 um, 2.07 | 9.984 to 10.000 um, 2.065, all pins on their sides | top-r13 |
 | Top scan flush (final netlists) | every chain | 36 chains pass (1,627 shift cycles) | top-r13 |
-| Flat timing, func (own script) | 0 | setup -61.4 ps at SS; hold -32.0 ps at SS, -25.7 ps at FF; boundary hold -25.4 ps | top-r13 with part-r2 |
+| Flat timing, func (own script) | 0 | setup -61.4 ps at SS; hold -20.7 ps at FF; boundary setup -7.8 ps at SS, boundary hold +24.3 ps at FF | flat-r2 (top-r13 with part-r2) |
 | Four-state reset run | no unknown control output | 600 cycles after release, 0 unknown values | top-r13 release chain |
 | Top global route with the lanes 6 um apart (this commit's spine_place.tcl) | no overflow | 0 overflow in 8 min 50 s; setup -27.5 ps, hold +15.0 ps at the flow's estimate | top-x2 (trial) |
 
@@ -157,10 +157,12 @@ Open, each in signoff/pending where sign-off or an own check measures it:
 - Revision b beyond placement. Its bump file still carries the 818 um
   outline in its header.
 - Flat timing (scripts/flat_timing.sh on sign-off data of top-r13 and
-  part-r2) fails: func setup -61.4 ps at SS, hold -32.0 ps at SS and -25.7
-  ps at FF; across the partition boundary hold -25.4 ps at FF on result
-  payload paths into the result lanes, which the top's run with the
-  partition's view did not show (runs/top_signoff.rst, section 5).
+  part-r2, flat-r2) fails: func setup -61.4 ps at SS and hold -20.7 ps at
+  FF, as in the top's sign-off, and setup -7.8 ps at SS into partition 3
+  on config_slot[3], whose pin sees 564 ps of slew. The boundary hold miss
+  of -25.4 ps came from parasitics lost by a second SPEF read and is gone
+  (+24.3 ps). The partition views agree with flat timing on hold out of a
+  partition but not on setup or into a partition (runs/flat_timing_boundary.rst).
 - The generation to sweep_clear path that missed by 77.5 ps on top-r11
   meets on top-r13 (placed WNS +54.2 ps over all paths), so the RTL change
   it would have needed was not made.
