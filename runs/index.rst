@@ -44,6 +44,7 @@ ci-a7a9149  both       a    CI          n/a        n/a         n/a         n/a  
 part-k1     partition  a    placement   +62.0      0           -8.5        n/a       n/a    48.42%
 part-b1     partition  b    placement   +28.3      0           -1.4        n/a       n/a    50.0%
 top-b1      top        b    placement   +42.9      0           +21.9       n/a       n/a    19,470 cells
+flat-r2     both       a    flat        -61.4      -2,184      -20.7       n/a       n/a    274,265 cells
 ==========  =========  ===  ==========  =========  ==========  ==========  ========  =====  ==============
 
 part-r1 is the release build of the partition on the RTL of da2ffcc; its
@@ -110,6 +111,8 @@ abstract of the planned 176 um outline. DRC is the router's count.
 * Top-level clock tree trials and the clock trunk (top-t2, top-t2k).
 * Partition rtl check and flop names (part-k1).
 * Revision b trials to placement (part-b1, top-b1).
+* Flat timing across the partition boundary against the partition views
+  (flat-r1, flat-r2, views-r2, views-r2w).
 
 fn-bb10316 is ``signoff run --only lock,design,bench,mutants`` at both
 levels on a clean clone of commit bb10316: eleven bench runs pass, and the
