@@ -222,14 +222,39 @@ foreach bterm [$block getBTerms] {
 
 # Chains 0 to 3 run from scan_in[i] to scan_out[i] through every scan flop of
 # the top exactly once. Chains 4 + 4p to 7 + 4p pass from the north pins to
-# partition p and back. Only buffers and inverters may sit on a link.
+# partition p and back. Only buffers and inverters may sit on a link, and on
+# a partition's chain the AND gate with scan_en.
 
-# Where a net leads: the scan flop whose SI it reaches, a partition pin, or
-# the target net, searched through buffers and inverters
+# True where a net comes from the scan_en pin through buffers
+proc from_scan_enable {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "scan_en"} {
+        return 1
+      }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+# Where a net leads: the target net or the scan flop whose SI it reaches,
+# else the partition pin that it reaches, searched through buffers, inverters
+# and the AND gates that scan_en opens on the partitions' chains
 proc scan_next {net target} {
-  set frontier [list $net]
-  set visited  {}
-  for {set depth 0} {$depth < 12 && [llength $frontier]} {incr depth} {
+  set frontier  [list $net]
+  set visited   {}
+  set partition ""
+  for {set depth 0} {$depth < 64 && [llength $frontier]} {incr depth} {
     set next {}
     foreach current $frontier {
       if {$current eq $target} {
@@ -247,9 +272,21 @@ proc scan_next {net target} {
           return [list flop $inst]
         }
         if {$master eq "acl_partition"} {
-          return [list partition "[$inst getName]/$pin"]
+          if {$partition eq ""} {
+            set partition "[$inst getName]/$pin"
+          }
+          continue
         }
-        if {[regexp {^(BUF|HB|INV)} $master]} {
+        set passes [regexp {^(BUF|HB|INV)} $master]
+        if {[regexp {^AND2} $master]} {
+          foreach other [$inst getITerms] {
+            if {[$other isInputSignal] && $other ne $iterm && [$other getNet] ne "NULL"
+                && [from_scan_enable [$other getNet]]} {
+              set passes 1
+            }
+          }
+        }
+        if {$passes} {
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [$output getNet] ni $visited} {
               lappend next [$output getNet]
@@ -259,6 +296,9 @@ proc scan_next {net target} {
       }
     }
     set frontier $next
+  }
+  if {$partition ne ""} {
+    return [list partition $partition]
   }
   return {}
 }
