@@ -1,0 +1,108 @@
+===========================================
+Top Tree, Scan Order and Hold Buffer Count
+===========================================
+
+1. Cause
+========
+
+Hold repair at the top's tree stage added 5,052 buffers on trial top-x2 and
+6,453 on top-r11, and 2,769 endpoints missed hold at that stage, down to
+-106 ps. The endpoints were scan links. Two faults of the tree made them.
+
+The leaf balancing of post_cts.tcl delays every early leaf net toward the
+75th percentile of the registers' arrival at SS, with BUFx4 cells in front
+of the leaf's registers. Their delay is a cell's, which falls to about 45%
+at FF, while the wires of the tree's upper levels keep theirs. Arrivals that
+were balanced at SS were 30 ps apart at FF (5th to 95th percentile), up to
+150 ps on the gated read-data groups. The chains were stitched by location
+before the tree existed, so a link crossed from one leaf net to another at
+random, and half of them captured later than they launched. With the hold
+margin of 15 ps and the 8 ps hold uncertainty, any link whose capture was
+more than a few ps late needed a buffer.
+
+The same BUFx4 delay cells drove whole leaf nets of 8 to 19 registers. On
+top-r13 they account for every clock pin over 60 ps at SS (399 pins in the
+own check, 212.9 ps at TT in sign-off). The balancing also delayed the
+retirement entries by four of them, 75 ps behind the verdict output
+register, on the path that failed setup by 61.4 ps.
+
+2. Fix
+======
+
+* The delay chain in front of a leaf ends in a BUFx12 at the centre of its
+  registers, as strong as the tree's own leaf buffers. Further delay cells
+  go ahead of it and drive one input each.
+* A leaf net is delayed only as far as the setup slack of the paths that its
+  registers launch allows, less a 40 ps guard.
+* After the tree, each of the top's four chains keeps its flops but is
+  walked again by leaf clock net: from the latest leaf group to the
+  earliest, and inside a group from the latest flop to the earliest, taking
+  next the nearest group that is no later than the last flop taken. A link
+  then captures no later than it launches, give or take 2 ps.
+* Every clock net whose worst pin is over 50 ps at SS gets its driver one
+  size larger, or, at BUFx24 or behind a clock gate, a BUFx12 half way along
+  its wire. Six rounds at most.
+* Each scan_out gets its own buffer, and test_mode a buffer at its pin with
+  one buffer for each partition column and one for the top's own loads.
+* Repair aims 40 ps above zero setup slack (SETUP_SLACK_MARGIN), since
+  sign-off read top-r13 61 ps worse than the flow did.
+
+3. Results
+==========
+
+The table compares the tree stage and global route of each run. expF is a
+trial of the first three changes on top-x2's placement, on part-r2's views.
+top-r14 is the whole flow of commit 1a92487 from synthesis, on part-r2's
+database with views rewritten by the view writer of 67fbe39 (input setup
+arcs at 320 ps, inputs limited to 320 ps).
+
+=============================  ============  ==========  ==========
+Figure                         top-x2        expF        top-r14
+=============================  ============  ==========  ==========
+Hold misses after the tree     2,769         636         693
+Hold buffers after the tree    5,052         1,386       1,204
+Hold buffers at global route   260           73          144
+Worst hold before repair       -106 ps       -97 ps      n/a
+Global route overflow          0             0           0
+Global route time              8 min 50 s    6 min 17 s  6 min 13 s
+Setup at global route (flow)   -27.5 ps      +0.2 ps     +36.7 ps
+Clock pins over 60 ps at SS    n/a           21          4
+Worst clock-pin slew at SS     n/a           192.9 ps    78.9 ps
+=============================  ============  ==========  ==========
+
+Clock-pin slews of expF and top-r14 are the placement estimate on the global
+route database (M5 clock wires). top-x2's were not measured. top-r13, which
+had top-x2's tree, read 399 pins over 60 ps and 266.0 ps at worst in its
+final check on extracted parasitics.
+
+The retimed chains in top-r14 (tree stage log)::
+
+   [INFO FLW-0222] Chain 0: 886 flops in 125 leaf groups
+   [INFO FLW-0222] Chain 1: 885 flops in 118 leaf groups
+   [INFO FLW-0222] Chain 2: 1475 flops in 211 leaf groups
+   [INFO FLW-0222] Chain 3: 1474 flops in 213 leaf groups
+   [INFO FLW-0225] Clock slew round 5: 28 pins over 50.0 ps on 9 nets, 55 buffers added
+   [INFO RSZ-0046] Found 693 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 1204 hold buffers.
+
+The remaining hold misses after the tree are the descriptor input port
+registers (164 endpoints on expF, a 0 ps minimum input delay against a late
+capture clock) and links between leaf groups of the retirement buffer and
+the result lanes.
+
+4. What failed or stays open
+============================
+
+* The first restitch read the chain order from scan_chains.txt, which an
+  earlier failed run of the same stage had emptied, and restitched nothing.
+  The chains are now traced through the netlist.
+* The first full tree of top-r14 stopped on EST-0104 (insert_buffer after a
+  master swap without new parasitics), and its second chained buffers at the
+  loads of a long wire and missed hold by 454 ps. Both are fixed in the
+  commits named in the run table.
+* The global route netlist of the first top-r14 failed the scan flush: the
+  net that had driven scan_out[1] and [2] kept the port's name, and the
+  Verilog netlist joined it to the port. It is renamed now.
+* The clock slew rounds do not reach 50 ps everywhere: 28 pins were over it
+  after six rounds, and the worst pin at global route is 78.9 ps.
+* Hold buffers are still over a thousand, not hundreds.
