@@ -118,6 +118,11 @@ export SKIP_GATE_CLONING = 1
 # global route (-61.4 against +0.1 ps), on long spine wires that repair had
 # left to BUFx2 and BUFx3. Repair aims 40 ps above zero.
 export SETUP_SLACK_MARGIN = 40
+# Sign-off's extraction read 54 data pins of top-r14 over the 320 ps slew
+# limit that the flow's estimate had met, by up to 250 ps. Repair works to
+# 20% below the limits.
+export SLEW_MARGIN       = 20
+export CAP_MARGIN        = 20
 # The tree's own settings are in pre_cts.tcl, so that changing them reruns
 # the flow from the tree on.
 export PRE_CTS_TCL      = $(TOP_FLOW_DIR)/pre_cts.tcl

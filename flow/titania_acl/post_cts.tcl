@@ -10,15 +10,23 @@ set ::clock_tree_built 1
 proc read_flow_constraints {} {
   read_sdc $::env(TOP_SDC_FILE)
   set_propagated_clock [all_clocks]
-  # Scan data passes the north pins only through an AND with scan_en, which
-  # sign-off holds low in func, so these paths live only in shift at 10 ns. The
+  # The partitions' scan data passes the north pins only through an AND with
+  # scan_en, which sign-off holds low in func, so these paths live only in
+  # shift at 10 ns. The top's own chains 0 to 3 reach their pins directly and
+  # are timed in func too (top-r14 missed setup into scan_out[1] by 127 ps). The
   # flow leaves scan_en free, and once the tree puts the partitions' flops
   # about 660 ps after the clock pin these paths would be chased at 900 MHz.
   # Their setup is taken over nine cycles here, and their hold stays as it is.
-  set_multicycle_path -setup 9 -from [get_ports scan_in[*]]
-  set_multicycle_path -hold 8 -from [get_ports scan_in[*]]
-  set_multicycle_path -setup 9 -to [get_ports scan_out[*]]
-  set_multicycle_path -hold 8 -to [get_ports scan_out[*]]
+  set partition_scan_in  {}
+  set partition_scan_out {}
+  for {set chain 4} {$chain < 36} {incr chain} {
+    lappend partition_scan_in  [get_ports "scan_in\[$chain\]"]
+    lappend partition_scan_out [get_ports "scan_out\[$chain\]"]
+  }
+  set_multicycle_path -setup 9 -from $partition_scan_in
+  set_multicycle_path -hold 8 -from $partition_scan_in
+  set_multicycle_path -setup 9 -to $partition_scan_out
+  set_multicycle_path -hold 8 -to $partition_scan_out
 }
 read_flow_constraints
 estimate_parasitics -placement
@@ -340,7 +348,8 @@ dict for {chain names} $chains {
   set scan_in  [$block findBTerm "scan_in\[$chain\]"]
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
 
-  # The chain starts behind scan_in's port buffer, where there is one.
+  # The chain starts behind scan_in's port buffer, which it gets here if it
+  # has none (scan_in[2] and [3] of top-r14).
   set start [$scan_in getNet]
   set loads {}
   foreach iterm [$start getITerms] {
@@ -348,12 +357,14 @@ dict for {chain names} $chains {
       lappend loads [$iterm getInst]
     }
   }
-  if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
-    set start [[[lindex $loads 0] findITerm Y] getNet]
-  }
   set box [$scan_in getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+    set start [[[lindex $loads 0] findITerm Y] getNet]
+  } else {
+    set start [scan_buffer scan_in_buffer_$chain $start $x [expr {[$box yMin] - round(2 * $dbu)}]]
+  }
 
   # Flops by leaf clock net, each group in order of falling arrival
   set groups [dict create]
