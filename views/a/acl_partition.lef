@@ -2015,29 +2015,29 @@ MACRO acl_partition
   END VDD
   OBS
     LAYER LVTN ;
-     RECT  0.54 0.256 191.43 168 ;
+     RECT  0.54 0.211 191.43 168 ;
     LAYER LVTP ;
-     RECT  0.54 0.256 191.43 168 ;
+     RECT  0.54 0.211 191.43 168 ;
     LAYER RVTN ;
-     RECT  0.54 0.256 191.43 168 ;
+     RECT  0.54 0.211 191.43 168 ;
     LAYER RVTP ;
-     RECT  0.54 0.256 191.43 168 ;
+     RECT  0.54 0.211 191.43 168 ;
     LAYER SLVTN ;
-     RECT  0.54 0.256 191.43 168 ;
+     RECT  0.54 0.211 191.43 168 ;
     LAYER SLVTP ;
-     RECT  0.54 0.256 191.43 168 ;
+     RECT  0.54 0.211 191.43 168 ;
     LAYER M1 ;
-     RECT  0.54 0.256 191.43 168 ;
+     RECT  0.54 0.211 191.43 168 ;
     LAYER M2 ;
-     RECT  0.54 0.256 191.43 168 ;
+     RECT  0.54 0.211 191.43 168 ;
     LAYER M3 ;
-     RECT  0.54 0.256 191.43 168 ;
+     RECT  0.54 0.211 191.43 168 ;
     LAYER M4 ;
-     RECT  0.54 0.256 191.43 168 ;
+     RECT  0.54 0.211 191.43 168 ;
     LAYER M5 ;
-     RECT  0.54 0.256 191.43 168 ;
+     RECT  0.54 0.211 191.43 168 ;
     LAYER M6 ;
-     RECT  0.54 0.256 191.43 168 ;
+     RECT  0.54 0.211 191.43 168 ;
   END
 END acl_partition
 END LIBRARY
