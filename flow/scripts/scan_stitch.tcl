@@ -136,7 +136,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   $port disconnect
   odb::dbNet_destroy $tied
-  $port connect $net
+
+  # scan_out gets a buffer of its own beside the pin, since the last QN also
+  # feeds logic (part-r3's scan_out[1] and [2] had none, and sign-off's
+  # electrical check failed).
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+  set buffer [odb::dbInst_create $block $master "scan_out_port_buffer_$chain"]
+  set box    [$port getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMin] - 2 * $dbu}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+  [$buffer findITerm Y] connect $port_net
+  $port connect $port_net
 
   puts $report [format "%d length %d inversions %d" $chain $index $index]
   set polarity [expr {$index % 2 ? "inverted" : "true"}]

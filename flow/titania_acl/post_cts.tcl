@@ -451,7 +451,7 @@ dict for {chain names} $chains {
     $old_net rename scan_out_link_$chain
   }
   set box [$scan_out getBBox]
-  set output [scan_buffer scan_out_buffer_$chain $net \
+  set output [scan_buffer scan_out_tail_$chain $net \
     [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMin] - round(2 * $dbu)}]]
   $scan_out connect $output
   puts $report [format "%d length %d inversions %d" $chain $index $index]
