@@ -45,6 +45,12 @@ part-k1     partition  a    placement   +62.0      0           -8.5        n/a  
 part-b1     partition  b    placement   +28.3      0           -1.4        n/a       n/a    50.0%
 top-b1      top        b    placement   +42.9      0           +21.9       n/a       n/a    19,470 cells
 flat-r2     both       a    flat        -61.4      -2,184      -20.7       n/a       n/a    274,265 cells
+expF        top        a    global rt.  +0.2       flow est.   n/a         0         n/a    1,386+73 hold
+part-r3     partition  a    sign-off    +28.0      0           +0.2        0         0      50.76%
+top-r14     top        a    global rt.  +36.7      flow est.   n/a         0         n/a    1,204+144 hold
+top-r14     top        a    det. route  n/a        n/a         n/a         n/a       0      7 passes, 1 h 40 min
+top-r14     top        a    sign-off    -127.0     -318.8      -44.9       n/a       n/a    timing only
+flat-r14    both       a    flat        -158.3     -443.7      -44.7       n/a       n/a    270,431 cells
 ==========  =========  ===  ==========  =========  ==========  ==========  ========  =====  ==============
 
 part-r1 is the release build of the partition on the RTL of da2ffcc; its
@@ -88,6 +94,20 @@ names and placed in the build folder on 3 threads (run record "Partition
 rtl check and flop names"). Sign-off's rtl check proves its placed database
 equal to the RTL.
 
+expF is a tree-stage trial of the new leaf balancing and scan order on
+top-x2's placement (record "Top Tree, Scan Order and Hold Buffer Count").
+part-r3 is the partition built by its release steps (`make partition-abstract`
+on 6 threads) on a clean clone of commit 65dc128 from synthesis to
+placement and of 2cdee07 from the tree on (register names kept, new tree,
+new view writer), with its whole `signoff run --record` on 6 cores: FAIL on
+electrical alone (scan_out[1] and [2] without a port buffer). top-r14 is the
+top flow of commit 1a92487 from synthesis to GDS on 8 threads, on part-r2's
+database with views rewritten by the writer of 67fbe39; its sign-off row is
+`signoff run --only corners,parasitics,slack,clocks,electrical,sdc,
+constrained,exceptions` (WNS and TNS are the scan_out ports in func, all
+four of them; register-to-register setup at SS is +1.8 ps). flat-r14 is
+scripts/flat_timing.sh on top-r14's sign-off data with part-r2's.
+
 part-b1 and top-b1 are revision b's trials to placement on 4 threads, the
 top on part-b1's placed views (record "Revision b Trials to Placement").
 Their hold is at ideal clocks, and the top's area is its own cell count at
@@ -113,6 +133,8 @@ abstract of the planned 176 um outline. DRC is the router's count.
 * Revision b trials to placement (part-b1, top-b1).
 * Flat timing across the partition boundary against the partition views
   (flat-r1, flat-r2, views-r2, views-r2w).
+* Top tree, scan order and hold buffer count (top-x2, expF, top-r14).
+* Partition clock-pin slew (part-r2, trial to global route).
 
 fn-bb10316 is ``signoff run --only lock,design,bench,mutants`` at both
 levels on a clean clone of commit bb10316: eleven bench runs pass, and the

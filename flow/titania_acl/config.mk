@@ -133,5 +133,9 @@ export PRE_CTS_TCL      = $(TOP_FLOW_DIR)/pre_cts.tcl
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# The tree is built on M5's wire resistance. With clock nets free to use M2
+# and M3, top-r14's final clock pins read up to 162.7 ps at SS (29 pins over
+# 60 ps) against 78.9 ps on the tree's estimate.
+export MIN_CLK_ROUTING_LAYER = M4
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl
 export SKIP_REPORT_METRICS = 1
