@@ -90,7 +90,66 @@ registers (164 endpoints on expF, a 0 ps minimum input delay against a late
 capture clock) and links between leaf groups of the retirement buffer and
 the result lanes.
 
-4. What failed or stays open
+4. Routed and timed (top-r14)
+=============================
+
+top-r14 was routed to GDS. The router left 0 violations after seven
+passes in 1 h 40 min on 8 threads, with the partition's build and a
+sign-off run sharing the machine. The counts per pass are shown below with
+top-r13's.
+
+==========  ======  =====  =====  ===  ===  ===  ===  =====================
+Run         1       2      3      4    5    6    7    passes and time
+==========  ======  =====  =====  ===  ===  ===  ===  =====================
+top-r13     16,563  4,791  3,326  605  401  217  197  13, 4 h 54 min
+top-r14     14,020  3,138  1,906  64   7    7    0    7, 1 h 40 min
+==========  ======  =====  =====  ===  ===  ===  ===  =====================
+
+Sign-off's timing checks alone (``--only corners,parasitics,slack,clocks,
+electrical,sdc,constrained,exceptions``) were run on it. The table compares
+them with top-r13's whole run.
+
+================================  ============================  ================================
+Check                             top-r13                       top-r14
+================================  ============================  ================================
+Setup, register to register, SS   -61.4 ps (75 endpoints)       +1.8 ps
+Setup into scan_out, func, SS     met                           -127.0 ps (4 endpoints)
+Hold, FF, func                    -20.7 ps (16 endpoints)       -44.9 ps (111 endpoints)
+Removal, shift, SS                -20.3 ps                      -9.6 ps
+Clock-pin slew, TT (sign-off)     212.9 ps, 82 of 4,722 pins    70.2 ps, 3 of 4,722 pins
+Pins over 320 ps, SS              68 (test_mode 4.09 ns)        59 (test_mode repeaters 3.2 ns)
+Ports without a buffer            scan_out[3]                   scan_in[2], scan_in[3]
+================================  ============================  ================================
+
+The retirement read into verdict_data, which failed by 61.4 ps, now passes:
+its launch clock is no longer delayed behind four leaf buffers, and repair
+worked to 40 ps of margin. The new misses come from the changes themselves.
+The restitched chains end wherever their earliest leaf group lies, and the
+flow's multicycle on every scan_out hid the long last link that sign-off
+times in func. The chains now start at their latest leaf group, next to
+the result lanes, and scan_in[2] and [3] had no port buffer, so their hold
+into the first flop was 45 ps short at FF. The input ports' other hold
+misses (verdict_ready, desc_data) are 15 to 20 ps. The test_mode tree's one
+long net from the pin to its five group buffers reached 3.2 ns.
+
+The own final check (scripts/final_checks.tcl) on the same database reads
+29 clock-tree pins over 60 ps at SS, up to 162.7 ps at a clock gate's input
+and 139.7 ps at a trunk tap. The tree's estimate assumes M5 wires, while the
+top let clock nets route from M2. The port registers lie at 679.2 to
+742.1 ps, mean 725.7 ps. The maximum passes its bound of 755.7 ps, and the
+minimum fails its bound of 695.7 ps.
+
+The scan flush passes on top-r14's final netlist with part-r2's: 36 chains,
+47,952 flops. Flat timing on both levels' sign-off data (flat-r14) reads
+boundary setup +60.2 ps and boundary hold +77.1 ps at SS and +14.7 ps at FF.
+Its worst paths are the same port paths.
+
+Commits 1a92487 to b1c9aee answer each of these: the func multicycle is
+kept only on the partitions' chains, scan_in gets its buffer, test_mode gets
+repeaters every 100 um, repair works 20% inside the slew and capacitance
+limits, and clock nets route on M4 and above. They run in top-r15.
+
+5. What failed or stays open
 ============================
 
 * The first restitch read the chain order from scan_chains.txt, which an
@@ -106,3 +165,7 @@ the result lanes.
 * The clock slew rounds do not reach 50 ps everywhere: 28 pins were over it
   after six rounds, and the worst pin at global route is 78.9 ps.
 * Hold buffers are still over a thousand, not hundreds.
+* Input port hold at FF is not seen by the flow, which loads both corners
+  and takes the port budgets' reference from the slow arrival. The ECO
+  stage times each corner alone and is the place to repair it.
+* top-r14 was not run through drc, lvs, ir, power, equiv, rtl or gatesim.
