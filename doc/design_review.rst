@@ -71,7 +71,8 @@ the test or run that covers it.
        straps over each partition join M8 to the M6 pins.
      - IR analysis of the placed trial at both levels, then the sign-off
        ``ir`` check at both levels
-     - planned
+     - met in revision a: sign-off ``ir`` passes in the partition (part-r3)
+       and reads 2.17% at the top (top-r13)
    * - DR-6
      - The later packets of a new flow, arriving while its first packet was
        probed, each missed and ran a full probe. About 540 cycles of probe
@@ -99,7 +100,8 @@ the test or run that covers it.
        rate is the capacity itself. The rate is measured with new flows
        spread evenly, and the loss with random flows is reported.
      - test=workload (``probe_throughput_ratio`` and the random-flow rate)
-     - measured (0.979 from the 50th descriptor); a steady-state measure is open
+     - met: 1.000 (2,000 cycles for 1,000 all-slot probes) and 2,378 cycles
+       for random flows (part-r3 sign-off bench)
    * - DR-9
      - The first partition outline held the synthesized cells at 50%, and
        growth to routing with hold buffers at the memory inputs would have
@@ -109,7 +111,8 @@ the test or run that covers it.
        netlist, which placed at 52.7% in 176 x 168 um. The partition is now
        192 x 168 um and the top 817.92 x 396 um.
      - utilization check on the routed partition of both revisions
-     - planned
+     - met in revision a: 50.76% (part-r3); revision b placed at 50.0%
+       (part-b1), not yet routed
    * - DR-10
      - With more than two partitions returning in one cycle onto two write
        ports, a ready registered through the spine arrived a cycle late and a
@@ -156,7 +159,8 @@ the test or run that covers it.
        per memory, so the partitions' current enters the top's analysis.
      - first full sign-off run, whose top-level record must show a total
        power that includes all eight partitions
-     - planned
+     - met: 521.5 mW at the top, of which 515.8 mW are the eight
+       partitions' own sign-off power (top-r13)
    * - DR-15
      - The verdict output budget left out the clock's arrival at the output
        register, which delays the verdict at the pin by the insertion delay.
@@ -170,7 +174,9 @@ the test or run that covers it.
        5.2).
      - sign-off timing of the top (port budgets and skew at the port
        registers) in the first full pass
-     - planned
+     - open: the budgets pass in sign-off, but 4 scan_out paths and the
+       offset of the earliest port registers from the mean fail (top-r14:
+       679.2 to 742.1 ps, mean 725.7 ps, bound 30 ps)
 
    * - DR-16
      - The partition select of the XOR-fold flow hash depends on only 22 of
