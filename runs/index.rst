@@ -101,7 +101,7 @@ on 6 threads) on a clean clone of commit 65dc128 from synthesis to
 placement and of 2cdee07 from the tree on (register names kept, new tree,
 new view writer), with its whole `signoff run --record` on 6 cores: FAIL on
 electrical alone (scan_out[1] and [2] without a port buffer). top-r14 is the
-top flow of commit 1a92487 from synthesis to GDS on 8 threads, on part-r2's
+top flow of commit 67fbe39 from synthesis to GDS on 8 threads, on part-r2's
 database with views rewritten by the writer of 67fbe39; its sign-off row is
 `signoff run --only corners,parasitics,slack,clocks,electrical,sdc,
 constrained,exceptions` (WNS and TNS are the scan_out ports in func, all

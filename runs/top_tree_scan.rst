@@ -52,7 +52,7 @@ register, on the path that failed setup by 61.4 ps.
 
 The table compares the tree stage and global route of each run. expF is a
 trial of the first three changes on top-x2's placement, on part-r2's views.
-top-r14 is the whole flow of commit 1a92487 from synthesis, on part-r2's
+top-r14 is the whole flow of commit 67fbe39 from synthesis, on part-r2's
 database with views rewritten by the view writer of 67fbe39 (input setup
 arcs at 320 ps, inputs limited to 320 ps).
 
@@ -144,7 +144,7 @@ The scan flush passes on top-r14's final netlist with part-r2's: 36 chains,
 boundary setup +60.2 ps and boundary hold +77.1 ps at SS and +14.7 ps at FF.
 Its worst paths are the same port paths.
 
-Commits 1a92487 to b1c9aee answer each of these: the func multicycle is
+The commits after 67fbe39, up to b1c9aee, answer each of these: the func multicycle is
 kept only on the partitions' chains, scan_in gets its buffer, test_mode gets
 repeaters every 100 um, repair works 20% inside the slew and capacitance
 limits, and clock nets route on M4 and above. They run in top-r15.

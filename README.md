@@ -11,164 +11,121 @@ in ASAP7 at 900 MHz.
 
 ![Routed partition, revision a](runs/images/acl_partition_a_routed.png)
 
-The picture is the revision a partition (192 x 168 um) routed by the release
-flow (run part-r1): the memory row of four facing pairs along the south edge,
-logic above it, every pin on the north edge.
+The picture is the revision a partition (192 x 168 um) routed by its
+release steps (run part-r3), drawn by the flow's final report stage and
+reduced: the memory row of four facing pairs along the south half, logic
+above it, every pin on the north edge.
 
 ![Routed top, revision a](runs/images/titania_acl_a_routed.png)
 
-The second picture is the routed top (817.92 x 396 um, run top-r13), drawn
-by the flow's final report stage (its routing view, copied unchanged):
-eight partitions in two mirrored rows, the routed spine between them with
-the dispatcher and update engine at the west end, the result lanes in the
-middle (the dense patch near x 456 um) and the retirement entries over the
-east third, the scan and test pins at the middle of the north edge.
+The second picture is the routed top (817.92 x 396 um, run top-r14), from
+the same report stage and reduced: eight partitions in two mirrored rows,
+the routed spine between them with the dispatcher and update engine at the
+west end and the retirement entries over the east third, the scan and test
+pins on the north edge.
 
-**Status: not signed off.** The partition is routed to GDS and its whole
-`signoff run` leaves one check open (rtl); a release rebuild from a clean
-clone (part-r2) gave the same figures. The top is routed to GDS (top-r13:
-0 router violations after 13 passes, 4 h 54 min of detailed routing) and
-its whole `signoff run` ends SIGNOFF OPEN (the second run, with
-`--record`): 25 checks pass, among them DRC with 0 violations, LVS,
-routing, IR at 2.17%, crossings, equivalence and gate-level simulation;
-slack (setup -61.4 ps at SS, hold -20.7 ps at FF, removal in shift),
-clocks (clock-pin slew) and electrical (pin slew) fail and stand in
-signoff/pending, and levels is open on the partition's rtl row
-(runs/top_signoff.rst). The RTL is frozen at commit da2ffcc (see below).
+**Status: not signed off.** Every figure below names its run, and
+runs/index.rst gives each run's commit: part-r3 ran the partition steps of
+commit 65dc128 to placement and of 2cdee07 from the tree on, top-r14 the
+top steps of commit 67fbe39. The partition (part-r3) is routed to
+GDS, and its whole `signoff run --record` passes every check but one:
+SIGNOFF FAIL on electrical, because two scan_out ports of that build have no
+port buffer (fixed in the flow, not rebuilt). The top (top-r14, on part-r2's
+database with rewritten views) is routed to GDS with 0 router violations in
+7 passes and 1 h 40 min; only sign-off's timing checks were run on it, and
+they leave slack, clocks and electrical open. The flow changes that answer
+those misses are committed, and their run (top-r15, on part-r3's views) had
+not finished when this README was written. `make signoff` has not run end
+to end at this commit. The RTL is frozen at commit da2ffcc.
 
 ## Targets and measured results
 
-Partition figures come from run part-r1: `make partition-abstract` and
-`signoff run signoff/acl_partition.toml --record` on the RTL of da2ffcc,
-then `--only gatesim` after the bench fix of 3f10a2b. Run part-r2 rebuilt
-the partition with the release steps of `make signoff` on a clean clone of
-commit eb017ba (whose partition inputs are this commit's): every figure
-below came out the same, and its sign-off run (852 s at -j 8) ended SIGNOFF
-OPEN with rtl as its only open check. Bench, coverage and mutant figures come from the CI run on
-a clean clone of commit 3f10a2b with an empty HOME (run ci-3f10a2b, 9 steps
-passed, about 25 minutes). Top figures come from run top-r13, the release steps of `make signoff` on
-a clean clone of commit 79197d8 with the RTL of da2ffcc, on part-r2's
-views; its top flow differs from this commit's in the result lanes' placement
-rule of spine_place.tcl, whose trial is top-x2, and in files that no stage
-reads (runs/top_release.rst). `.ci/run` on a clean clone of commit a7a9149 with an empty HOME
-(ci-a7a9149) passed 9 of 9 steps in about 27 minutes; the commits after it
-change only README.md and runs/.
+Partition figures are sign-off's (`signoff run --record` on part-r3, 6
+cores, 907 s) unless the run column says otherwise. Top figures are from
+top-r14 and, where it was not measured, from top-r13 (the previous session's
+release run, with the previous tree). Bench, coverage and mutant figures
+come from part-r3's sign-off run, which runs the benches too.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Hit latency | at most 9 cycles | 8 | ci-3f10a2b |
-| 16-slot miss latency | at most 42 cycles | 41 | ci-3f10a2b |
-| Hits of one flow, cycles per 1,000 | at most 1,000 | 1,000 | ci-3f10a2b |
-| All-slot probes, ratio to 8 per 16 cycles | at most 1.0 | 1.000 (2,000 cycles per 1,000) | ci-3f10a2b |
-| Random-flow probes, cycles per 1,000 | reported | 2,378 | ci-3f10a2b |
-| Mutants, top | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 (1 proved equivalent) | ci-3f10a2b |
-| Mutants, partition | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | ci-3f10a2b |
-| Coverage, top bench | 90% lines and branches | 99.6% lines, 98.7% branches | ci-3f10a2b |
-| Partition setup, func, SS | 0 | +8.4 ps after the ECO (-10.3 ps before) | part-r1 |
-| Partition hold, func, FF | 0 | +14.5 ps | part-r1 |
-| Partition setup, shift, SS | 0 | +4,620 ps | part-r1 |
-| Partition utilization | 50% within 2 points | 50.57% | part-r1 |
-| Partition DRC, router violations | 0 | 0, 0 | part-r1 |
-| Partition static IR drop | 0.75% | 0.59% | part-r1 |
-| Partition SLVT share | at most 32% | 8.4% | part-r1, scripts/final_checks.tcl |
-| Partition clock skew, latency | none set | 65.5 ps, 265 ps | part-r1 |
-| Partition clock-pin slew | 60 ps | 57.8 ps at TT (sign-off); 61.7 ps at SS on one pin (own check, fails) | part-r1 |
-| Partition cells at synthesis | 48,000 | 24,333 (22,659 logic cells) | part-r1 |
-| Partition scan flush | every chain | 4 chains of 1,351, pass | part-r1 |
-| Top setup WNS at SS, placed | no worse than -55 ps | +54.2 ps, shift +3,905.6 ps | top-r13 placement |
-| Top hold at placement | 0 | +20.3 ps | top-r13 placement |
-| Top static IR drop, placed | 2.25% | VDD 1.53%, VSS 2.01%, with each partition at the script's own estimate of 79.95 mW (part-r1 signed off 64.5 mW) | top-r13 placement, `make top-ir TOP_STAGE=3_place` |
-| Top outline, channels | 10 um channels | 817.92 x 396 um, 9.984 um channels, aspect 2.07 | top-r13 |
-| Top after the tree (flow estimate) | 0 | setup +7.6 ps; 694 leaf delay buffers, 241 hold buffers | top-r13 tree |
-| Top global route | no overflow | 0 overflow; setup +0.1 ps, hold +15.0 ps at the flow's estimate after 972 more hold buffers | top-r13 global route |
-| Top scan flush (global-route netlist) | every chain | 36 chains pass (top chains 886, 886, 1,474, 1,474) | top-r13 global route |
-| Top detailed route | 0 violations | 0 after pass 13 (16,563 after pass 1), 4 h 54 min | top-r13 |
-| Top setup, func, SS (sign-off) | 0 | -61.4 ps, TNS -2,108 ps, 75 of 11,100 endpoints | top-r13 sign-off |
-| Top hold, func (sign-off) | 0 | SS -1.6 ps, TT -6.3 ps, FF -20.7 ps (16 endpoints) | top-r13 sign-off |
-| Top hold and removal, shift (sign-off) | 0 | hold as func; removal -20.3 ps at SS on rst_n to the synchronizer | top-r13 sign-off |
-| Top setup, func, TT and FF; shift (sign-off) | 0 | +171.2 ps, +256.3 ps; shift +3,792.5 ps at SS | top-r13 sign-off |
-| Top DRC (sign-off deck) | 0 | 0 (771,492 markers of rules that stock blocks break, not judged) | top-r13 sign-off |
-| Top LVS, routing, equivalence, gate-level simulation (sign-off) | pass | lvs 7 of 7, routing 6 of 6 (708,122 um, 383,203 vias), equiv 6 of 6, gatesim 22 of 22 | top-r13 sign-off |
-| Top static IR drop (sign-off) | 2.25% | 2.17% (15.16 mV) | top-r13 sign-off |
+| Hit latency | at most 9 cycles | 8 | part-r3 sign-off |
+| 16-slot miss latency | at most 42 cycles | 41 | part-r3 sign-off |
+| Hits of one flow, cycles per 1,000 | at most 1,000 | 1,000 | part-r3 sign-off |
+| All-slot probes, cycles per 1,000 | 2,000 (8 per 16 cycles) | 2,000 | part-r3 sign-off |
+| Random-flow probes, cycles per 1,000 | reported | 2,378 | part-r3 sign-off |
+| Mutants, partition | 85% of 30, 70% of 20 | 100%, 100% | part-r3 sign-off |
+| Coverage, partition bench | 90% lines and branches | 99.3% lines, 98.1% branches | part-r3 sign-off |
+| Partition rtl check | RTL matches the layout | 7 of 7 (17,377 of 17,392 points proved, 15 over 20,000 random cycles) | part-r3 sign-off |
+| Partition setup, func, SS | 0 | +28.0 ps | part-r3 sign-off |
+| Partition hold, func, FF | 0 | +0.2 ps | part-r3 sign-off |
+| Partition setup, shift, SS | 0 | +4,635.3 ps | part-r3 sign-off |
+| Partition utilization | 50% within 2 points | 50.76% | part-r3 sign-off |
+| Partition die area | at most 32,257 um2 | 32,256 um2 (192 x 168 um) | part-r3 sign-off |
+| Partition DRC, router violations | 0 | 0, 0 | part-r3 sign-off |
+| Partition static IR drop | 0.75% | 0.19% (1.36 mV) | part-r3 sign-off |
+| Partition power | reported | 64.83 mW (60.41 mW memories) | part-r3 sign-off |
+| Partition SLVT share | at most 32% | 7.7% | part-r3, scripts/final_checks.tcl |
+| Partition clock skew, insertion | none set | 79.9 ps, 239.1 to 319.0 ps at SS | part-r3, scripts/final_checks.tcl |
+| Partition clock-pin slew | 60 ps | 29.6 ps at TT (sign-off passes); 68.2 ps at SS on 2 pins (own check fails) | part-r3 |
+| Partition port buffers | every port | scan_out[1] and [2] without one (fails) | part-r3 sign-off |
+| Partition cells at synthesis | 48,000 | 25,228 | part-r3 sign-off |
+| Top global route | no overflow | 0 overflow in 6 min 13 s; setup +36.7 ps at the flow's estimate | top-r14 |
+| Top hold buffers | hundreds | 1,204 after the tree, 144 at global route (top-x2: 5,052 and 260) | top-r14 |
+| Top detailed route | 0 violations, about 2 h on 8 threads | 0 after 7 passes (14,020 after pass 1), 1 h 40 min | top-r14 |
+| Top setup, func, SS (sign-off) | 0 | register to register +1.8 ps; into scan_out[0] to [3] -127.0 ps, TNS -318.8 ps | top-r14 timing checks |
+| Top hold, func, FF (sign-off) | 0 | -44.9 ps, 111 endpoints (scan_in, verdict_ready, desc_data ports) | top-r14 timing checks |
+| Top removal, shift (sign-off) | 0 | -9.6 ps at SS on rst_n to the synchronizer | top-r14 timing checks |
+| Top clock-pin slew (sign-off) | 60 ps | 70.2 ps at TT, 3 of 4,722 pins | top-r14 timing checks |
+| Top clock-tree pin slew (own check) | 60 ps | 162.7 ps at SS, 29 of 6,876 pins | top-r14, scripts/final_checks.tcl |
+| Top pin slew | 320 ps | 59 pins over at SS, test_mode group buffers at 3.2 ns | top-r14 timing checks |
+| Port registers' insertion | within 30 ps of their mean | 679.2 to 742.1 ps, mean 725.7 ps (minimum fails) | top-r14, scripts/final_checks.tcl |
+| Top DRC, LVS, IR, equivalence, gate-level simulation (sign-off) | pass | DRC 0, lvs 7 of 7, IR 2.17%, equiv 6 of 6, gatesim 22 of 22 | top-r13 sign-off |
+| Top power with all eight partitions | reported | 521.5 mW (515.8 mW partitions) | top-r13 sign-off |
 | Cells at all levels | about 208,000 | 196,363 | top-r13 sign-off |
-| Top clock-pin slew | 60 ps | 212.9 ps at TT (sign-off, 82 of 4,722 pins); 266.0 ps at SS (own check) | top-r13 |
-| Top pin slew | 320 ps | 4.09 ns on test_mode's unbuffered net; 68 pins over at SS | top-r13 sign-off |
-| Top static IR drop, final | 2.25% | VDD 1.47%, VSS 1.94% (own script, partitions at its estimate of 76.87 mW); sign-off ir passes | top-r13 |
-| Top SLVT share | at most 32% | 0.0% of 27,289 cells | top-r13, scripts/final_checks.tcl |
-| Top clock skew, insertion | none set | 94.6 ps, 583.0 to 677.6 ps; port registers 592.2 to 647.2 ps (spread 54.9 ps) | top-r13 |
-| Top channels, aspect, pin sides | 10 um, 2.07 | 9.984 to 10.000 um, 2.065, all pins on their sides | top-r13 |
-| Top scan flush (final netlists) | every chain | 36 chains pass (1,627 shift cycles) | top-r13 |
-| Flat timing, func (own script) | 0 | setup -61.4 ps at SS; hold -20.7 ps at FF; boundary setup -7.8 ps at SS, boundary hold +24.3 ps at FF | flat-r2 (top-r13 with part-r2) |
-| Four-state reset run | no unknown control output | 600 cycles after release, 0 unknown values | top-r13 release chain |
-| Top global route with the lanes 6 um apart (this commit's spine_place.tcl) | no overflow | 0 overflow in 8 min 50 s; setup -27.5 ps, hold +15.0 ps at the flow's estimate | top-x2 (trial) |
+| Top outline, channels, aspect | 10 um channels, 2.07 | 817.92 x 396 um, 9.984 to 10.000 um, 2.065 | top-r14, scripts/final_checks.tcl |
+| Top SLVT share | at most 32% | 0.0% | top-r14, scripts/final_checks.tcl |
+| Top scan flush (final netlists) | every chain | 36 chains, 47,952 flops, pass | top-r14 with part-r2 |
+| Flat timing, boundary paths | 0 | setup +60.2 ps at SS, hold +77.1 ps at SS and +14.7 ps at FF | flat-r14 |
+| Flat timing, all paths | 0 | setup -158.3 ps at SS, hold -44.7 ps at FF, on the top's scan and input ports | flat-r14 |
 
 ## Closed and open
 
 Closed: interface and block specifications, design review record (DR-1 to
-DR-16), Python reference model (36 tests), two Murphi models, RTL of both
-levels (frozen), the testbench (eleven runs) with coverage in CI, mutant
-bars at both levels, SDC of both modes at both levels, the partition flow to
-GDS with its ECO stage and views written one corner a session, the
-partition's whole sign-off run but one check, the top's clock trunk and
-tree with leaf balancing, a top global route without overflow, own checks
-(final targets, scan flush, flat timing, four-state reset run), `make
-signoff` with stages keyed by content, its partition steps on a clean clone
-(part-r2), the top routed to GDS with 0 router violations and its whole
-sign-off run (top-r13, SIGNOFF OPEN), scan flush of all 36 chains on both
-final netlists, flat timing and the four-state reset run on sign-off data.
+DR-16, statuses from this session's runs), Python reference model, Murphi
+models, RTL of both levels (frozen), the testbench with coverage and
+mutants, SDC of both modes at both levels, the partition flow to GDS with
+its ECO stage and views written one corner a session from an SDC without
+a driving cell, partition synthesis that keeps the RTL's register names
+(sign-off's rtl check passes on part-r3), the partition's clock tree held to
+50 ps on its global routes, flat timing that keeps every boundary net's
+parasitics and checks them, the top's leaf balancing by launch slack with
+strong leaf delay buffers, scan chains ordered by clock arrival after the
+tree (hold buffers down from about 5,000 to about 1,350), clock-pin slew
+repair at the tree stage, a top detailed route in 7 passes and 1 h 40 min,
+the retirement read into verdict_data met (+1.8 ps at SS), the port
+registers' insertion bound derived from the port budgets and checked,
+revision b's outline trials, pin tables and pin check, its sign-off
+configurations with the die-area goals, and the hand-off target.
 
 Open, each in signoff/pending where sign-off or an own check measures it:
 
-- acl_partition rtl: synthesis re-encoded or merged 29 registers, which the
-  RTL comparison cannot match (equivalence synthesized to final passes).
-- The partition's clock-pin slew at SS on one pin (61.7 ps against 60 ps).
-- The top's sign-off failures (signoff/pending): setup -61.4 ps at SS on
-  retirement entry to verdict output paths, whose launch clock arrives
-  75 ps after the capture clock once the leaf delay buffers are in; hold
-  misses up to -20.7 ps at FF on scan links; removal in shift on rst_n;
-  clock-pin slew up to 212.9 ps at TT; test_mode's net left unbuffered by
-  the flow (inputs under case analysis are not buffered); scan_out[3]
-  without an output buffer. They need a top rebuild (the flow changes are
-  not made yet) or a working ECO stage.
-- The top's router spent 4 h 54 min in 13 passes, from the sixth pass on
-  in one 13 um square at x 456 um that global route had left 97% covered:
-  spine_place.tcl gave every result lane the same target. This commit sets
-  the lanes 6 um apart; its trial (top-x2) routed globally with no
-  overflow in half the time, but with setup -27.5 ps at the flow's
-  estimate (+0.1 ps on top-r13) and 5,052 hold buffers at the tree stage;
-  its router left 2,035 violations after three passes (top-r13: 3,326) and
-  was stopped. `make signoff` at this commit rebuilds the top from
-  placement with the lanes apart; that build has not been run.
-- The top's ECO stage (`make top-eco`, flow/titania_acl/eco.tcl) does not
-  work yet: in three trials on a copy of the routed partition the router
-  either stopped on scan enable pins without an access point (DRT-1231) or,
-  with pin access run again, left 12,503 violations after its first pass
-  (header of eco.tcl). `make signoff` ends the top at `top-final`.
-- `make signoff` has not run end to end in one go. Its steps ran on one
-  clean clone across two sessions (part-r2, top-r13), the router started
-  again from the kept global-route database: `release: 7 passed, 4
-  failed` (partition_final_check, top_final_check, signoff_top,
-  flat_timing failed; partition and top flows, partition sign-off, both IR
-  steps, scan flush and the four-state reset run passed).
-- The top's hold at global route: the flow's repair met it, but on top-r12
-  scan links in the update engine missed by up to 56.5 ps at global route
-  after the tree stage had met them, and the cause of that difference was
-  not traced.
-- Revision b beyond placement. Its partition and top were placed as trials
-  (part-b1, top-b1: partition utilization 50.0%, top setup +42.9 ps at
-  placement, pin check against revision a passed), and its committed
-  abstracts and pin tables come from those placed databases until its
-  release build (`make committed-views REVISION=b`).
-- Flat timing (scripts/flat_timing.sh on sign-off data of top-r13 and
-  part-r2, flat-r2) fails: func setup -61.4 ps at SS and hold -20.7 ps at
-  FF, as in the top's sign-off, and setup -7.8 ps at SS into partition 3
-  on config_slot[3], whose pin sees 564 ps of slew. The boundary hold miss
-  of -25.4 ps came from parasitics lost by a second SPEF read and is gone
-  (+24.3 ps). The partition views agree with flat timing on hold out of a
-  partition but not on setup or into a partition (runs/flat_timing_boundary.rst).
-- The generation to sweep_clear path that missed by 77.5 ps on top-r11
-  meets on top-r13 (placed WNS +54.2 ps over all paths), so the RTL change
-  it would have needed was not made.
+- The partition's electrical check (two scan_out ports without a buffer)
+  and its own clock-pin slew check at SS (68.2 ps on 2 pins). The stitch now
+  buffers every scan_out. Both need a partition rebuild.
+- The top's slack, clocks and electrical checks and its own clock-tree
+  slew and port-insertion checks, with top-r14's figures above. The flow of
+  commit b1c9aee answers each cause (runs/top_tree_scan.rst). Its run,
+  top-r15 on part-r3's views, was started but had not finished.
+- Input port hold at FF: the flow loads both corners and takes the port
+  budgets' reference from the slow arrival, so it does not see these
+  misses. The ECO stage is meant to repair them, and `make top-eco` is
+  still being made to work.
+- The top's drc, lvs, ir, power and logic checks were not run on top-r14;
+  their figures are top-r13's.
+- `make signoff` has not run end to end at this commit, so the release
+  chain's verdict is not known.
+- Revision b beyond placement (part-b1, top-b1), and its committed views,
+  which come from its placed databases.
 
 ## RTL freeze
 
