@@ -520,6 +520,27 @@ proc clock_nets {} {
   return [dict values $nets]
 }
 
+# Pins within reach um of each group's first pin, in groups
+proc pin_clusters {pins reach} {
+  set clusters {}
+  foreach pin $pins {
+    lassign [sta::pin_location $pin] x y
+    set placed 0
+    for {set index 0} {$index < [llength $clusters]} {incr index} {
+      lassign [lindex $clusters $index] first_x first_y members
+      if {abs($x - $first_x) + abs($y - $first_y) <= $reach * 1e-6} {
+        lset clusters $index [list $first_x $first_y [concat $members [list $pin]]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend clusters [list $x $y [list $pin]]
+    }
+  }
+  return [lmap cluster $clusters {lindex $cluster 2}]
+}
+
 set slew_limit 50.0
 set sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
            BUFx24_ASAP7_75t_L}
@@ -555,19 +576,27 @@ for {set round 0} {$round < 6} {incr round} {
     incr over_pins [llength $over]
   }
 
-  # A largest buffer still over the limit drives a long wire, so the new
-  # buffer goes half way along it. Buffers first, since insert_buffer refuses
-  # to run on parasitics that a master swap has left stale (EST-0104).
+  # A largest buffer still over the limit drives long wires. The pins over
+  # the limit get a buffer for each group within 30 um, at the group's centre,
+  # or half way from the driver where the group lies over 60 um away. Buffers
+  # first, since insert_buffer refuses to run on parasitics that a master
+  # swap has left stale (EST-0104).
   foreach entry $split {
     lassign $entry driver over
-    lassign [pins_centre $over] load_x load_y
     lassign [pins_centre [list $driver]] driver_x driver_y
-    set x [expr {($load_x + $driver_x) / 2.0}]
-    set y [expr {($load_y + $driver_y) / 2.0}]
-    set name clock_slew_$slew_buffers
-    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $over -location [list $x $y] \
-      -buffer_name $name -net_name $name
-    incr slew_buffers
+    foreach cluster [pin_clusters $over 30.0] {
+      lassign [pins_centre $cluster] load_x load_y
+      set x $load_x
+      set y $load_y
+      if {abs($load_x - $driver_x) + abs($load_y - $driver_y) > 60.0} {
+        set x [expr {($load_x + $driver_x) / 2.0}]
+        set y [expr {($load_y + $driver_y) / 2.0}]
+      }
+      set name clock_slew_$slew_buffers
+      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $cluster -location [list $x $y] \
+        -buffer_name $name -net_name $name
+      incr slew_buffers
+    }
   }
   foreach entry $resized {
     lassign $entry inst master
