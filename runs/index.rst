@@ -51,6 +51,9 @@ top-r14     top        a    global rt.  +36.7      flow est.   n/a         0    
 top-r14     top        a    det. route  n/a        n/a         n/a         n/a       0      7 passes, 1 h 40 min
 top-r14     top        a    sign-off    -127.0     -318.8      -44.9       n/a       n/a    timing only
 flat-r14    both       a    flat        -158.3     -443.7      -44.7       n/a       n/a    270,431 cells
+top-r15     top        a    global rt.  +38.9      flow est.   n/a         0         n/a    1,765+121 hold
+expR15      top        a    global rt.  +40.2      flow est.   n/a         0         n/a    1,633 hold, slew 49.3
+ci-eb1222b  both       a    CI          n/a        n/a         n/a         n/a       n/a    9 of 9 pass
 ==========  =========  ===  ==========  =========  ==========  ==========  ========  =====  ==============
 
 part-r1 is the release build of the partition on the RTL of da2ffcc; its
@@ -107,6 +110,13 @@ database with views rewritten by the writer of 67fbe39; its sign-off row is
 constrained,exceptions` (WNS and TNS are the scan_out ports in func, all
 four of them; register-to-register setup at SS is +1.8 ps). flat-r14 is
 scripts/flat_timing.sh on top-r14's sign-off data with part-r2's.
+top-r15 is the top flow on part-r3's views on 8 threads, from synthesis to
+placement at commit 9d093ca and from the tree on at b1c9aee; its detailed
+route was still running when these records were written. expR15 is a trial
+of the next commit's clock slew repair (a buffer for each group of pins) on
+top-r15's placement: worst register clock-pin slew 49.3 ps at SS on the
+global-route estimate, against 186.5 ps on top-r15. ci-eb1222b is `.ci/run`
+on a clean clone of commit eb1222b with an empty HOME on 6 threads.
 
 part-b1 and top-b1 are revision b's trials to placement on 4 threads, the
 top on part-b1's placed views (record "Revision b Trials to Placement").

@@ -149,7 +149,30 @@ kept only on the partitions' chains, scan_in gets its buffer, test_mode gets
 repeaters every 100 um, repair works 20% inside the slew and capacitance
 limits, and clock nets route on M4 and above. They run in top-r15.
 
-5. What failed or stays open
+5. Clock slew by pin groups (expR15)
+====================================
+
+top-r15, the flow of b1c9aee on part-r3's views, still read 186.5 ps at a
+config_ready_return register's clock pin on its global-route estimate (12
+pins over 60 ps). Its slew rounds had put one buffer half way to the
+centre of every pin over the limit on a net, and where those pins lay at
+both ends of a spread net, that buffer sat between them and fixed neither.
+Each group of such pins within 30 um now gets its own buffer, at the
+group's centre or half way to it when it lies over 60 um from the driver.
+
+===============================  ============  ============
+Figure                           top-r15       expR15
+===============================  ============  ============
+Pins over 50 ps after round 5    33            3
+Worst register clock-pin slew    186.5 ps      49.3 ps
+Register clock pins over 60 ps   12            0
+Hold buffers after the tree      1,765         1,633
+Setup at global route (flow)     +38.9 ps      +40.2 ps
+===============================  ============  ============
+
+Slews are the placement estimate on the global-route database, at SS.
+
+6. What failed or stays open
 ============================
 
 * The first restitch read the chain order from scan_chains.txt, which an
