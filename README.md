@@ -36,7 +36,10 @@ database with rewritten views) is routed to GDS with 0 router violations in
 they leave slack, clocks and electrical open. The flow changes that answer
 those misses are committed, and their run (top-r15, on part-r3's views) had
 not finished when this README was written. `make signoff` has not run end
-to end at this commit. The RTL is frozen at commit da2ffcc.
+to end at this commit. `.ci/run` on a clean clone of commit eb1222b with
+an empty HOME (ci-eb1222b) passed 9 of 9 steps; later commits change the
+top's clock slew repair (not in CI's steps), documents and records. The RTL
+is frozen at commit da2ffcc.
 
 ## Targets and measured results
 
@@ -115,7 +118,11 @@ Open, each in signoff/pending where sign-off or an own check measures it:
 - The top's slack, clocks and electrical checks and its own clock-tree
   slew and port-insertion checks, with top-r14's figures above. The flow of
   commit b1c9aee answers each cause (runs/top_tree_scan.rst). Its run,
-  top-r15 on part-r3's views, was started but had not finished.
+  top-r15 on part-r3's views, reached global route (0 overflow, setup
+  +38.9 ps at the flow's estimate) and was still routing. Its tree still left
+  a register clock pin at 186.5 ps on the estimate; the grouped slew repair
+  of the next commit brought that to 49.3 ps on the same placement
+  (expR15), and it has not been routed.
 - Input port hold at FF: the flow loads both corners and takes the port
   budgets' reference from the slow arrival, so it does not see these
   misses. The ECO stage is meant to repair them, and `make top-eco` is
