@@ -38,7 +38,8 @@ those misses are committed, and their run (top-r15, on part-r3's views) had
 not finished when this README was written. `make signoff` has not run end
 to end at this commit. `.ci/run` on a clean clone of commit eb1222b with
 an empty HOME (ci-eb1222b) passed 9 of 9 steps; later commits change the
-top's clock slew repair (not in CI's steps), documents and records. The RTL
+top's tree stage and clock routing layers, which CI's steps do not reach,
+and documents and records. The RTL
 is frozen at commit da2ffcc.
 
 ## Targets and measured results
