@@ -54,6 +54,7 @@ flat-r14    both       a    flat        -158.3     -443.7      -44.7       n/a  
 top-r15     top        a    global rt.  +38.9      flow est.   n/a         0         n/a    1,765+121 hold
 expR15      top        a    global rt.  +40.2      flow est.   n/a         0         n/a    1,633 hold, slew 49.3
 ci-eb1222b  both       a    CI          n/a        n/a         n/a         n/a       n/a    9 of 9 pass
+ci-ee51d00  both       a    CI          n/a        n/a         n/a         n/a       n/a    9 of 9 pass
 ==========  =========  ===  ==========  =========  ==========  ==========  ========  =====  ==============
 
 part-r1 is the release build of the partition on the RTL of da2ffcc; its
@@ -116,7 +117,8 @@ route was still running when these records were written. expR15 is a trial
 of the next commit's clock slew repair (a buffer for each group of pins) on
 top-r15's placement: worst register clock-pin slew 49.3 ps at SS on the
 global-route estimate, against 186.5 ps on top-r15. ci-eb1222b is `.ci/run`
-on a clean clone of commit eb1222b with an empty HOME on 6 threads.
+on a clean clone of commit eb1222b with an empty HOME on 6 threads, and
+ci-ee51d00 the same on commit ee51d00.
 
 part-b1 and top-b1 are revision b's trials to placement on 4 threads, the
 top on part-b1's placed views (record "Revision b Trials to Placement").

@@ -36,10 +36,9 @@ database with rewritten views) is routed to GDS with 0 router violations in
 they leave slack, clocks and electrical open. The flow changes that answer
 those misses are committed, and their run (top-r15, on part-r3's views) had
 not finished when this README was written. `make signoff` has not run end
-to end at this commit. `.ci/run` on a clean clone of commit eb1222b with
-an empty HOME (ci-eb1222b) passed 9 of 9 steps; later commits change the
-top's tree stage and clock routing layers, which CI's steps do not reach,
-and documents and records. The RTL
+to end at this commit. `.ci/run` on a clean clone of commit ee51d00 with
+an empty HOME (ci-ee51d00, 6 threads) passed 9 of 9 steps; later commits
+change documents and records only. The RTL
 is frozen at commit da2ffcc.
 
 ## Targets and measured results
