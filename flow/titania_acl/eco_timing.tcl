@@ -1,0 +1,252 @@
+# ============================================================================
+# eco_timing.tcl
+# One sign-off mode of the top ECO, timed and repaired
+# ============================================================================
+
+# OpenSTA crashes once two modes whose input delays carry a reference pin
+# share a session, so eco.tcl runs this script once for each mode. With
+# ECO_OUT set it also repairs and writes the database, and appends each edit
+# to ECO_CHANGES.
+
+suppress_message STA 1111
+suppress_message STA 1212
+
+# The flow's SPEF names the old connections of pins that an earlier round
+# moved onto new buffers
+suppress_message STA 1651
+
+set mode          $::env(ECO_MODE)
+set corner_names  {slow SS typical TT fast FF}
+
+# ----------------------------------------------------------------------------
+# Libraries, database, parasitics and constraints
+# ----------------------------------------------------------------------------
+
+# The partition's typical view lies beside its slow one
+set macro_slow [lmap file $::env(SLOW_LIB_FILES) {
+  expr {$file in $::env(WC_NLDM_LIB_FILES) ? [continue] : $file}
+}]
+set macro_typical [lmap file $macro_slow { regsub {_slow\.lib$} $file _typical.lib }]
+set libraries [dict create \
+  slow    $::env(SLOW_LIB_FILES) \
+  typical [concat $::env(TC_NLDM_LIB_FILES) $macro_typical] \
+  fast    $::env(FAST_LIB_FILES)]
+dict for {corner files} $libraries {
+  foreach file $files {
+    read_liberty $file
+  }
+}
+
+read_db $::env(ECO_DB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_thread_count $::env(NUM_CORES)
+
+read_spef -name routed $::env(ECO_SPEF)
+set_mode $mode
+dict for {corner files} $libraries {
+  define_scene ${mode}_$corner -mode $mode -liberty $files -spef routed
+}
+# The three corners share one choice of the SDC's mean-arrival register,
+# where sign-off picks one for each corner, so port paths can read some
+# 12 ps apart from sign-off's (rst_n's removal in shift is 12 ps worse here).
+set ::clock_tree_built 1
+read_sdc -mode $mode $::env(PROJECT_ROOT)/constraints/titania_acl_$mode.sdc
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc ps {seconds} {
+  return [sta::time_sta_ui $seconds]
+}
+
+proc worst {kind} {
+  return [ps [sta::worst_slack_cmd $kind]]
+}
+
+# ----------------------------------------------------------------------------
+# Slack of each corner, to the log and the ECO report
+# ----------------------------------------------------------------------------
+
+proc report_corners {label} {
+  set report [open $::env(ECO_REPORT) a]
+  foreach scene [get_scenes] {
+    set corner [dict get $::corner_names [lindex [split $scene _] end]]
+    set line [list $label $::mode $corner]
+    foreach kind {max min} {
+      set misses [llength [find_timing_paths -scenes $scene -path_delay $kind \
+        -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]]
+      set wns [ps [sta::worst_slack_scene [sta::find_scene $scene] $kind]]
+      set tns [ps [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] $kind]]
+      lappend line [format %.1f $wns] [format %.1f $tns] $misses
+    }
+    puts $report [join $line \t]
+    utl::info FLW 210 [format "ECO %s %s %s: setup WNS %s ps TNS %s ps (%s ends), hold WNS %s ps TNS %s ps (%s ends)" \
+      {*}$line]
+  }
+  close $report
+}
+
+report_corners $::env(ECO_LABEL)
+if {![info exists ::env(ECO_OUT)] || $::env(ECO_OUT) eq ""} {
+  exit
+}
+
+set changes [open $::env(ECO_CHANGES) a]
+
+# ----------------------------------------------------------------------------
+# Setup: threshold swaps on failing paths
+# ----------------------------------------------------------------------------
+
+# Swapping RVT for LVT keeps the footprint and the pins, so the cell's wires
+# stand. Clock tree cells are left alone, since a faster tree shifts every
+# register behind it. SETUP_TARGET leaves room for the difference between
+# the flow's parasitics and sign-off's extraction.
+set setup_target [expr {[info exists ::env(ECO_SETUP_TARGET)] ? $::env(ECO_SETUP_TARGET) : 10.0}]
+
+proc faster {master} {
+  if {[string match *_ASAP7_75t_R $master]} {
+    return [string range $master 0 end-1]L
+  }
+  return ""
+}
+
+proc on_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set swaps 0
+for {set round 0} {$round < 4 && [worst max] < $setup_target} {incr round} {
+  set targets [dict create]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 \
+                      -endpoint_path_count 3 -slack_max $setup_target] {
+    foreach pin [[$path_end path] pins] {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [on_clock $inst]} {
+        continue
+      }
+      dict set targets [$inst getName] $inst
+    }
+  }
+  set swapped 0
+  dict for {name inst} $targets {
+    set was    [[$inst getMaster] getName]
+    set master [[ord::get_db] findMaster [faster $was]]
+    if {$master ne "NULL" && [$master getWidth] == [[$inst getMaster] getWidth]} {
+      $inst swapMaster $master
+      puts $changes "swapped $name $was [$master getName]"
+      incr swapped
+    }
+  }
+  incr swaps $swapped
+  utl::info FLW 211 [format "ECO %s setup round %d: %d cells swapped, setup %.1f ps, hold %.1f ps" \
+    $mode $round $swapped [worst max] [worst min]]
+  if {$swapped == 0} {
+    break
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Hold: delay buffers ahead of failing pins
+# ----------------------------------------------------------------------------
+
+# A BUFx2 adds about 12 ps at FF and 25 ps at SS. A pin takes one only where
+# its setup keeps SETUP_ROOM after it. The target allows for the extraction
+# difference too. Each further round puts another buffer ahead of the same
+# pin, so a chain grows where one is not enough.
+set hold_target [expr {[info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_TARGET) : 10.0}]
+set setup_room  40.0
+set hold_cell   BUFx2_ASAP7_75t_R
+set buffer_ss   30.0
+
+# Setup of the functional mode at pins where it is tight, read by the shift
+# session, whose own setup has the 10 ns shift cycle. Each shift buffer
+# spends BUFFER_SS of it.
+set tight [dict create]
+if {$mode ne "func" && [file exists $::env(ECO_TIGHT)]} {
+  set handle [open $::env(ECO_TIGHT)]
+  foreach line [split [string trim [read $handle]] "\n"] {
+    if {[llength $line] == 2} {
+      dict set tight {*}$line
+    }
+  }
+  close $handle
+}
+
+set buffers 0
+set left    [dict create]
+for {set round 0} {$round < 6 && [worst min] < $hold_target} {incr round} {
+  set pins {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max $hold_target] {
+    lappend pins [get_full_name [$path_end pin]]
+  }
+  set added 0
+  foreach name [lsort -unique $pins] {
+    set pin   [get_pins -quiet $name]
+    if {$pin eq ""} {
+      dict set left $name "a port"
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    if {[dict exists $tight $name]} {
+      set setup [expr {min($setup, [dict get $tight $name])}]
+    }
+    if {$setup < $setup_room} {
+      dict set left $name [format "setup slack %.1f ps" $setup]
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst  [$iterm getInst]
+    set box   [$iterm getBBox]
+    set x     [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y     [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    if {[[$inst getMaster] isBlock]} {
+      # Beside the partition's pin edge, in the spine: north for the south
+      # row (R0), south for the mirrored north row (MX)
+      set y [expr {[$inst getOrient] eq "R0" ? $y + 1.0 : $y - 1.0}]
+    }
+    # The tool appends a serial number to both names
+    insert_buffer -buffer_cell $hold_cell -load_pins $pin -location [list $x $y] \
+      -buffer_name eco_hold_ -net_name eco_hold_
+    set buffer [[[[$iterm getNet] getFirstOutput] getInst] getName]
+    puts $changes "added $buffer $hold_cell $name"
+    if {[dict exists $tight $name]} {
+      dict set tight $name [expr {[dict get $tight $name] - $buffer_ss}]
+    }
+    dict unset left $name
+    incr added
+  }
+  incr buffers $added
+  utl::info FLW 212 [format "ECO %s hold round %d: %d buffers, hold %.1f ps, setup %.1f ps" \
+    $mode $round $added [worst min] [worst max]]
+  if {$added == 0} {
+    break
+  }
+}
+
+dict for {name reason} $left {
+  puts $changes "left $name $reason"
+  utl::warn FLW 213 "ECO $mode hold left at $name: $reason"
+}
+close $changes
+
+# Setup where it is tight, for the next mode's session
+if {$mode eq "func"} {
+  set handle [open $::env(ECO_TIGHT) w]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max 200.0] {
+    puts $handle [list [get_full_name [$path_end pin]] [format %.1f [ps [$path_end slack]]]]
+  }
+  close $handle
+}
+
+utl::info FLW 214 [format "ECO %s: %d swaps, %d hold buffers, setup %.1f ps, hold %.1f ps (new nets without parasitics)" \
+  $mode $swaps $buffers [worst max] [worst min]]
+write_db $::env(ECO_OUT)
