@@ -79,15 +79,16 @@ top-final: top-route
 	  $(TOP_KEYS)/route.key $(TOP_HOOKS)/layer_rc.tcl $(TOP_VIEWS)/6_final.gds -- \
 	  $(TOP_MAKE) do-finish do-gds
 
-# ECO on the routed top: delay buffers on hold misses and threshold swaps on
-# setup misses, timed with the final parasitics, then the flow's final report
-# and GDS again from the repaired 6_1_fill.odb. Not yet working: its one
-# trial stopped in detailed routing (eco.tcl), so make signoff ends the top
-# at top-final.
+# ECO on the routed top: threshold swaps on setup misses and delay buffers
+# on hold misses, timed in both modes with the final parasitics, the changed
+# nets routed again while the others stand as fixed metal, then the flow's
+# final report and GDS again from the repaired 6_1_fill.odb (eco.tcl).
+# make signoff does not run it.
 TOP_REPORT_DIR    = $(TOP_WORK)/reports/asap7/titania_acl/base
+TOP_MODE_SDCS     = $(addprefix $(TOP_ROOT)/constraints/titania_acl_,func.sdc shift.sdc)
 top-eco: top-final
 	$(KEYED) $(TOP_KEYS)/eco.key $(TOP_REPORT_DIR)/6_eco.rpt \
-	  $(TOP_KEYS)/final.key $(TOP_HOOKS)/eco.tcl -- \
+	  $(TOP_KEYS)/final.key $(TOP_HOOKS)/eco.tcl $(TOP_HOOKS)/eco_timing.tcl $(TOP_MODE_SDCS) -- \
 	  $(TOP_MAKE) run RUN_LOG_NAME_STEM=6_eco RUN_SCRIPT=$(TOP_HOOKS)/eco.tcl do-6_report do-gds
 
 # ----------------------------------------------------------------------------

@@ -1,287 +1,441 @@
 # ============================================================================
 # eco.tcl
-# Hold and setup repair on the routed top
+# Timing repair on the routed top, new nets rerouted
 # ============================================================================
 
-# The routed top is timed with its extracted parasitics at both corners.
-# Endpoints that miss hold get a delay buffer in front of the pin, where
-# setup has room for it; cells on paths that miss setup are swapped one
-# threshold faster, which keeps their footprint. Only the new buffers are
-# legalized, and only the nets whose pins changed are routed again. The
-# repaired database replaces 6_1_fill.odb, from which the flow's final
-# report and GDS steps write 6_final again.
+# Each sign-off mode is timed in a session of its own with the final SPEF
+# (eco_timing.tcl), which swaps cells on paths that miss setup to LVT and
+# puts BUFx2 chains ahead of pins that miss hold or removal, both aimed
+# 10 ps past zero. The new buffers alone are legalized. Their nets and the
+# kept nets that lie on them are routed again while every other net stands
+# as fixed metal, and the repaired database replaces 6_1_fill.odb, from
+# which the flow's final report and GDS steps write 6_final again.
 #
-# Status: not working. Three trials ran on a copy of the routed partition
-# with ECO_HOLD_TARGET of 20 ps (53 buffers), on 4 threads:
-#  1. Wires removed from every net within 1 um of a new buffer (1,789
-#     nets): the router's third pass stopped on a scan enable pin without an
-#     access point (DRT-1231).
-#  2. This version: one free site on each side of a new buffer, only the 53
-#     touched nets' wires removed, and on DRT-1231 the reported pin's net
-#     removed and the router run again. It stopped on DRT-1231 three times,
-#     each time on another scan flop's SE pin, and the count after a start's
-#     first pass rose (953, then 1,533); about 20 minutes a pass. Stopped
-#     in its fourth start.
-#  3. As 2, with pin_access before the incremental global route: no
-#     DRT-1231 in its first pass, but 12,503 violations after it, where the
-#     kept wires presumably met access points chosen anew (not traced).
-#     Stopped.
-# The stage is therefore not part of make signoff.
+# Trial on top-r13, 4 threads: 216 swaps and 158 buffers, 871 nets routed
+# in 10 passes (2,521 violations after the first, none after the last),
+# 39 minutes. By the stage's own timing, functional setup at SS went from
+# -61.4 to -11.0 ps and hold at FF from -19.1 to -5.0 ps, shift hold and
+# removal at FF from -28.0 to -5.0 ps. Most of what the repair lost came
+# from 52 clock nets routed again (see the placement section). The stage
+# starts from 6_final, so a second run repairs what the first left.
 
 source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
 
-set ::clock_tree_built 1
-read_sdc $::env(RESULTS_DIR)/6_final.sdc
-set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+set here    [file dirname [file normalize [info script]]]
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+set objects $::env(OBJECTS_DIR)
+set started [clock seconds]
+set phases  {}
+
+proc phase {name} {
+  global phases started
+  lappend phases $name [expr {[clock seconds] - $started}]
+  utl::info FLW 220 "ECO phase $name at [expr {[clock seconds] - $started}] s"
 }
 
+# ----------------------------------------------------------------------------
+# Timing and edits, one session for each mode
+# ----------------------------------------------------------------------------
+
+set ::env(ECO_REPORT)  $objects/6_eco_timing.tsv
+set ::env(ECO_CHANGES) $objects/6_eco_changes.txt
+set ::env(ECO_TIGHT)   $objects/6_eco_tight.txt
+file delete -force $::env(ECO_REPORT) $::env(ECO_CHANGES) $::env(ECO_TIGHT)
+
+proc timing_session {mode corner label db spef {out ""} {swap 0}} {
+  set ::env(ECO_MODE)   $mode
+  set ::env(ECO_CORNER) $corner
+  set ::env(ECO_LABEL)  $label
+  set ::env(ECO_DB)     $db
+  set ::env(ECO_SPEF)   $spef
+  set ::env(ECO_OUT)    $out
+  set ::env(ECO_SWAP)   $swap
+  exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) \
+    $::here/eco_timing.tcl >@ stdout 2>@ stderr
+}
+
+# One session for each mode and corner, each editing the last one's
+# database. The functional mode at SS goes first: its swaps and buffers are
+# held to its own setup, and the setup it leaves bounds every later
+# session's buffers. Hold misses at the slow corner come first, since port
+# registers spread furthest there: top-r14 read hold -70.5 ps at SS, -51.2 at
+# TT and -44.9 at FF on its input ports.
+set db    $results/6_final.odb
+set index 0
+foreach {mode corner} {func slow func typical func fast shift slow shift typical shift fast} {
+  set out $objects/6_eco_[incr index]_${mode}_$corner.odb
+  timing_session $mode $corner [expr {$index == 1 ? "before" : "entry"}] $db $results/6_final.spef $out \
+    [expr {$mode eq "func" && $corner eq "slow"}]
+  set db $out
+}
+file copy -force $db $objects/6_eco_edited.odb
+phase timing
+
+# ----------------------------------------------------------------------------
+# Edited database
+# ----------------------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $objects/6_eco_edited.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-if {[info exists ::env(NUM_CORES)]} {
-  set_thread_count $::env(NUM_CORES)
+
+set added   {}
+set swapped {}
+set handle [open $::env(ECO_CHANGES)]
+foreach line [split [string trim [read $handle]] "\n"] {
+  switch [lindex $line 0] {
+    added   { lappend added [lindex $line 1] }
+    swapped { lappend swapped [lindex $line 1] }
+  }
 }
-
-proc worst {kind} {
-  return [sta::time_sta_ui [sta::worst_slack_cmd $kind]]
+close $handle
+set new_cells [lmap name $added { $block findInst $name }]
+set is_new    [dict create]
+foreach name $added {
+  dict set is_new $name 1
 }
-
-set setup_before [worst max]
-set hold_before  [worst min]
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-
-# ----------------------------------------------------------------------------
-# Hold: a delay buffer ahead of each failing pin
-# ----------------------------------------------------------------------------
-
-# A BUFx2 adds about 12 ps at FF and 25 ps at SS, so a pin takes one only
-# where setup keeps 40 ps after it. The hold target leaves 5 ps, as the flow's
-# own margin does at the tree (ECO_HOLD_TARGET overrides it, to try the
-# stage on a database that meets hold). Pins of partitions are data inputs like any
-# other, and the buffer goes on the top's side of them.
-set hold_target  [expr {[info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_TARGET) : 5.0}]
-set setup_room   40.0
-set hold_cell    BUFx2_ASAP7_75t_R
-set hold_count   0
-set hold_skipped [dict create]
-set touched      [dict create]
 
 remove_fillers
 global_route -start_incremental
 
-for {set round 0} {$round < 6 && [worst min] < $hold_target} {incr round} {
-  set pins {}
-  foreach path_end [find_timing_paths -path_delay min -group_path_count 2000 \
-                      -endpoint_path_count 1 -slack_max $hold_target] {
-    lappend pins [get_full_name [$path_end pin]]
+# ----------------------------------------------------------------------------
+# Nets that change
+# ----------------------------------------------------------------------------
+
+proc clear_wire {net} {
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+    return 0
   }
-  set added 0
-  foreach name [lsort -unique $pins] {
-    set pin [get_pins $name]
-    if {[get_property $pin slack_max] < $setup_room} {
-      dict set hold_skipped $name [get_property $pin slack_max]
-      continue
+  odb::dbWire_destroy [$net getWire]
+  return 1
+}
+
+set touched [dict create]
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
     }
-    set iterm [sta::sta_to_db_pin $pin]
-    set net   [$iterm getNet]
-    set inst  [$iterm getInst]
-    set box   [$iterm getBBox]
-    set x     [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set y     [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    if {[[$inst getMaster] isBlock]} {
-      # Beside the partition's pin edge, in the spine: north for the south
-      # row (R0), south for the mirrored north row (MX)
-      set y [expr {[$inst getOrient] eq "R0" ? $y + 1.0 : $y - 1.0}]
-    }
-    dict set touched [$net getName] 1
-    set buffer eco_hold_$hold_count
-    insert_buffer -buffer_cell $hold_cell -load_pins $pin -location [list $x $y] \
-      -buffer_name $buffer -net_name $buffer
-    incr hold_count
-    incr added
   }
-  utl::info FLW 196 [format "ECO hold round %d: %d buffers, hold %.1f ps, setup %.1f ps" \
-    $round $added [worst min] [worst max]]
-  if {$added == 0} {
-    break
+}
+set cleared 0
+dict for {name net} $touched {
+  incr cleared [clear_wire $net]
+}
+
+set path_iterator [odb::dbWirePathItr]
+set path          [odb::dbWirePath]
+set path_shape    [odb::dbWirePathShape]
+
+proc wire_shapes {net body} {
+  upvar shape shape point point layer layer
+  $::path_iterator begin [$net getWire]
+  while {[$::path_iterator getNextPath $::path]} {
+    while {[$::path_iterator getNextShape $::path_shape]} {
+      set shape [$::path_shape cget -shape]
+      set point [$::path_shape cget -point]
+      if {[$shape isVia]} {
+        set via   [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+        set layer [[$via getBottomLayer] getName]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+      }
+      uplevel 1 $body
+    }
   }
 }
 
-# ----------------------------------------------------------------------------
-# Setup: threshold swaps on failing paths
-# ----------------------------------------------------------------------------
-
-proc faster {master} {
-  foreach {slow fast} {_ASAP7_75t_R _ASAP7_75t_L} {
-    if {[string match *$slow $master]} {
-      return [string range $master 0 end-[string length $slow]]$fast
+# Boxes bucketed by 10 um tiles
+set tile [expr {10 * $dbu}]
+proc tiled {boxes} {
+  set tiles [dict create]
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    for {set x [expr {$x0 / $::tile}]} {$x <= $x1 / $::tile} {incr x} {
+      for {set y [expr {$y0 / $::tile}]} {$y <= $y1 / $::tile} {incr y} {
+        dict lappend tiles $x,$y $box
+      }
     }
   }
-  return ""
+  return $tiles
 }
-
-set swaps 0
-for {set round 0} {$round < 4 && [worst max] < 0.0} {incr round} {
-  set targets [dict create]
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 \
-                      -endpoint_path_count 3 -slack_max 0.0] {
-    foreach pin [[$path_end path] pins] {
-      set inst [sta::sta_to_db_inst [$pin instance]]
-      if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+proc overlaps {tiles x0 y0 x1 y1} {
+  for {set x [expr {$x0 / $::tile}]} {$x <= $x1 / $::tile} {incr x} {
+    for {set y [expr {$y0 / $::tile}]} {$y <= $y1 / $::tile} {incr y} {
+      if {![dict exists $tiles $x,$y]} {
         continue
       }
-      set clocked 0
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-          set clocked 1
+      foreach box [dict get $tiles $x,$y] {
+        lassign $box a b c d
+        if {$x0 <= $c && $x1 >= $a && $y0 <= $d && $y1 >= $b} {
+          return 1
         }
       }
-      if {!$clocked} {
-        dict set targets [$inst getName] $inst
-      }
     }
-  }
-  set swapped 0
-  dict for {name inst} $targets {
-    set master [[ord::get_db] findMaster [faster [[$inst getMaster] getName]]]
-    if {$master ne "NULL" && [$master getWidth] == [[$inst getMaster] getWidth]} {
-      $inst swapMaster $master
-      incr swapped
-    }
-  }
-  incr swaps $swapped
-  utl::info FLW 197 [format "ECO setup round %d: %d cells swapped, setup %.1f ps, hold %.1f ps" \
-    $round $swapped [worst max] [worst min]]
-  if {$swapped == 0} {
-    break
-  }
-}
-
-# ----------------------------------------------------------------------------
-# Legalize the new buffers only, then route what changed
-# ----------------------------------------------------------------------------
-
-set held {}
-set added_insts {}
-foreach inst [$block getInsts] {
-  if {[dict exists $masters [$inst getName]]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  } else {
-    lappend added_insts [$inst getName]
-  }
-}
-# A new buffer that abuts a routed cell can take its pins' access points;
-# one free site on each side keeps them.
-if {[llength $added_insts] > 0} {
-  set_placement_padding -instances [get_cells $added_insts] -left 1 -right 1
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-proc destroy_wire {net} {
-  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    return 1
   }
   return 0
 }
-
-# Pins that the router reported without an access point, read from this
-# step's log (the router's error carries only its number). The names keep
-# the database's escapes, as findITerm wants them.
-proc unreachable_pins {seen} {
-  set stem [expr {[info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "6_eco"}]
-  set log $::env(LOG_DIR)/$stem.log
-  set pins {}
-  if {![file exists $log]} {
-    return $pins
+proc around {insts reach} {
+  lmap inst $insts {
+    set box [$inst getBBox]
+    list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+         [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]
   }
-  set handle [open $log]
-  foreach line [split [read $handle] "\n"] {
-    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
-      if {[lsearch -exact $seen $pin] < 0 && [lsearch -exact $pins $pin] < 0} {
-        lappend pins $pin
+}
+
+# ----------------------------------------------------------------------------
+# Placement of the new buffers
+# ----------------------------------------------------------------------------
+
+# Only the new buffers move, with one free site on each side for the pins
+# of routed neighbours
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $is_new [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+if {[llength $new_cells] > 0} {
+  set_placement_padding -instances [get_cells $added] -left 1 -right 1
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+if {[llength $new_cells] > 0} {
+  set_placement_padding -instances [get_cells $added] -left 0 -right 0
+}
+check_placement -verbose
+global_connect
+
+# The placer does not see wires. A kept net whose M1 or M2 metal lies on a
+# new cell, or within 0.1 um of it, would short its pins or block their
+# access, so it is routed again, clock nets too. In the trial those were 52
+# clock nets, and their leaf latencies moved by up to 21 ps. With clock
+# metal kept out of the legalization by placement blockages instead, the
+# router still had 12 to 15 violations after 20 passes.
+set margin [expr {$dbu / 10}]
+set on_cells [tiled [around $new_cells $margin]]
+set released [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set hit 0
+  wire_shapes $net {
+    if {!$hit && $layer in {M1 M2} && [overlaps $on_cells [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+      set hit 1
+    }
+  }
+  if {$hit} {
+    dict set touched [$net getName] $net
+    dict incr released [$net getSigType]
+    clear_wire $net
+  }
+}
+utl::info FLW 221 "ECO: [llength $new_cells] new cells, [llength $swapped] swaps, $cleared wires removed, kept nets on new cells: $released"
+
+# Connecting the new cells' pins again marks their nets for the incremental
+# global route
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+}
+global_route -end_incremental
+
+# The incremental global route writes no guide for a net whose pins share a
+# gcell, which most short buffer nets do. Such a net gets what the full
+# global route gives it: its gcells on M1, reached by a via, and on M2.
+set grid_x [[$block getGCellGrid] getGridX]
+set grid_y [[$block getGCellGrid] getGridY]
+proc gcell_span {grid low high} {
+  set first [lindex $grid [expr {max(0, [lsearch -bisect -integer $grid $low])}]]
+  set index [lsearch -bisect -integer $grid $high]
+  set last  [lindex $grid [expr {min($index + 1, [llength $grid] - 1)}]]
+  return [list $first $last]
+}
+set tech        [ord::get_db_tech]
+set pin_layer   [$tech findLayer M1]
+set route_layer [$tech findLayer M2]
+set guided 0
+dict for {name net} $touched {
+  if {[llength [$net getGuides]] > 0} {
+    continue
+  }
+  set boxes [lmap iterm [$net getITerms] { $iterm getBBox }]
+  lassign [gcell_span $grid_x [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]] \
+             [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]] x_low x_high
+  lassign [gcell_span $grid_y [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]] \
+             [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]] y_low y_high
+  set area [odb::new_Rect $x_low $y_low $x_high $y_high]
+  set guide [odb::dbGuide_create $net $pin_layer $route_layer $area 0]
+  $guide setIsConnectedToTerm 1
+  odb::dbGuide_create $net $route_layer $pin_layer $area 0
+  incr guided
+}
+utl::info FLW 226 "ECO: $guided nets in one gcell given guides"
+phase placed
+
+# ----------------------------------------------------------------------------
+# Detailed route of the changed nets alone
+# ----------------------------------------------------------------------------
+
+# A router that starts from existing wires checks every wire on the die
+# against the pin access that it has just computed, which took 50 minutes
+# on 3 threads for this top and stopped on DRT-1231 at a flop's D pin on a
+# net that nothing had touched. The kept nets are therefore made special for
+# the route, with their shapes copied to special wires, so that the router
+# sees them as fixed metal like the power grid. The router rewrites the
+# wires of every net it knows, special ones too, so their own wires are
+# detached meanwhile; they and the guides come back unchanged afterwards.
+set held   {}
+set guides {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"
+      || [dict exists $touched [$net getName]]} {
+    continue
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  wire_shapes $net {
+    if {[$shape isVia]} {
+      set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+      odb::dbSBox_create $swire $via [$point x] [$point y] NONE
+    } else {
+      odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+        [$shape xMax] [$shape yMax] NONE
+    }
+  }
+  foreach guide [$net getGuides] {
+    lappend guides [list $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+      [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+  }
+  $net clearGuides
+  set wire [$net getWire]
+  $wire detach
+  $net setSpecial
+  lappend held $net $wire
+}
+utl::info FLW 227 "ECO: [expr {[llength $held] / 2}] nets held as fixed metal, [dict size $touched] routed"
+
+# swapMaster and insert_buffer leave their cells without an entry in the
+# pin access that the first route stored, and the router's write-back of a
+# catalog so mixed crashed after a clean route (double free). The catalog
+# is cleared, and the router computes all of it again, as on a first route.
+set access_sets 0
+foreach inst [$block getInsts] {
+  set access_sets [expr {max($access_sets, [$inst getPinAccessIdx] + 1)}]
+}
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [[$inst getMaster] getName] [$inst getMaster]
+  foreach iterm [$inst getITerms] {
+    $iterm clearPrefAccessPoints
+  }
+  $inst setPinAccessIdx -1
+}
+dict for {name master} $masters {
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      for {set index 0} {$index < $access_sets} {incr index} {
+        $mpin clearPinAccess $index
       }
     }
   }
-  close $handle
-  return $pins
+}
+foreach point [$block getAccessPoints] {
+  odb::dbAccessPoint_destroy $point
 }
 
-set cleared 0
-dict for {name -} $touched {
-  incr cleared [destroy_wire [$block findNet $name]]
+set drc_file   $reports/6_eco_drc.rpt
+set route_args [list -output_drc $drc_file -verbose 1]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+set route_log $reports/6_eco_route.log
+file delete -force $drc_file
+tee -file $route_log [list detailed_route {*}$route_args]
+
+foreach {net wire} $held {
+  odb::dbNet_destroySWires $net
+  odb::dbNet_clearSpecial $net
+  odb::dbWire_attach $wire $net
 }
-utl::info FLW 199 "$cleared wires removed for routing again"
-global_route -end_incremental
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 \
-  -or_seed 1 -verbose 1]
-set seen {}
-set attempt 0
-while {[catch {detailed_route {*}$route_args} message]} {
-  incr attempt
-  set pins [unreachable_pins $seen]
-  if {$attempt > 3 || [llength $pins] == 0} {
-    utl::error FLW 200 "detailed_route stopped ($message) after $attempt attempts"
-  }
-  set cleared 0
-  foreach pin $pins {
-    lappend seen $pin
-    set iterm [$block findITerm $pin]
-    if {$iterm ne "NULL"} {
-      incr cleared [destroy_wire [$iterm getNet]]
-    }
-  }
-  utl::warn FLW 201 "detailed_route stopped ($message) on [join $pins {, }]; $cleared nets removed, routing again"
+# A new guide goes ahead of a net's others, and the router reads them in
+# order: created in reverse, they come back in their first order.
+foreach entry [lreverse $guides] {
+  lassign $entry net layer via_layer box congested to_term jumper
+  set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+  $guide setIsConnectedToTerm $to_term
+  $guide setIsJumper $jumper
 }
+
+set handle [open $route_log]
+set passes [lmap {- count} [regexp -all -inline {Number of violations = (\d+)} [read $handle]] { set count }]
+close $handle
+set drc_count 0
+if {[file exists $drc_file]} {
+  set handle [open $drc_file]
+  set drc_count [regexp -all {violation type} [read $handle]]
+  close $handle
+}
+phase routed
+
 filler_placement $::env(FILL_CELLS)
-global_connect
 check_placement -verbose
+global_connect
+
+if {$drc_count > 0} {
+  utl::error FLW 224 "ECO detailed route left $drc_count violations"
+}
+write_db $results/6_1_fill.odb
+
+# ----------------------------------------------------------------------------
+# Timing with the new wires
+# ----------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $objects/6_eco.spef
+foreach mode {func shift} {
+  foreach corner {slow typical fast} {
+    timing_session $mode $corner after $results/6_1_fill.odb $objects/6_eco.spef
+  }
+}
+phase timed
 
 # ----------------------------------------------------------------------------
 # Record
 # ----------------------------------------------------------------------------
 
-set drc_count 0
-if {[file exists $::env(REPORTS_DIR)/6_eco_drc.rpt]} {
-  set handle [open $::env(REPORTS_DIR)/6_eco_drc.rpt]
-  set drc_count [regexp -all {violation type} [read $handle]]
-  close $handle
+set report [open $reports/6_eco.rpt w]
+puts $report "# Slack (ps) by pass (before: routed database; entry: after the earlier sessions' edits, on the routed parasitics; after: rerouted and extracted), mode and corner: setup WNS, TNS, ends; hold WNS, TNS, ends"
+set handle [open $::env(ECO_REPORT)]
+puts -nonewline $report [read $handle]
+close $handle
+set handle [open $::env(ECO_CHANGES)]
+puts -nonewline $report [read $handle]
+close $handle
+puts $report "router violations by pass [join $passes { }]"
+foreach {name seconds} $phases {
+  puts $report "phase $name $seconds s"
 }
-
-set report [open $::env(REPORTS_DIR)/6_eco.rpt w]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name]} {
-    puts $report "added $name [[$inst getMaster] getName]"
-  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
-    puts $report "swapped $name [dict get $masters $name] -> [[$inst getMaster] getName]"
-  }
-}
-dict for {name slack} $hold_skipped {
-  puts $report [format "hold left %s (setup slack %.1f ps)" $name $slack]
-}
-puts $report [format "before routing again: setup %.1f -> %.1f ps, hold %.1f -> %.1f ps (placement parasitics for new nets)" \
-  $setup_before [worst max] $hold_before [worst min]]
-puts $report [format "%d hold buffers, %d swaps, %d router violations" $hold_count $swaps $drc_count]
+puts $report [format "%d hold buffers, %d swaps, %d router violations, %d s" \
+  [llength $added] [llength $swapped] $drc_count [expr {[clock seconds] - $started}]]
 close $report
-utl::info FLW 195 [format "ECO: %d hold buffers, %d swaps, %d router violations" \
-  $hold_count $swaps $drc_count]
-if {$drc_count > 0} {
-  utl::error FLW 198 "ECO routing left $drc_count violations"
-}
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+utl::info FLW 225 [format "ECO: %d hold buffers, %d swaps, %d router violations, %d s" \
+  [llength $added] [llength $swapped] $drc_count [expr {[clock seconds] - $started}]]

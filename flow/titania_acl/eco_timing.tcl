@@ -4,9 +4,14 @@
 # ============================================================================
 
 # OpenSTA crashes once two modes whose input delays carry a reference pin
-# share a session, so eco.tcl runs this script once for each mode. With
-# ECO_OUT set it also repairs and writes the database, and appends each edit
-# to ECO_CHANGES.
+# share a session, and with several corners in one session the SDC's
+# mean-arrival register is chosen once for all of them, where sign-off
+# chooses one for each corner: on top-r13 port paths read some 12 ps apart
+# from sign-off's that way. eco.tcl therefore runs this script once for
+# each mode and corner (ECO_MODE, ECO_CORNER). With ECO_OUT set it also
+# repairs and writes the database, and appends each edit to ECO_CHANGES.
+# Threshold swaps for setup are made only where ECO_SWAP is 1, in the
+# functional session at the slow corner.
 
 suppress_message STA 1111
 suppress_message STA 1212
@@ -16,6 +21,7 @@ suppress_message STA 1212
 suppress_message STA 1651
 
 set mode          $::env(ECO_MODE)
+set corner        $::env(ECO_CORNER)
 set corner_names  {slow SS typical TT fast FF}
 
 # ----------------------------------------------------------------------------
@@ -31,10 +37,8 @@ set libraries [dict create \
   slow    $::env(SLOW_LIB_FILES) \
   typical [concat $::env(TC_NLDM_LIB_FILES) $macro_typical] \
   fast    $::env(FAST_LIB_FILES)]
-dict for {corner files} $libraries {
-  foreach file $files {
-    read_liberty $file
-  }
+foreach file [dict get $libraries $corner] {
+  read_liberty $file
 }
 
 read_db $::env(ECO_DB)
@@ -43,12 +47,7 @@ set_thread_count $::env(NUM_CORES)
 
 read_spef -name routed $::env(ECO_SPEF)
 set_mode $mode
-dict for {corner files} $libraries {
-  define_scene ${mode}_$corner -mode $mode -liberty $files -spef routed
-}
-# The three corners share one choice of the SDC's mean-arrival register,
-# where sign-off picks one for each corner, so port paths can read some
-# 12 ps apart from sign-off's (rst_n's removal in shift is 12 ps worse here).
+define_scene ${mode}_$corner -mode $mode -liberty [dict get $libraries $corner] -spef routed
 set ::clock_tree_built 1
 read_sdc -mode $mode $::env(PROJECT_ROOT)/constraints/titania_acl_$mode.sdc
 set_propagated_clock [all_clocks]
@@ -122,7 +121,8 @@ proc on_clock {inst} {
 }
 
 set swaps 0
-for {set round 0} {$round < 4 && [worst max] < $setup_target} {incr round} {
+set swap_rounds [expr {[info exists ::env(ECO_SWAP)] && $::env(ECO_SWAP) eq "1" ? 4 : 0}]
+for {set round 0} {$round < $swap_rounds && [worst max] < $setup_target} {incr round} {
   set targets [dict create]
   foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 \
                       -endpoint_path_count 3 -slack_max $setup_target] {
@@ -165,11 +165,27 @@ set setup_room  40.0
 set hold_cell   BUFx2_ASAP7_75t_R
 set buffer_ss   30.0
 
-# Setup of the functional mode at pins where it is tight, read by the shift
-# session, whose own setup has the 10 ns shift cycle. Each shift buffer
-# spends BUFFER_SS of it.
+# Setup of the functional mode at SS, at pins where it is tight. The
+# functional session at the slow corner writes it after its swaps, and every
+# later session reads it, since its own setup is another corner's or the
+# 10 ns shift cycle's. Each buffer spends BUFFER_SS of it, and each session
+# writes the list back with what its buffers spent.
+set slow_func [expr {$mode eq "func" && $corner eq "slow"}]
+proc write_tight {} {
+  set handle [open $::env(ECO_TIGHT) w]
+  dict for {name slack} $::tight {
+    puts $handle [list $name [format %.1f $slack]]
+  }
+  close $handle
+}
 set tight [dict create]
-if {$mode ne "func" && [file exists $::env(ECO_TIGHT)]} {
+if {$slow_func} {
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max 200.0] {
+    dict set tight [get_full_name [$path_end pin]] [ps [$path_end slack]]
+  }
+  write_tight
+} elseif {[file exists $::env(ECO_TIGHT)]} {
   set handle [open $::env(ECO_TIGHT)]
   foreach line [split [string trim [read $handle]] "\n"] {
     if {[llength $line] == 2} {
@@ -177,6 +193,8 @@ if {$mode ne "func" && [file exists $::env(ECO_TIGHT)]} {
     }
   }
   close $handle
+} else {
+  utl::error FLW 215 "ECO $mode $corner: no functional setup list at $::env(ECO_TIGHT)"
 }
 
 set buffers 0
@@ -194,7 +212,9 @@ for {set round 0} {$round < 6 && [worst min] < $hold_target} {incr round} {
       dict set left $name "a port"
       continue
     }
-    set setup [get_property $pin slack_max]
+    # Off the slow functional session, a pin missing from the list has
+    # 200 ps or more of setup at SS
+    set setup [expr {$slow_func ? [get_property $pin slack_max] : 200.0}]
     if {[dict exists $tight $name]} {
       set setup [expr {min($setup, [dict get $tight $name])}]
     }
@@ -217,15 +237,16 @@ for {set round 0} {$round < 6 && [worst min] < $hold_target} {incr round} {
       -buffer_name eco_hold_ -net_name eco_hold_
     set buffer [[[[$iterm getNet] getFirstOutput] getInst] getName]
     puts $changes "added $buffer $hold_cell $name"
-    if {[dict exists $tight $name]} {
-      dict set tight $name [expr {[dict get $tight $name] - $buffer_ss}]
+    if {!$slow_func} {
+      dict set tight $name [expr {[dict exists $tight $name] ? [dict get $tight $name] - $buffer_ss
+                                                               : 200.0 - $buffer_ss}]
     }
     dict unset left $name
     incr added
   }
   incr buffers $added
-  utl::info FLW 212 [format "ECO %s hold round %d: %d buffers, hold %.1f ps, setup %.1f ps" \
-    $mode $round $added [worst min] [worst max]]
+  utl::info FLW 212 [format "ECO %s %s hold round %d: %d buffers, hold %.1f ps, setup %.1f ps" \
+    $mode $corner $round $added [worst min] [worst max]]
   if {$added == 0} {
     break
   }
@@ -233,20 +254,21 @@ for {set round 0} {$round < 6 && [worst min] < $hold_target} {incr round} {
 
 dict for {name reason} $left {
   puts $changes "left $name $reason"
-  utl::warn FLW 213 "ECO $mode hold left at $name: $reason"
+  utl::warn FLW 213 "ECO $mode $corner hold left at $name: $reason"
 }
 close $changes
 
-# Setup where it is tight, for the next mode's session
-if {$mode eq "func"} {
-  set handle [open $::env(ECO_TIGHT) w]
+# Setup where it is tight, for the next session: read again at SS after the
+# slow functional session's buffers, updated by the others' spending
+if {$slow_func} {
+  set tight [dict create]
   foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 \
                       -endpoint_path_count 1 -slack_max 200.0] {
-    puts $handle [list [get_full_name [$path_end pin]] [format %.1f [ps [$path_end slack]]]]
+    dict set tight [get_full_name [$path_end pin]] [ps [$path_end slack]]
   }
-  close $handle
 }
+write_tight
 
-utl::info FLW 214 [format "ECO %s: %d swaps, %d hold buffers, setup %.1f ps, hold %.1f ps (new nets without parasitics)" \
-  $mode $swaps $buffers [worst max] [worst min]]
+utl::info FLW 214 [format "ECO %s %s: %d swaps, %d hold buffers, setup %.1f ps, hold %.1f ps (new nets without parasitics)" \
+  $mode $corner $swaps $buffers [worst max] [worst min]]
 write_db $::env(ECO_OUT)
