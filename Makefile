@@ -66,12 +66,12 @@ clean-ci:
 # Release
 # ----------------------------------------------------------------------------
 
-# Every level from the committed files to GDS, then the sign-off command and
-# the project's own scripts. Stages whose inputs have not changed are kept
+# Every level from the committed files to GDS, the top's ECO stage on its
+# routed database, then the sign-off command and the project's own scripts. Stages whose inputs have not changed are kept
 # (scripts/keyed_stage.sh). The flow runs on a fixed 8 threads, so that its
 # results repeat. A step that fails is reported and the rest go on.
 RELEASE_THREADS = 8
-RELEASE_STEPS   = 11
+RELEASE_STEPS   = 12
 RELEASE         = STEP_DIR=build/release scripts/ci_step.sh
 
 signoff:
@@ -84,6 +84,7 @@ signoff:
 	@$(RELEASE) partition_ir $(MAKE) --no-print-directory partition-ir PARTITION_STAGE=6_final \
 	  PARTITION_CORES=$(RELEASE_THREADS)
 	@$(RELEASE) top_flow $(MAKE) --no-print-directory top-final TOP_THREADS=$(RELEASE_THREADS)
+	@$(RELEASE) top_eco $(MAKE) --no-print-directory top-eco TOP_THREADS=$(RELEASE_THREADS)
 	@$(RELEASE) signoff_top signoff run signoff/titania_acl.toml -j $(RELEASE_THREADS)
 	@$(RELEASE) top_final_check $(MAKE) --no-print-directory top-final-check \
 	  TOP_THREADS=$(RELEASE_THREADS)

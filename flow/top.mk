@@ -83,7 +83,7 @@ top-final: top-route
 # on hold misses, timed in both modes with the final parasitics, the changed
 # nets routed again while the others stand as fixed metal, then the flow's
 # final report and GDS again from the repaired 6_1_fill.odb (eco.tcl).
-# make signoff does not run it.
+# make signoff runs it after top-final, and its sign-off reads the result.
 TOP_REPORT_DIR    = $(TOP_WORK)/reports/asap7/titania_acl/base
 TOP_MODE_SDCS     = $(addprefix $(TOP_ROOT)/constraints/titania_acl_,func.sdc shift.sdc)
 top-eco: top-final
