@@ -181,7 +181,7 @@ proc write_tight {} {
 set tight [dict create]
 if {$slow_func} {
   foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 \
-                      -endpoint_path_count 1 -slack_max 200.0] {
+                      -endpoint_path_count 1 -slack_max 500.0] {
     dict set tight [get_full_name [$path_end pin]] [ps [$path_end slack]]
   }
   write_tight
@@ -213,8 +213,8 @@ for {set round 0} {$round < 6 && [worst min] < $hold_target} {incr round} {
       continue
     }
     # Off the slow functional session, a pin missing from the list has
-    # 200 ps or more of setup at SS
-    set setup [expr {$slow_func ? [get_property $pin slack_max] : 200.0}]
+    # 500 ps or more of setup at SS
+    set setup [expr {$slow_func ? [get_property $pin slack_max] : 500.0}]
     if {[dict exists $tight $name]} {
       set setup [expr {min($setup, [dict get $tight $name])}]
     }
@@ -239,7 +239,7 @@ for {set round 0} {$round < 6 && [worst min] < $hold_target} {incr round} {
     puts $changes "added $buffer $hold_cell $name"
     if {!$slow_func} {
       dict set tight $name [expr {[dict exists $tight $name] ? [dict get $tight $name] - $buffer_ss
-                                                               : 200.0 - $buffer_ss}]
+                                                               : 500.0 - $buffer_ss}]
     }
     dict unset left $name
     incr added
@@ -263,7 +263,7 @@ close $changes
 if {$slow_func} {
   set tight [dict create]
   foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 \
-                      -endpoint_path_count 1 -slack_max 200.0] {
+                      -endpoint_path_count 1 -slack_max 500.0] {
     dict set tight [get_full_name [$path_end pin]] [ps [$path_end slack]]
   }
 }

@@ -247,6 +247,66 @@ utl::info FLW 182 [format "Registers at %.1f ps, partitions' flops at %.1f ps (i
 # more against the new arrivals. The port budgets follow the registers'
 # mean arrival, which has moved since the SDC was read, so it is read again.
 balance_leaves 1
+
+# ----------------------------------------------------------------------------
+# Port registers about their mean
+# ----------------------------------------------------------------------------
+
+# The port budgets count from the port registers' mean arrival, and the
+# specification (section 5.2) holds each port register within 30 ps of that
+# mean. On top-r14 they spread from 679.2 to 742.1 ps at SS about a mean of
+# 725.7 ps: the verdict stage's retire register sat on an early leaf, and
+# hold at FF missed by up to 44.9 ps from the input ports into the late
+# ones. A leaf net whose port registers arrive more than 15 ps before the
+# port registers' mean gets delay buffers ahead of its loads, one for each
+# 30 ps, at least one, within its launch slack.
+proc port_register_pins {} {
+  set cells [concat \
+    [get_fanout -from [get_ports {desc_valid desc_data[*] verdict_ready}] -endpoints_only -only_cells] \
+    [get_fanin -to [get_ports {desc_ready verdict_valid verdict_data[*]}] -startpoints_only -only_cells]]
+  set pins {}
+  foreach cell [lsort -unique $cells] {
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      continue
+    }
+    set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {$clock_pin ne ""} {
+      lappend pins $clock_pin
+    }
+  }
+  return $pins
+}
+set port_pins  [port_register_pins]
+set port_names [lmap pin $port_pins {get_full_name $pin}]
+for {set round 0} {$round < 3} {incr round} {
+  set port_mean [pins_mean $port_pins]
+  set delayed 0
+  dict for {net pins} [leaf_groups] {
+    set on_ports [lmap pin $pins {expr {[get_full_name $pin] in $port_names ? $pin : [continue]}}]
+    if {![llength $on_ports]} {
+      continue
+    }
+    set early [expr {$port_mean - [pins_mean $on_ports]}]
+    if {$early <= 15.0} {
+      continue
+    }
+    set count [expr {max(1, int(round($early / $::leaf_step)))}]
+    set room  [expr {int(floor(([launch_slack $pins] - $::launch_guard) / $::leaf_step))}]
+    set count [expr {min($count, max($room, 0))}]
+    if {$count > 0} {
+      delay_loads $pins $count
+      incr delayed
+    }
+  }
+  estimate_parasitics -placement
+  set arrivals [lsort -real [lmap pin $port_pins {get_property $pin arrival_max_rise}]]
+  utl::info FLW 185 [format "Port registers round %d: %d nets delayed, %d registers from %.1f to %.1f ps, mean %.1f ps" \
+    $round $delayed [llength $port_pins] [lindex $arrivals 0] [lindex $arrivals end] [pins_mean $port_pins]]
+  if {$delayed == 0} {
+    break
+  }
+}
+
 read_flow_constraints
 estimate_parasitics -placement
 
