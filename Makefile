@@ -67,32 +67,37 @@ clean-ci:
 # ----------------------------------------------------------------------------
 
 # Every level from the committed files to GDS, the top's ECO stage on its
-# routed database, then the sign-off command and the project's own scripts. Stages whose inputs have not changed are kept
-# (scripts/keyed_stage.sh). The flow runs on a fixed 8 threads, so that its
-# results repeat. A step that fails is reported and the rest go on.
+# routed database, then the sign-off command and the project's own scripts,
+# and last the hand-off views into build/handoff/$(REVISION). Stages whose
+# inputs have not changed are kept (scripts/keyed_stage.sh). The flow runs
+# on a fixed 8 threads, so that its results repeat. A step that fails is reported and the rest go on.
 RELEASE_THREADS = 8
-RELEASE_STEPS   = 12
-RELEASE         = STEP_DIR=build/release scripts/ci_step.sh
+RELEASE_STEPS   = 13
+RELEASE         = STEP_DIR=build/release/$(REVISION) scripts/ci_step.sh
 
 signoff:
-	rm -rf build/release
+	rm -rf build/release/$(REVISION)
 	@$(RELEASE) partition_flow $(MAKE) --no-print-directory partition-abstract \
 	  PARTITION_CORES=$(RELEASE_THREADS)
-	@$(RELEASE) signoff_partition signoff run signoff/acl_partition.toml -j $(RELEASE_THREADS)
+	@$(RELEASE) signoff_partition signoff run signoff/acl_partition.toml -D revision=$(REVISION) \
+	  -j $(RELEASE_THREADS) --record
 	@$(RELEASE) partition_final_check $(MAKE) --no-print-directory partition-final-check \
 	  PARTITION_CORES=$(RELEASE_THREADS)
 	@$(RELEASE) partition_ir $(MAKE) --no-print-directory partition-ir PARTITION_STAGE=6_final \
 	  PARTITION_CORES=$(RELEASE_THREADS)
 	@$(RELEASE) top_flow $(MAKE) --no-print-directory top-final TOP_THREADS=$(RELEASE_THREADS)
 	@$(RELEASE) top_eco $(MAKE) --no-print-directory top-eco TOP_THREADS=$(RELEASE_THREADS)
-	@$(RELEASE) signoff_top signoff run signoff/titania_acl.toml -j $(RELEASE_THREADS)
+	@$(RELEASE) signoff_top signoff run signoff/titania_acl.toml -D revision=$(REVISION) \
+	  -j $(RELEASE_THREADS) --record
 	@$(RELEASE) top_final_check $(MAKE) --no-print-directory top-final-check \
 	  TOP_THREADS=$(RELEASE_THREADS)
-	@$(RELEASE) top_ir $(MAKE) --no-print-directory top-ir TOP_STAGE=6_final TOP_THREADS=$(RELEASE_THREADS)
+	@$(RELEASE) top_ir $(MAKE) --no-print-directory top-ir TOP_STAGE=6_final \
+	  TOP_THREADS=$(RELEASE_THREADS)
 	@$(RELEASE) scan_flush $(MAKE) --no-print-directory scan-flush
 	@$(RELEASE) flat_timing $(MAKE) --no-print-directory flat-timing
 	@$(RELEASE) reset_xcheck $(MAKE) --no-print-directory reset-xcheck
-	@STEP_DIR=build/release scripts/ci_summary.sh $(RELEASE_STEPS)
+	@$(RELEASE) handoff $(MAKE) --no-print-directory handoff HANDOFF_THREADS=$(RELEASE_THREADS)
+	@STEP_DIR=build/release/$(REVISION) scripts/ci_summary.sh $(RELEASE_STEPS)
 
 # ----------------------------------------------------------------------------
 # Flat timing and four-state reset check
@@ -105,12 +110,12 @@ FLAT_TOP_OUT       ?= build/signoff/titania_acl-$(REVISION)
 .PHONY: flat-timing reset-xcheck
 flat-timing:
 	scripts/flat_timing.sh --partition $(FLAT_PARTITION_OUT) --top $(FLAT_TOP_OUT) \
-	  --out build/flat_timing --threads $(THREADS)
+	  --out build/flat_timing/$(REVISION) --threads $(THREADS)
 
 # Icarus 13 or later, which the machine provides; the distribution's 12
 # cannot parse the RTL's labelled assertions.
 reset-xcheck:
-	scripts/reset_xcheck.sh --out build/reset_xcheck
+	scripts/reset_xcheck.sh --out build/reset_xcheck/$(REVISION)
 
 # ----------------------------------------------------------------------------
 # Scan shift simulation

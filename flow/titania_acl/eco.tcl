@@ -434,8 +434,8 @@ puts $report "router violations by pass [join $passes { }]"
 foreach {name seconds} $phases {
   puts $report "phase $name $seconds s"
 }
-puts $report [format "%d hold buffers, %d swaps, %d router violations, %d s" \
+puts $report [format "%d new cells (hold buffers and slew repeaters), %d swaps, %d router violations, %d s" \
   [llength $added] [llength $swapped] $drc_count [expr {[clock seconds] - $started}]]
 close $report
-utl::info FLW 225 [format "ECO: %d hold buffers, %d swaps, %d router violations, %d s" \
+utl::info FLW 225 [format "ECO: %d new cells, %d swaps, %d router violations, %d s" \
   [llength $added] [llength $swapped] $drc_count [expr {[clock seconds] - $started}]]

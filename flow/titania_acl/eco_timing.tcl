@@ -94,6 +94,77 @@ if {![info exists ::env(ECO_OUT)] || $::env(ECO_OUT) eq ""} {
 set changes [open $::env(ECO_CHANGES) a]
 
 # ----------------------------------------------------------------------------
+# Slew: repeaters on data nets near the limit at SS
+# ----------------------------------------------------------------------------
+
+# The flow repairs slew on estimated parasitics with a 20% margin, and some
+# routed nets still come out slower: top-r15 read 6 pins from 325 to 358 ps
+# at SS against the SDC's 320 ps, on long nets from weak drivers (a flop's
+# QN, an input port). In the slow functional session each data net with a
+# load pin above SLEW_TARGET gets a BUFx4 half way from its driver to those
+# loads, and the loads move to it. The swaps that follow recover the setup
+# the repeaters cost. Clock nets are the tree's and stay as they are.
+set slew_target [expr {[info exists ::env(ECO_SLEW_TARGET)] ? $::env(ECO_SLEW_TARGET) : 290.0}]
+set slew_cell   BUFx4_ASAP7_75t_R
+proc centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+set repeaters 0
+if {[info exists ::env(ECO_SWAP)] && $::env(ECO_SWAP) eq "1"} {
+  set slow_nets [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
+        continue
+      }
+      set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {$pin eq "NULL"} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > $slew_target} {
+        dict lappend slow_nets [$net getName] [list $iterm $slew]
+      }
+    }
+  }
+  dict for {name loads} $slow_nets {
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      lassign [centre [$driver getBBox]] from_x from_y
+    } elseif {[llength [$net getBTerms]]} {
+      lassign [centre [[lindex [$net getBTerms] 0] getBBox]] from_x from_y
+    } else {
+      continue
+    }
+    set to_x 0.0
+    set to_y 0.0
+    foreach load $loads {
+      lassign [centre [[lindex $load 0] getBBox]] x y
+      set to_x [expr {$to_x + $x / [llength $loads]}]
+      set to_y [expr {$to_y + $y / [llength $loads]}]
+    }
+    set x [expr {($from_x + $to_x) / 2.0 / $dbu}]
+    set y [expr {($from_y + $to_y) / 2.0 / $dbu}]
+    set pins [lmap load $loads {
+      set iterm [lindex $load 0]
+      get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }]
+    set worst_load [tcl::mathfunc::max {*}[lmap load $loads {lindex $load 1}]]
+    insert_buffer -buffer_cell $slew_cell -load_pins $pins -location [list $x $y] \
+      -buffer_name eco_slew_ -net_name eco_slew_
+    set buffer [[[[[lindex $loads 0 0] getNet] getFirstOutput] getInst] getName]
+    puts $changes "added $buffer $slew_cell [format {%s (%d loads, %.1f ps)} $name [llength $loads] $worst_load]"
+    incr repeaters
+  }
+  utl::info FLW 216 [format "ECO %s %s: %d repeaters on nets above %.1f ps of slew, setup %.1f ps" \
+    $mode $corner $repeaters $slew_target [worst max]]
+}
+
+# ----------------------------------------------------------------------------
 # Setup: threshold swaps on failing paths
 # ----------------------------------------------------------------------------
 
