@@ -53,6 +53,10 @@ top-r14     top        a    sign-off    -127.0     -318.8      -44.9       n/a  
 flat-r14    both       a    flat        -158.3     -443.7      -44.7       n/a       n/a    270,431 cells
 top-r15     top        a    global rt.  +38.9      flow est.   n/a         0         n/a    1,765+121 hold
 expR15      top        a    global rt.  +40.2      flow est.   n/a         0         n/a    1,633 hold, slew 49.3
+top-r15     top        a    det. route  n/a        n/a         n/a         n/a       0      7 passes, 1 h 45 min
+top-r15     top        a    sign-off    -30.4      -64.7       -9.1        n/a       n/a    timing only
+top-r15e    top        a    ECO         +15.8      0           +10.6       n/a       0      26 buf., 49 swaps
+top-r15s    top        a    ECO         +13.2      0           +10.6       n/a       0      48 cells, 47 swaps
 ci-eb1222b  both       a    CI          n/a        n/a         n/a         n/a       n/a    9 of 9 pass
 ci-ee51d00  both       a    CI          n/a        n/a         n/a         n/a       n/a    9 of 9 pass
 ==========  =========  ===  ==========  =========  ==========  ==========  ========  =====  ==============
@@ -113,7 +117,12 @@ four of them; register-to-register setup at SS is +1.8 ps). flat-r14 is
 scripts/flat_timing.sh on top-r14's sign-off data with part-r2's.
 top-r15 is the top flow on part-r3's views on 8 threads, from synthesis to
 placement at commit 9d093ca and from the tree on at b1c9aee; its detailed
-route was still running when these records were written. expR15 is a trial
+route ended at 0 violations after 7 passes in 1 h 45 min, and its sign-off
+row is `signoff run --only slack,clocks,electrical` on the final database.
+top-r15e and top-r15s are the ECO stage of commits ef52af1 and e522645 on
+copies of top-r15's final database, 3 threads each, followed by the flow's
+final report and GDS and the same sign-off checks; their WNS and hold are
+sign-off's (record "Top ECO Stage on the Routed Database"). expR15 is a trial
 of the next commit's clock slew repair (a buffer for each group of pins) on
 top-r15's placement: worst register clock-pin slew 49.3 ps at SS on the
 global-route estimate, against 186.5 ps on top-r15. ci-eb1222b is `.ci/run`
@@ -146,6 +155,7 @@ abstract of the planned 176 um outline. DRC is the router's count.
 * Flat timing across the partition boundary against the partition views
   (flat-r1, flat-r2, views-r2, views-r2w).
 * Top tree, scan order and hold buffer count (top-x2, expF, top-r14).
+* Top ECO stage on the routed database (top-r15, top-r15e, top-r15s).
 * Partition clock-pin slew (part-r2, trial to global route).
 
 fn-bb10316 is ``signoff run --only lock,design,bench,mutants`` at both

@@ -1,0 +1,101 @@
+=====================================
+Top ECO Stage on the Routed Database
+=====================================
+
+1. What the stage does
+======================
+
+``make top-eco`` (flow/titania_acl/eco.tcl and eco_timing.tcl) repairs the
+routed top and writes 6_final again through the flow's final report and
+GDS steps. ``make signoff`` runs it after top-final.
+
+* Each sign-off mode is timed at each corner in a session of its own, on
+  the final SPEF, in the order func SS, TT, FF, then shift SS, TT, FF. Each
+  session edits the previous one's database.
+* Only the functional SS session changes cells for setup and slew: a BUFx4
+  half way to the loads of each data net above 290 ps of slew, then RVT to
+  LVT swaps of the same width on paths under 10 ps of setup slack.
+* Every session puts BUFx2 cells ahead of pins that miss hold or removal by
+  less than 10 ps. It does so only where the pin keeps 40 ps of functional
+  setup at SS. That setup comes from a list written by the SS session, and
+  each buffer takes 30 ps from it.
+* Only the new cells are legalized. Their nets, and kept nets whose M1 or M2
+  metal lies on a new cell, are routed again. Every other net stands as
+  fixed metal during that route.
+* The six sessions time the result once more on its own extraction.
+
+2. Why one session per mode and corner
+======================================
+
+The port budgets count from the mean clock arrival of the port registers,
+through a reference register that the SDC picks (``at_mean_arrival``). It
+picks it once per session. With three corners loaded in one session, every
+corner times the ports from the register picked for the first one, while
+sign-off loads one corner at a time. The stage's earlier three-corner
+sessions read rst_n's removal in shift 12 ps worse than sign-off did. The
+flow's repair also loads slow and fast together. On top-r14, sign-off found
+input-port hold misses at FF that the flow had left: -44.9 ps on 111
+endpoints.
+
+3. Runs
+=======
+
+Both runs start from top-r15's routed database: the top on part-r3's views,
+placed at commit 9d093ca, tree and later stages at b1c9aee. It routed with
+0 violations after 7 passes (14,241 / 3,032 / 1,998 / 76 / 9 / 9 / 0) in
+1 h 45 min on 8 threads, with a peak of 21.9 GB. Each ECO ran on 3 threads.
+
+* top-r15e: the stage of commit ef52af1, without slew repeaters.
+* top-r15s: the stage of commit e522645, with them.
+
+Sign-off's timing checks only (``signoff run --only slack,clocks,electrical``):
+
+=========================  ====================  ====================  ====================
+Item                       top-r15               top-r15e              top-r15s
+=========================  ====================  ====================  ====================
+setup, func, SS            -30.4 ps, 4 ends      +15.8 ps              +13.2 ps
+hold, func, FF             -9.1 ps, 2 ends       +10.6 ps              +10.6 ps
+removal, shift, SS         -81.2 ps, 2 ends      passes                passes
+slack items                33 of 39 pass         39 of 39 pass         39 of 39 pass
+electrical, slew at SS     6 pins, 325-358 ps    6 pins, 325-358 ps    13 of 13 pass
+clocks, clock-pin slew TT  162.35 ps, 7 pins     162.35 ps, 7 pins     162.35 ps, 7 pins
+=========================  ====================  ====================  ====================
+
+With the slack items met, slack still reports FAIL on top-r15e and top-r15s,
+and electrical does the same on top-r15s. The reason is the pending rows
+titania_acl:slack and titania_acl:electrical, which no longer cover a miss.
+
+top-r15e's own report (6_eco.rpt), in ps: WNS, TNS and failing ends for
+setup, then the same for hold::
+
+    before  func   SS   -30.4  -64.7  4    6.8   0.0   0
+    entry   shift  SS   3875.5 0.0    0  -77.4 -154.7  2
+    after   func   SS    15.8  0.0    0   40.3   0.0   0
+    after   func   FF   235.9  0.0    0   10.6   0.0   0
+    after   shift  SS  3872.2  0.0    0   40.5   0.0   0
+    after   shift  FF  4309.1  0.0    0   15.1   0.0   0
+    router violations by pass 213 24 8 0
+    26 hold buffers, 49 swaps, 0 router violations, 699 s
+
+The stage's own timing after the route agrees with sign-off's to 0.1 ps:
+setup +15.8 ps and hold +10.6 ps. Its route took 7.4 minutes: 109 nets
+routed again, 24,403 held. Two reset synchronizer removal pins at FF were
+left alone, at +1.7 ps. Their functional setup at SS was above the list's
+200 ps reach, so the stage assumed 200 ps. The six buffers that earlier
+sessions had put ahead of them had spent 180 ps of that, which left less
+than the 40 ps a buffer needs. Since commit ef52af1 the list reaches
+500 ps.
+
+top-r15s added 20 slew repeaters, 47 swaps and 28 hold buffers. Its route
+of 248 nets, 24,286 held, took 4 passes (1,388 / 98 / 72 / 0) in 20.9
+minutes, and the whole stage took 1,519 s. Its own timing after the route
+reads setup +13.2 ps and hold +10.6 ps, the same as sign-off's.
+
+4. Open
+=======
+
+* Clock-pin slew is not the stage's. It comes from the tree: top-r15's tree
+  predates the grouped slew repair (expR15, 49.3 ps on the global-route
+  estimate).
+* A resized cell is not legalized by the stage, so it sizes nothing. It
+  only swaps threshold within one footprint.
