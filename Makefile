@@ -79,14 +79,7 @@ signoff:
 	rm -rf build/release/$(REVISION)
 	@$(RELEASE) partition_flow $(MAKE) --no-print-directory partition-abstract \
 	  PARTITION_CORES=$(RELEASE_THREADS)
-	@$(RELEASE) signoff_partition signoff run signoff/acl_partition.toml -D revision=$(REVISION) \
-	  -j $(RELEASE_THREADS) --record
-	@$(RELEASE) partition_final_check $(MAKE) --no-print-directory partition-final-check \
-	  PARTITION_CORES=$(RELEASE_THREADS)
-	@$(RELEASE) partition_ir $(MAKE) --no-print-directory partition-ir PARTITION_STAGE=6_final \
-	  PARTITION_CORES=$(RELEASE_THREADS)
-	@$(RELEASE) top_flow $(MAKE) --no-print-directory top-final TOP_THREADS=$(RELEASE_THREADS)
-	@$(RELEASE) top_eco $(MAKE) --no-print-directory top-eco TOP_THREADS=$(RELEASE_THREADS)
+	@$(MAKE) --no-print-directory -j2 release-partition-checks release-top-flow
 	@$(RELEASE) signoff_top signoff run signoff/titania_acl.toml -D revision=$(REVISION) \
 	  -j $(RELEASE_THREADS) --record
 	@$(RELEASE) top_final_check $(MAKE) --no-print-directory top-final-check \
@@ -98,6 +91,25 @@ signoff:
 	@$(RELEASE) reset_xcheck $(MAKE) --no-print-directory reset-xcheck
 	@$(RELEASE) handoff $(MAKE) --no-print-directory handoff HANDOFF_THREADS=$(RELEASE_THREADS)
 	@STEP_DIR=build/release/$(REVISION) scripts/ci_summary.sh $(RELEASE_STEPS)
+
+# Once the partition's views exist, its sign-off and own checks run beside
+# the top's flow, on fewer threads, since they decide nothing the top uses.
+# The top's sign-off waits for both, because its levels check reads the
+# partition's.
+RELEASE_CHECK_THREADS = 6
+
+.PHONY: release-partition-checks release-top-flow
+release-partition-checks:
+	@$(RELEASE) signoff_partition signoff run signoff/acl_partition.toml -D revision=$(REVISION) \
+	  -j $(RELEASE_CHECK_THREADS) --record
+	@$(RELEASE) partition_final_check $(MAKE) --no-print-directory partition-final-check \
+	  PARTITION_CORES=$(RELEASE_CHECK_THREADS)
+	@$(RELEASE) partition_ir $(MAKE) --no-print-directory partition-ir PARTITION_STAGE=6_final \
+	  PARTITION_CORES=$(RELEASE_CHECK_THREADS)
+
+release-top-flow:
+	@$(RELEASE) top_flow $(MAKE) --no-print-directory top-final TOP_THREADS=$(RELEASE_THREADS)
+	@$(RELEASE) top_eco $(MAKE) --no-print-directory top-eco TOP_THREADS=$(RELEASE_THREADS)
 
 # ----------------------------------------------------------------------------
 # Flat timing and four-state reset check
