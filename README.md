@@ -159,12 +159,18 @@ through placement with its checks, `scripts/check_floorplan.tcl`, the
 partition's views, the top's synthesis and `signoff run --early` at both
 levels, and ends with a line `ci: N passed, N failed`.
 
-Release: `make signoff` builds both levels from the committed files to GDS
-on 8 threads (stages are skipped when the content of their inputs is
-unchanged, scripts/keyed_stage.sh), runs `signoff run` at both levels and
-the project's own scripts, and ends with `release: N passed, N failed`.
-Own scripts: `make partition-final-check`, `top-final-check`, `scan-flush`,
-`flat-timing` and `reset-xcheck` (Icarus Verilog 13 or later).
+Release: `make signoff` (revision a; `make signoff REVISION=b` for
+revision b) builds both levels from the committed files to GDS on 8 threads
+(stages are skipped when the content of their inputs is unchanged,
+scripts/keyed_stage.sh). Once the partition's views exist, its
+`signoff run --record` and own checks run on 6 threads beside the top's
+flow and ECO stage (`make top-eco`). Then come the top's
+`signoff run --record`, the top's own checks, the scan flush, flat timing,
+the reset check and the hand-off views. It ends with
+`release: N passed, N failed`, and its step logs are in
+`build/release/<revision>/`. Own scripts: `make partition-final-check`,
+`top-final-check`, `scan-flush`, `flat-timing` and `reset-xcheck`. The
+reset check needs Icarus Verilog 13 or later.
 
 Hand-off: `make handoff REVISION=a` (or `b`) writes the hand-off views of
 both levels from their final databases into `build/handoff/`; `make
