@@ -426,9 +426,34 @@ dict for {chain names} $chains {
     set start [scan_buffer scan_in_buffer_$chain $start $x [expr {[$box yMin] - round(2 * $dbu)}]]
   }
 
-  # Flops by leaf clock net, each group in order of falling arrival
+  # The chain ends at its flop nearest the scan_out pin. Its QN drives the
+  # pin through the tail buffer, a functional path with the port's budget,
+  # and the release run of 2dd0c78 missed it by 132.5 ps at the global route
+  # where the walk by clock arrival had ended chain 1 at the dispatcher's
+  # far west end, 620 um of wire from the pin. Only the link into it may
+  # capture later than it launches.
+  set out_box [$scan_out getBBox]
+  set out_x [expr {([$out_box xMin] + [$out_box xMax]) / 2}]
+  set out_y [expr {([$out_box yMin] + [$out_box yMax]) / 2}]
+  set tail ""
+  set tail_distance inf
+  foreach name $names {
+    set cell [[$block findInst $name] getBBox]
+    set distance [expr {abs(([$cell xMin] + [$cell xMax]) / 2 - $out_x)
+                        + abs(([$cell yMin] + [$cell yMax]) / 2 - $out_y)}]
+    if {$distance < $tail_distance} {
+      set tail $name
+      set tail_distance $distance
+    }
+  }
+  [[$block findInst $tail] findITerm SI] disconnect
+
+  # The other flops by leaf clock net, each group in order of falling arrival
   set groups [dict create]
   foreach name $names {
+    if {$name eq $tail} {
+      continue
+    }
     set inst [$block findInst $name]
     if {$inst eq "NULL" || ![dict exists $arrivals $name]} {
       utl::error FLW 221 "Scan flop $name of chain $chain has no clock arrival"
@@ -486,7 +511,8 @@ dict for {chain names} $chains {
     }
     set clusters [lreplace $clusters $best $best]
   }
-  set steps [dict size $groups]
+  lappend ordered [$block findInst $tail]
+  set steps [expr {[dict size $groups] + 1}]
 
   set net $start
   set index 0
@@ -514,8 +540,10 @@ dict for {chain names} $chains {
   set output [scan_buffer scan_out_tail_$chain $net \
     [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMin] - round(2 * $dbu)}]]
   $scan_out connect $output
-  puts $report [format "%d length %d inversions %d" $chain $index $index]
-  utl::info FLW 222 "Chain $chain: $index flops in $steps leaf groups"
+  puts $report [format "%d length %d inversions %d tail %s %.1f um from scan_out" \
+    $chain $index $index $tail [expr {$tail_distance / double($dbu)}]]
+  utl::info FLW 222 [format "Chain %d: %d flops in %d leaf groups, tail %s %.1f um from scan_out" \
+    $chain $index $steps $tail [expr {$tail_distance / double($dbu)}]]
 }
 close $report
 

@@ -1,0 +1,76 @@
+=============================
+Release Run of Revision a
+=============================
+
+1. Run
+======
+
+``make signoff`` ran on a clean clone with thread counts pinned: 8 for the
+flow, 6 for the partition's checks beside the top's flow.
+
+* The partition's flow ran at commit 03fdf07 (run part-r4) and stopped after
+  its views were written.
+* Those views were committed at 8f851a5 (views/a), together with the
+  pending rows that the run answered.
+* ``make signoff`` then ran again in the same clone at commit 2dd0c78. Its
+  partition stages were kept by their content keys, since no input of
+  theirs had changed (``keyed_stage: ... is up to date``), and every other
+  step ran from there.
+
+Between 03fdf07 and 2dd0c78, the commits change the top's flow (ECO stage,
+port register pass), the Makefile, records and views. No partition stage
+input changed.
+
+2. Partition (part-r4)
+======================
+
+Sign-off (``signoff run signoff/acl_partition.toml -D revision=a -j 6
+--record``)::
+
+    SIGNOFF PASS acl_partition-a: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+lock is not applicable in the clone because the locked limits are compared
+only where the lock's folder lies beside the checkout. The limits files
+themselves are committed and included.
+
+=====================  ==============  ==============
+Mode, corner           Setup (ps)      Hold (ps)
+=====================  ==============  ==============
+func SS                +9.1            +25.7
+func TT                +251.1          +19.5
+func FF                +317.1          +3.9
+shift SS               +4,623.5        +25.7
+shift TT               +4,740.1        +19.5
+shift FF               +4,806.1        +3.9
+=====================  ==============  ==============
+
+* clocks: clock-pin slew 42.6 ps at TT; port registers within 27.4 ps of
+  their mean at SS.
+* ir: VDD 0.214% (1.5 mV), VSS 0.194% (1.36 mV), against 0.75%.
+* power: 64.85 mW at TT on the workload test.
+* electrical: 13 of 13, every scan_out with its port buffer.
+* rtl: 7 of 7.
+* Router: 11,340 / 1,932 / 1,566 / 51 / 3 / 3 / 0 violations, 43.5 min.
+
+Own checks: ``make partition-final-check`` passes. It reads SLVT 7.7%,
+utilization 50.75% (48 to 52), insertion delay 238.8 to 306.5 ps at SS,
+skew 67.7 ps and worst clock-pin slew 50.5 ps at SS (limit 60 ps; part-r3
+read 68.2 ps). ``make partition-ir`` passes: 0.43% and 0.42% worst drop on
+the flow's own analysis.
+
+Flow stage times on 8 threads, with the revision b partition on 4 threads
+and ECO trials on 3 threads beside it:
+
+* synthesis 50 s, floorplan 56 s, placement 5 min 20 s
+* tree 3 min, global route 3 min 48 s, detailed route 43 min 33 s
+* fill, final report and GDS 2 min 42 s
+* ECO (9 swaps, setup -4.4 to +9.1 ps at the flow's own timing) and the
+  three views, about 4 minutes
+
+The whole partition step took 4,003 s. Sign-off took 817 s on 6 threads.
+
+3. Top
+======
+
+The top's flow ran from synthesis at commit 2dd0c78 on 8 threads, on the
+views of part-r4. The ECO stage and the top's sign-off follow it.
