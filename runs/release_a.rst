@@ -5,21 +5,31 @@ Release Run of Revision a
 1. Run
 ======
 
-``make signoff`` ran on a clean clone with thread counts pinned: 8 for the
-flow, 6 for the partition's checks beside the top's flow.
+``make signoff`` ran in one clean clone, with thread counts pinned: 8 for
+the flow, 6 for the partition's checks beside the top's flow. It was
+started three times, and each later start kept the stages whose inputs had
+not changed, by their content keys (scripts/keyed_stage.sh).
 
-* The partition's flow ran at commit 03fdf07 (run part-r4) and stopped after
-  its views were written.
-* Those views were committed at 8f851a5 (views/a), together with the
-  pending rows that the run answered.
-* ``make signoff`` then ran again in the same clone at commit 2dd0c78. Its
-  partition stages were kept by their content keys, since no input of
-  theirs had changed (``keyed_stage: ... is up to date``), and every other
-  step ran from there.
+1. Commit 03fdf07. The partition's flow ran to its views (run part-r4,
+   4,003 s), and the run was stopped in the partition's sign-off. The views
+   were committed at 8f851a5 (views/a), since sign-off holds the committed
+   abstracts to the built ones.
+2. Commit 2dd0c78. The partition's stages were kept, its sign-off passed,
+   and the top's flow ran to global route. There the flow read -132.5 ps
+   into scan_out[1]. The walk by clock arrival had ended chain 1 at the
+   dispatcher's far west end, 620 um of wire from its pin, and no swap
+   recovers that. The run was stopped at the start of detailed routing.
+3. Commit 13cf933, the release. Its only change to the top is the chain
+   tail rule of a7e9531: each chain ends at its flop nearest its scan_out
+   pin. The partition's tree stage ran again, because the stopped second
+   start had begun it. It gave the same database (sha1 ee94574f0b8d03c6e0b4
+   both times), and every later partition stage was kept. The top's
+   synthesis, floorplan and placement were kept from the second start, and
+   it ran from the tree stage on (run top-r16).
 
-Between 03fdf07 and 2dd0c78, the commits change the top's flow (ECO stage,
-port register pass), the Makefile, records and views. No partition stage
-input changed.
+The top's ECO stage, both sign-off runs with ``--record``, the own checks,
+the scan flush, flat timing, the reset check and the hand-off views all ran
+at 13cf933.
 
 2. Partition (part-r4)
 ======================
@@ -72,5 +82,5 @@ The whole partition step took 4,003 s. Sign-off took 817 s on 6 threads.
 3. Top
 ======
 
-The top's flow ran from synthesis at commit 2dd0c78 on 8 threads, on the
-views of part-r4. The ECO stage and the top's sign-off follow it.
+top-r16: synthesis, floorplan and placement at commit 2dd0c78, from the
+tree stage on at 13cf933, on 8 threads, on part-r4's views.
