@@ -57,6 +57,8 @@ top-r15     top        a    det. route  n/a        n/a         n/a         n/a  
 top-r15     top        a    sign-off    -30.4      -64.7       -9.1        n/a       n/a    timing only
 top-r15e    top        a    ECO         +15.8      0           +10.6       n/a       0      26 buf., 49 swaps
 top-r15s    top        a    ECO         +13.2      0           +10.6       n/a       0      48 cells, 47 swaps
+part-r4     partition  a    sign-off    +9.1       0           +3.9        0         0      50.75%
+part-b2     partition  b    global rt.  +0.3       flow est.   +20.1       0         n/a    53%
 ci-eb1222b  both       a    CI          n/a        n/a         n/a         n/a       n/a    9 of 9 pass
 ci-ee51d00  both       a    CI          n/a        n/a         n/a         n/a       n/a    9 of 9 pass
 ==========  =========  ===  ==========  =========  ==========  ==========  ========  =====  ==============
@@ -128,6 +130,14 @@ top-r15's placement: worst register clock-pin slew 49.3 ps at SS on the
 global-route estimate, against 186.5 ps on top-r15. ci-eb1222b is `.ci/run`
 on a clean clone of commit eb1222b with an empty HOME on 6 threads, and
 ci-ee51d00 the same on commit ee51d00.
+
+part-r4 is the partition of the release run of revision a (record
+"Release Run of Revision a"): flow at commit 03fdf07 on 8 threads, its
+``signoff run --record`` at 13cf933 on 6 threads, SIGNOFF PASS. part-b2 is
+revision b's partition on 4 threads with the global-route clock slew repair
+of branch commit ed00449 (repeaters made in the database), to global route;
+its detailed route was stopped after 2 passes (11,728 / 2,050), so that the
+release run's detailed route kept its memory.
 
 part-b1 and top-b1 are revision b's trials to placement on 4 threads, the
 top on part-b1's placed views (record "Revision b Trials to Placement").

@@ -51,27 +51,27 @@ come from part-r3's sign-off run, which runs the benches too.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Hit latency | at most 9 cycles | 8 | part-r3 sign-off |
-| 16-slot miss latency | at most 42 cycles | 41 | part-r3 sign-off |
-| Hits of one flow, cycles per 1,000 | at most 1,000 | 1,000 | part-r3 sign-off |
-| All-slot probes, cycles per 1,000 | 2,000 (8 per 16 cycles) | 2,000 | part-r3 sign-off |
-| Random-flow probes, cycles per 1,000 | reported | 2,378 | part-r3 sign-off |
-| Mutants, partition | 85% of 30, 70% of 20 | 100%, 100% | part-r3 sign-off |
-| Coverage, partition bench | 90% lines and branches | 99.3% lines, 98.1% branches | part-r3 sign-off |
-| Partition rtl check | RTL matches the layout | 7 of 7 (17,377 of 17,392 points proved, 15 over 20,000 random cycles) | part-r3 sign-off |
-| Partition setup, func, SS | 0 | +28.0 ps | part-r3 sign-off |
-| Partition hold, func, FF | 0 | +0.2 ps | part-r3 sign-off |
-| Partition setup, shift, SS | 0 | +4,635.3 ps | part-r3 sign-off |
-| Partition utilization | 50% within 2 points | 50.76% | part-r3 sign-off |
-| Partition die area | at most 32,257 um2 | 32,256 um2 (192 x 168 um) | part-r3 sign-off |
-| Partition DRC, router violations | 0 | 0, 0 | part-r3 sign-off |
-| Partition static IR drop | 0.75% | 0.19% (1.36 mV) | part-r3 sign-off |
-| Partition power | reported | 64.83 mW (60.41 mW memories) | part-r3 sign-off |
-| Partition SLVT share | at most 32% | 7.7% | part-r3, scripts/final_checks.tcl |
-| Partition clock skew, insertion | none set | 79.9 ps, 239.1 to 319.0 ps at SS | part-r3, scripts/final_checks.tcl |
-| Partition clock-pin slew | 60 ps | 29.6 ps at TT (sign-off passes); 68.2 ps at SS on 2 pins (own check fails) | part-r3 |
-| Partition port buffers | every port | scan_out[1] and [2] without one (fails) | part-r3 sign-off |
-| Partition cells at synthesis | 48,000 | 25,228 | part-r3 sign-off |
+| Hit latency | at most 9 cycles | 8 | part-r4 sign-off |
+| 16-slot miss latency | at most 42 cycles | 41 | part-r4 sign-off |
+| Hits of one flow, cycles per 1,000 | at most 1,000 | 1,000 | part-r4 sign-off |
+| All-slot probes, cycles per 1,000 | 2,000 (8 per 16 cycles) | 2,000 | part-r4 sign-off |
+| Random-flow probes, cycles per 1,000 | reported | 2,378 | part-r4 sign-off |
+| Mutants, partition | 85% of 30, 70% of 20 | 100%, 100% | part-r4 sign-off |
+| Coverage, partition bench | 90% lines and branches | 99.35% lines, 98.1% branches | part-r4 sign-off |
+| Partition rtl check | RTL matches the layout | 7 of 7 (5,436 of 5,451 registers' next states proved, no difference in 64 random runs of 20,000 cycles) | part-r4 sign-off |
+| Partition setup, func, SS | 0 | +9.1 ps | part-r4 sign-off |
+| Partition hold, func, FF | 0 | +3.9 ps | part-r4 sign-off |
+| Partition setup, shift, SS | 0 | +4,623.5 ps | part-r4 sign-off |
+| Partition utilization | 50% within 2 points | 50.75% | part-r4, scripts/final_checks.tcl |
+| Partition die area | at most 32,257 um2 | 32,256 um2 (192 x 168 um) | part-r4 sign-off |
+| Partition DRC, router violations | 0 | 0, 0 (7 passes, 43.5 min) | part-r4 sign-off |
+| Partition static IR drop | 0.75% | VDD 0.21% (1.5 mV), VSS 0.19% (1.36 mV) | part-r4 sign-off |
+| Partition power | reported | 64.85 mW at TT on the workload test | part-r4 sign-off |
+| Partition SLVT share | at most 32% | 7.7% | part-r4, scripts/final_checks.tcl |
+| Partition clock skew, insertion | none set | 67.7 ps, 238.8 to 306.5 ps at SS | part-r4, scripts/final_checks.tcl |
+| Partition clock-pin slew | 60 ps | 42.6 ps at TT (sign-off); 50.5 ps at SS on every clock-tree pin (own check) | part-r4 |
+| Partition port buffers | every port | every port (electrical 13 of 13) | part-r4 sign-off |
+| Partition cells at synthesis | 48,000 | 25,228 | part-r4 sign-off |
 | Top global route | no overflow | 0 overflow in 6 min 13 s; setup +36.7 ps at the flow's estimate | top-r14 |
 | Top hold buffers | hundreds | 1,204 after the tree, 144 at global route (top-x2: 5,052 and 260) | top-r14 |
 | Top detailed route | 0 violations, about 2 h on 8 threads | 0 after 7 passes (14,020 after pass 1), 1 h 40 min | top-r14 |
