@@ -135,7 +135,8 @@ part-r4 is the partition of the release run of revision a (record
 "Release Run of Revision a"): flow at commit 03fdf07 on 8 threads, its
 ``signoff run --record`` at 13cf933 on 6 threads, SIGNOFF PASS. part-b2 is
 revision b's partition on 4 threads with the global-route clock slew repair
-of branch commit ed00449 (repeaters made in the database), to global route;
+of commit 934a80c (repeaters made in the database; reverted for the
+release at 13cf933), to global route;
 its detailed route was stopped after 2 passes (11,728 / 2,050), so that the
 release run's detailed route kept its memory.
 
