@@ -101,7 +101,7 @@ the test or run that covers it.
        spread evenly, and the loss with random flows is reported.
      - test=workload (``probe_throughput_ratio`` and the random-flow rate)
      - met: 1.000 (2,000 cycles for 1,000 all-slot probes) and 2,378 cycles
-       for random flows (part-r3 sign-off bench)
+       for random flows (part-r4 sign-off bench, release run of revision a)
    * - DR-9
      - The first partition outline held the synthesized cells at 50%, and
        growth to routing with hold buffers at the memory inputs would have
@@ -111,8 +111,9 @@ the test or run that covers it.
        netlist, which placed at 52.7% in 176 x 168 um. The partition is now
        192 x 168 um and the top 817.92 x 396 um.
      - utilization check on the routed partition of both revisions
-     - met in revision a: 50.76% (part-r3); revision b placed at 50.0%
-       (part-b1), not yet routed
+     - met in revision a: 50.75% on the routed partition of the release
+       run (part-r4). Revision b: 53% at global route (part-b2), below the
+       56% that revision b allows; not yet routed
    * - DR-10
      - With more than two partitions returning in one cycle onto two write
        ports, a ready registered through the spine arrived a cycle late and a
