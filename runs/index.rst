@@ -61,6 +61,7 @@ part-r4     partition  a    sign-off    +9.1       0           +3.9        0    
 part-b2     partition  b    global rt.  +0.3       flow est.   +20.1       0         n/a    53%
 ci-eb1222b  both       a    CI          n/a        n/a         n/a         n/a       n/a    9 of 9 pass
 ci-ee51d00  both       a    CI          n/a        n/a         n/a         n/a       n/a    9 of 9 pass
+ci-da120f1  both       a    CI          n/a        n/a         n/a         n/a       n/a    9 of 9 pass
 ==========  =========  ===  ==========  =========  ==========  ==========  ========  =====  ==============
 
 part-r1 is the release build of the partition on the RTL of da2ffcc; its
@@ -129,7 +130,8 @@ of the next commit's clock slew repair (a buffer for each group of pins) on
 top-r15's placement: worst register clock-pin slew 49.3 ps at SS on the
 global-route estimate, against 186.5 ps on top-r15. ci-eb1222b is `.ci/run`
 on a clean clone of commit eb1222b with an empty HOME on 6 threads, and
-ci-ee51d00 the same on commit ee51d00.
+ci-ee51d00 and ci-da120f1 the same on commits ee51d00 and da120f1 (the
+latter in 28 minutes, beside the release run's detailed route).
 
 part-r4 is the partition of the release run of revision a (record
 "Release Run of Revision a"): flow at commit 03fdf07 on 8 threads, its
