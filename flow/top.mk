@@ -61,12 +61,13 @@ top-place: top-floorplan
 
 top-cts: top-place
 	$(KEYED) $(TOP_KEYS)/cts.key $(TOP_RESULTS)/4_cts.odb \
-	  $(TOP_KEYS)/place.key $(addprefix $(TOP_HOOKS)/,pre_cts.tcl clock_trunk.tcl post_cts.tcl) -- \
+	  $(TOP_KEYS)/place.key $(addprefix $(TOP_HOOKS)/,pre_cts.tcl clock_trunk.tcl post_cts.tcl \
+	  clock_repair.tcl) -- \
 	  $(TOP_MAKE) do-cts
 
 top-grt: top-cts
 	$(KEYED) $(TOP_KEYS)/grt.key $(TOP_RESULTS)/5_1_grt.odb \
-	  $(TOP_KEYS)/cts.key -- \
+	  $(TOP_KEYS)/cts.key $(TOP_HOOKS)/post_global_route.tcl -- \
 	  $(TOP_MAKE) do-5_1_grt
 
 top-route: top-grt

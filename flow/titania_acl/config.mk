@@ -111,6 +111,7 @@ export GPL_TIMING_DRIVEN = 1
 
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL     = $(TOP_FLOW_DIR)/post_cts.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_global_route.tcl
 export HOLD_SLACK_MARGIN = 15
 # Gate cloning copied the register root of the clock tree as if it were logic.
 export SKIP_GATE_CLONING = 1
