@@ -237,9 +237,18 @@ proc clock_repair_launch_slack {pins} {
 
 # The specification (section 5.2) holds each port register within 30 ps of
 # the port registers' mean arrival. A leaf net whose port registers arrive
-# more than EARLY ps before that mean gets a BUFx12 ahead of all its loads,
-# at their centre, where the paths its registers launch keep GUARD ps of
-# setup slack. Returns the number of nets delayed.
+# more than EARLY ps before that mean, by their late arrival, gets a BUFx12
+# ahead of all its loads, at their centre, where the paths its registers
+# launch keep GUARD ps of setup slack. Returns the number of nets delayed.
+#
+# On the release's tree at global route (trials grt-t2 and grt-t3), EARLY of
+# 10 ps left the port registers 747.0 to 785.3 ps by the own check's
+# measure (the mean of early and late arrival at SS), 4.9 ps over the bound
+# at the top. Delaying every net more than 20 ps before the latest register
+# instead spread them to 76.3 ps, because the second slew round then put
+# repeaters ahead of the new delay buffers. The late arrival that this pass
+# reads at two corners is not the own check's measure, which is the cause
+# of the remaining gap.
 proc clock_port_trim {early guard parasitics} {
   set port_pins  [clock_repair_port_pins]
   set port_names [lmap pin $port_pins {get_full_name $pin}]
