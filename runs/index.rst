@@ -59,6 +59,8 @@ top-r15e    top        a    ECO         +15.8      0           +10.6       n/a  
 top-r15s    top        a    ECO         +13.2      0           +10.6       n/a       0      48 cells, 47 swaps
 part-r4     partition  a    sign-off    +9.1       0           +3.9        0         0      50.75%
 part-b2     partition  b    global rt.  +0.3       flow est.   +20.1       0         n/a    53%
+top-b2      top        b    global rt.  +39.1      flow est.   n/a         0         n/a    188+220 hold
+grt-t2      top        a    global rt.  n/a        n/a         n/a         n/a       n/a    clock pass trial
 ci-eb1222b  both       a    CI          n/a        n/a         n/a         n/a       n/a    9 of 9 pass
 ci-ee51d00  both       a    CI          n/a        n/a         n/a         n/a       n/a    9 of 9 pass
 ci-da120f1  both       a    CI          n/a        n/a         n/a         n/a       n/a    9 of 9 pass
@@ -142,6 +144,13 @@ release at 13cf933), to global route;
 its detailed route was stopped after 2 passes (11,728 / 2,050), so that the
 release run's detailed route kept its memory.
 
+top-b2 is revision b's top on 4 threads on part-b2's views (written from
+its global-route database), to global route, with the top flow of the
+release (commit 782f64c); revision b's pin check passes on it (168 west,
+east and south pins equal to revision a's, 74 north pins moved). grt-t1 to
+grt-t3 are trials of the top's clock pass on the global routes (record
+"Top Clock Tree Repaired on the Global Routes") on the release's tree.
+
 part-b1 and top-b1 are revision b's trials to placement on 4 threads, the
 top on part-b1's placed views (record "Revision b Trials to Placement").
 Their hold is at ideal clocks, and the top's area is its own cell count at
@@ -169,6 +178,8 @@ abstract of the planned 176 um outline. DRC is the router's count.
   (flat-r1, flat-r2, views-r2, views-r2w).
 * Top tree, scan order and hold buffer count (top-x2, expF, top-r14).
 * Top ECO stage on the routed database (top-r15, top-r15e, top-r15s).
+* Release run of revision a (part-r4, top-r16).
+* Top clock tree repaired on the global routes (grt-t1 to grt-t3).
 * Partition clock-pin slew (part-r2, trial to global route).
 
 fn-bb10316 is ``signoff run --only lock,design,bench,mutants`` at both
