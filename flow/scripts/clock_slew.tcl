@@ -67,6 +67,9 @@ proc far_sinks {x y sinks} {
 }
 
 set added 0
+if {![info exists ::clock_slew_grt_count]} {
+  set ::clock_slew_grt_count 0
+}
 for {set round 0} {$round < 6} {incr round} {
   estimate_parasitics $::clock_slew_parasitics
 
@@ -115,15 +118,37 @@ for {set round 0} {$round < 6} {incr round} {
     }
     if {$worst <= $::clock_slew_limit} continue
 
-    # The resizer's own parasitics must be current for each insertion, or it
-    # stops with EST-0104.
-    estimate_parasitics $::clock_slew_parasitics
     lassign [far_sinks $x $y $sinks] far far_x far_y
     set location [list [expr {($x + $far_x) / 2.0 / $dbu}] [expr {($y + $far_y) / 2.0 / $dbu}]]
-    insert_buffer -buffer_cell $repeater -net [sta::find_net [$net getName]] \
-      -load_pins [lmap sink $far {timer_pin [lindex $sink 0]}] -location $location \
-      -buffer_name clock_repeater -net_name clock_repeater_net
-    [[lindex $far 0 0] getNet] setSigType CLOCK
+    if {$::clock_slew_parasitics eq "-global_routing"} {
+      # Inside the incremental global route the resizer's insert_buffer stops
+      # with EST-0104 once any buffer has been sized (revision b's partition,
+      # its first split at this stage), so the repeater is made in the
+      # database, where the incremental route picks up its nets. The flow's
+      # detailed placement legalizes it and global_connect gives it supplies.
+      set name clock_repeater_grt_$::clock_slew_grt_count
+      incr ::clock_slew_grt_count
+      set inst [odb::dbInst_create $block [[ord::get_db] findMaster $repeater] $name]
+      $inst setLocation [expr {int(($x + $far_x) / 2)}] [expr {int(($y + $far_y) / 2)}]
+      $inst setPlacementStatus PLACED
+      set far_net [odb::dbNet_create $block ${name}_net]
+      $far_net setSigType CLOCK
+      foreach sink $far {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $far_net
+      }
+      [$inst findITerm A] connect $net
+      [$inst findITerm Y] connect $far_net
+    } else {
+      # The resizer's own parasitics must be current for each insertion, or
+      # it stops with EST-0104.
+      estimate_parasitics $::clock_slew_parasitics
+      insert_buffer -buffer_cell $repeater -net [sta::find_net [$net getName]] \
+        -load_pins [lmap sink $far {timer_pin [lindex $sink 0]}] -location $location \
+        -buffer_name clock_repeater -net_name clock_repeater_net
+      [[lindex $far 0 0] getNet] setSigType CLOCK
+    }
     utl::info FLW 170 [format "%s split, %d of %d sinks %.0f um out behind a repeater" \
       [$net getName] [llength $far] [llength $sinks] [expr {$span / double($dbu)}]]
     incr split

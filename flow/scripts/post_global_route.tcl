@@ -16,5 +16,6 @@ set ::clock_slew_parasitics -global_routing
 source $::env(FLOW_SCRIPTS)/clock_slew.tcl
 
 detailed_placement
+global_connect
 global_route -end_incremental
 estimate_parasitics -global_routing
