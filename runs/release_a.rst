@@ -7,29 +7,47 @@ Release Run of Revision a
 
 ``make signoff`` ran in one clean clone, with thread counts pinned: 8 for
 the flow, 6 for the partition's checks beside the top's flow. It was
-started three times, and each later start kept the stages whose inputs had
-not changed, by their content keys (scripts/keyed_stage.sh).
+started four times. Each later start kept the stages whose inputs had not
+changed, by their content keys (scripts/keyed_stage.sh).
 
 1. Commit 03fdf07. The partition's flow ran to its views (run part-r4,
-   4,003 s), and the run was stopped in the partition's sign-off. The views
+   4,003 s). The run was stopped during the partition's sign-off. The views
    were committed at 8f851a5 (views/a), since sign-off holds the committed
    abstracts to the built ones.
-2. Commit 2dd0c78. The partition's stages were kept, its sign-off passed,
-   and the top's flow ran to global route. There the flow read -132.5 ps
-   into scan_out[1]. The walk by clock arrival had ended chain 1 at the
-   dispatcher's far west end, 620 um of wire from its pin, and no swap
-   recovers that. The run was stopped at the start of detailed routing.
-3. Commit 13cf933, the release. Its only change to the top is the chain
-   tail rule of a7e9531: each chain ends at its flop nearest its scan_out
-   pin. The partition's tree stage ran again, because the stopped second
-   start had begun it. It gave the same database (sha1 ee94574f0b8d03c6e0b4
-   both times), and every later partition stage was kept. The top's
-   synthesis, floorplan and placement were kept from the second start, and
-   it ran from the tree stage on (run top-r16).
+2. Commit 2dd0c78. The partition's stages were kept and its sign-off
+   passed. The top's flow ran to global route, where the flow read
+   -132.5 ps into scan_out[1]. Chain 1 ended at the dispatcher's far west
+   end, 620 um of wire from its pin, because the walk by clock arrival had
+   put it last there. No swap recovers that much, so the run was stopped
+   at the start of detailed routing.
+3. Commit 13cf933. Its one change to the top is the chain tail rule of
+   a7e9531: each chain ends at its flop nearest its scan_out pin. The
+   partition's tree stage ran again, since the stopped second start had
+   begun it. It gave the same database (sha1 ee94574f0b8d03c6e0b4 both
+   times), and every later partition stage was kept. The top's synthesis,
+   floorplan and placement were kept from the second start. Its tree,
+   global route and detailed route ran (run top-r16).
+   * The detailed route ended at 0 violations: 14,155 / 3,164 / 2,157 / 72
+     / 11 / 11 / 0 in 5,129 s (1 h 25 min), peak 15.3 GB.
+   * The make of this start ran the partition's checks and the top's flow
+     as two jobs (``make -j2``). Its job server reached the flow's own
+     make, which started the fill stage beside the detailed route. The fill
+     stage failed at once for want of the routed database, so the step
+     top_flow failed.
+   * The next step, top_eco, began the route stage again. By then the fill
+     and route-copy targets had completed from the routed database.
+   * The run was stopped three minutes into that second detailed route,
+     before it wrote anything.
+4. Branch release-a: commit 13cf933 with one Makefile change (749665f, the
+   same as d5a2b60 on main), which calls the flow serially (``make -j1``)
+   inside those two jobs. The route stage's key was stamped
+   (``make top-route KEYED_FLAGS=--stamp``). Its outputs had been made by
+   that stage's own commands from unchanged inputs. ``make signoff`` then
+   ran again and kept every stage up to route.
 
-The top's ECO stage, both sign-off runs with ``--record``, the own checks,
-the scan flush, flat timing, the reset check and the hand-off views all ran
-at 13cf933.
+The top's final stage, its ECO stage, both sign-off runs with
+``--record``, the own checks, the scan flush, flat timing, the reset check
+and the hand-off views ran at the fourth start.
 
 2. Partition (part-r4)
 ======================
