@@ -95,21 +95,23 @@ signoff:
 # Once the partition's views exist, its sign-off and own checks run beside
 # the top's flow, on fewer threads, since they decide nothing the top uses.
 # The top's sign-off waits for both, because its levels check reads the
-# partition's.
+# partition's. Each flow call is serial (-j1): the flow's own make runs the
+# listed stages in order, and a second job would start fill beside the
+# detailed route, as it did on the release run of 13cf933.
 RELEASE_CHECK_THREADS = 6
 
 .PHONY: release-partition-checks release-top-flow
 release-partition-checks:
 	@$(RELEASE) signoff_partition signoff run signoff/acl_partition.toml -D revision=$(REVISION) \
 	  -j $(RELEASE_CHECK_THREADS) --record
-	@$(RELEASE) partition_final_check $(MAKE) --no-print-directory partition-final-check \
+	@$(RELEASE) partition_final_check $(MAKE) -j1 --no-print-directory partition-final-check \
 	  PARTITION_CORES=$(RELEASE_CHECK_THREADS)
-	@$(RELEASE) partition_ir $(MAKE) --no-print-directory partition-ir PARTITION_STAGE=6_final \
+	@$(RELEASE) partition_ir $(MAKE) -j1 --no-print-directory partition-ir PARTITION_STAGE=6_final \
 	  PARTITION_CORES=$(RELEASE_CHECK_THREADS)
 
 release-top-flow:
-	@$(RELEASE) top_flow $(MAKE) --no-print-directory top-final TOP_THREADS=$(RELEASE_THREADS)
-	@$(RELEASE) top_eco $(MAKE) --no-print-directory top-eco TOP_THREADS=$(RELEASE_THREADS)
+	@$(RELEASE) top_flow $(MAKE) -j1 --no-print-directory top-final TOP_THREADS=$(RELEASE_THREADS)
+	@$(RELEASE) top_eco $(MAKE) -j1 --no-print-directory top-eco TOP_THREADS=$(RELEASE_THREADS)
 
 # ----------------------------------------------------------------------------
 # Flat timing and four-state reset check
