@@ -299,99 +299,130 @@ phase placed
 # sees them as fixed metal like the power grid. The router rewrites the
 # wires of every net it knows, special ones too, so their own wires are
 # detached meanwhile; they and the guides come back unchanged afterwards.
-set held   {}
-set guides {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"
-      || [dict exists $touched [$net getName]]} {
-    continue
-  }
-  set swire [odb::dbSWire_create $net ROUTED]
-  wire_shapes $net {
-    if {[$shape isVia]} {
-      set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
-      odb::dbSBox_create $swire $via [$point x] [$point y] NONE
-    } else {
-      odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
-        [$shape xMax] [$shape yMax] NONE
+# A violation that the router leaves after all its passes lies where it
+# cannot move fixed metal: on the release run of 13cf933, one M3 spacing
+# between VDD and a clock net that the stage had routed again. The signal
+# nets of the violations then lose their wires and are routed once more,
+# alone, from another seed, with every other net held as before.
+set passes {}
+for {set attempt 0} {$attempt < 2} {incr attempt} {
+  set held   {}
+  set guides {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"
+        || [dict exists $touched [$net getName]]} {
+      continue
     }
+    set swire [odb::dbSWire_create $net ROUTED]
+    wire_shapes $net {
+      if {[$shape isVia]} {
+        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+        odb::dbSBox_create $swire $via [$point x] [$point y] NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+          [$shape xMax] [$shape yMax] NONE
+      }
+    }
+    foreach guide [$net getGuides] {
+      lappend guides [list $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+        [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+    }
+    $net clearGuides
+    set wire [$net getWire]
+    $wire detach
+    $net setSpecial
+    lappend held $net $wire
   }
-  foreach guide [$net getGuides] {
-    lappend guides [list $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
-      [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
-  }
-  $net clearGuides
-  set wire [$net getWire]
-  $wire detach
-  $net setSpecial
-  lappend held $net $wire
-}
-utl::info FLW 227 "ECO: [expr {[llength $held] / 2}] nets held as fixed metal, [dict size $touched] routed"
+  utl::info FLW 227 "ECO: [expr {[llength $held] / 2}] nets held as fixed metal, [dict size $touched] routed"
 
-# swapMaster and insert_buffer leave their cells without an entry in the
-# pin access that the first route stored, and the router's write-back of a
-# catalog so mixed crashed after a clean route (double free). The catalog
-# is cleared, and the router computes all of it again, as on a first route.
-set access_sets 0
-foreach inst [$block getInsts] {
-  set access_sets [expr {max($access_sets, [$inst getPinAccessIdx] + 1)}]
-}
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [[$inst getMaster] getName] [$inst getMaster]
-  foreach iterm [$inst getITerms] {
-    $iterm clearPrefAccessPoints
+  # swapMaster and insert_buffer leave their cells without an entry in the
+  # pin access that the first route stored, and the router's write-back of a
+  # catalog so mixed crashed after a clean route (double free). The catalog
+  # is cleared, and the router computes all of it again, as on a first route.
+  set access_sets 0
+  foreach inst [$block getInsts] {
+    set access_sets [expr {max($access_sets, [$inst getPinAccessIdx] + 1)}]
   }
-  $inst setPinAccessIdx -1
-}
-dict for {name master} $masters {
-  foreach mterm [$master getMTerms] {
-    foreach mpin [$mterm getMPins] {
-      for {set index 0} {$index < $access_sets} {incr index} {
-        $mpin clearPinAccess $index
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [[$inst getMaster] getName] [$inst getMaster]
+    foreach iterm [$inst getITerms] {
+      $iterm clearPrefAccessPoints
+    }
+    $inst setPinAccessIdx -1
+  }
+  dict for {name master} $masters {
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        for {set index 0} {$index < $access_sets} {incr index} {
+          $mpin clearPinAccess $index
+        }
       }
     }
   }
-}
-foreach point [$block getAccessPoints] {
-  odb::dbAccessPoint_destroy $point
-}
+  foreach point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $point
+  }
 
-set drc_file   $reports/6_eco_drc.rpt
-set route_args [list -output_drc $drc_file -verbose 1]
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-set route_log $reports/6_eco_route.log
-file delete -force $drc_file
-tee -file $route_log [list detailed_route {*}$route_args]
+  set drc_file   $reports/6_eco_drc.rpt
+  set route_args [list -output_drc $drc_file -verbose 1]
+  append_env_var route_args dbProcessNode -db_process_node 1
+  if {$attempt == 0} {
+    append_env_var route_args OR_SEED -or_seed 1
+  } else {
+    lappend route_args -or_seed [expr {42 + $attempt}]
+  }
+  append_env_var route_args OR_K -or_k 1
+  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  set route_log $reports/6_eco_route[expr {$attempt ? "_$attempt" : ""}].log
+  file delete -force $drc_file
+  tee -file $route_log [list detailed_route {*}$route_args]
 
-foreach {net wire} $held {
-  odb::dbNet_destroySWires $net
-  odb::dbNet_clearSpecial $net
-  odb::dbWire_attach $wire $net
-}
-# A new guide goes ahead of a net's others, and the router reads them in
-# order: created in reverse, they come back in their first order.
-foreach entry [lreverse $guides] {
-  lassign $entry net layer via_layer box congested to_term jumper
-  set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
-  $guide setIsConnectedToTerm $to_term
-  $guide setIsJumper $jumper
-}
+  foreach {net wire} $held {
+    odb::dbNet_destroySWires $net
+    odb::dbNet_clearSpecial $net
+    odb::dbWire_attach $wire $net
+  }
+  # A new guide goes ahead of a net's others, and the router reads them in
+  # order: created in reverse, they come back in their first order.
+  foreach entry [lreverse $guides] {
+    lassign $entry net layer via_layer box congested to_term jumper
+    set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+    $guide setIsConnectedToTerm $to_term
+    $guide setIsJumper $jumper
+  }
 
-set handle [open $route_log]
-set passes [lmap {- count} [regexp -all -inline {Number of violations = (\d+)} [read $handle]] { set count }]
-close $handle
-set drc_count 0
-if {[file exists $drc_file]} {
-  set handle [open $drc_file]
-  set drc_count [regexp -all {violation type} [read $handle]]
+  set handle [open $route_log]
+  lappend passes {*}[lmap {- count} [regexp -all -inline {Number of violations = (\d+)} [read $handle]] { set count }]
   close $handle
+  set drc_count 0
+  if {[file exists $drc_file]} {
+    set handle [open $drc_file]
+    set drc_count [regexp -all {violation type} [read $handle]]
+    close $handle
+  }
+
+  if {$drc_count == 0 || $attempt == 1} {
+    break
+  }
+  set handle [open $drc_file]
+  set names [lsort -unique [lmap {- name} [regexp -all -inline {net:(\S+)} [read $handle]] {set name}]]
+  close $handle
+  set touched [dict create]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched $name $net
+      clear_wire $net
+    }
+  }
+  utl::info FLW 228 "ECO: $drc_count violations left, [dict size $touched] of their nets routed again"
+  if {[dict size $touched] == 0} {
+    break
+  }
 }
 phase routed
 
