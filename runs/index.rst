@@ -61,6 +61,7 @@ part-r4     partition  a    sign-off    +9.1       0           +3.9        0    
 part-b2     partition  b    global rt.  +0.3       flow est.   +20.1       0         n/a    53%
 top-b2      top        b    global rt.  +39.1      flow est.   n/a         0         n/a    188+220 hold
 grt-t2      top        a    global rt.  n/a        n/a         n/a         n/a       n/a    clock pass trial
+top-r16e    top        a    ECO         +12.7      flow est.   n/a         n/a       1      stopped, FLW-0224
 ci-eb1222b  both       a    CI          n/a        n/a         n/a         n/a       n/a    9 of 9 pass
 ci-ee51d00  both       a    CI          n/a        n/a         n/a         n/a       n/a    9 of 9 pass
 ci-da120f1  both       a    CI          n/a        n/a         n/a         n/a       n/a    9 of 9 pass

@@ -91,7 +91,42 @@ of 248 nets, 24,286 held, took 4 passes (1,388 / 98 / 72 / 0) in 20.9
 minutes, and the whole stage took 1,519 s. Its own timing after the route
 reads setup +13.2 ps and hold +10.6 ps, the same as sign-off's.
 
-4. Open
+4. Release run (top-r16)
+========================
+
+On the release's routed top (top-r16), the stage's timing sessions did their
+part. Func setup at SS stood at -8.8 ps on 1 endpoint before the stage and
+at +12.7 ps after it, on the routed parasitics. The stage added 15 slew
+repeaters, 20 swaps and 10 hold buffers at FF, and routed 194 nets with
+24,068 held.
+
+The route did not close. It ran 1,402 / 182 / 81 / 15 / 15 / 1 violations
+and then stayed at 1 through its remaining passes. The router's report::
+
+    violation type: Metal Spacing
+        srcs: net:VDD net:clock_leaf_delay_21613302
+        bbox = (655.0380, 204.9130) - (655.0470, 204.9470) on Layer M3
+
+The net is one of the 11 clock nets whose M1 or M2 metal lay on a new cell
+and which were therefore routed again. The stage stopped with FLW-0224 and
+wrote nothing, so the release's sign-off judged the top without the ECO.
+
+Commit 5fc34c5 adds a second route: the signal nets
+of any violation left lose their wires and are routed alone, from another
+seed. Trial top-r16e ran it on a copy of the release's database on 6
+threads. The first route went as in the release. The second routed the one
+clock net: 10 / 2 / 2 / 2 / 1 violations, then 1 until the end, at the
+same place. The stage stopped again with FLW-0224.
+
+The spacing lies between the new wire and the VDD rail, which the router
+cannot move. This points at the access to a pin beside that rail, not at
+the wires the stage holds. Not yet tried:
+
+* keeping clock nets out of the set routed again, by moving the new cell
+  that covers their metal instead;
+* letting the router change only the pin access of that one net.
+
+5. Open
 =======
 
 * Clock-pin slew is not the stage's. It comes from the tree: top-r15's tree
