@@ -71,8 +71,9 @@ the test or run that covers it.
        straps over each partition join M8 to the M6 pins.
      - IR analysis of the placed trial at both levels, then the sign-off
        ``ir`` check at both levels
-     - met in revision a: sign-off ``ir`` passes in the partition (part-r3)
-       and reads 2.17% at the top (top-r13)
+     - met in revision a: sign-off ``ir`` passes in the partition (part-r4:
+       VDD 0.21%, VSS 0.19%) and at the top (top-r16: VDD 1.76%, VSS
+       2.18%), release run of revision a
    * - DR-6
      - The later packets of a new flow, arriving while its first packet was
        probed, each missed and ran a full probe. About 540 cycles of probe
@@ -160,8 +161,9 @@ the test or run that covers it.
        per memory, so the partitions' current enters the top's analysis.
      - first full sign-off run, whose top-level record must show a total
        power that includes all eight partitions
-     - met: 521.5 mW at the top, of which 515.8 mW are the eight
-       partitions' own sign-off power (top-r13)
+     - met: 525.2 mW at the top in the release run of revision a (top-r16
+       sign-off), which counts the eight partitions at their own sign-off
+       power (64.85 mW each, part-r4)
    * - DR-15
      - The verdict output budget left out the clock's arrival at the output
        register, which delays the verdict at the pin by the insertion delay.
@@ -175,9 +177,12 @@ the test or run that covers it.
        5.2).
      - sign-off timing of the top (port budgets and skew at the port
        registers) in the first full pass
-     - open: the budgets pass in sign-off, but 4 scan_out paths and the
-       offset of the earliest port registers from the mean fail (top-r14:
-       679.2 to 742.1 ps, mean 725.7 ps, bound 30 ps)
+     - met in revision a (top-r16, release run): the port registers lie
+       691.5 to 733.8 ps at SS about their mean of 709.8 ps, within the
+       30 ps bound, and sign-off's port skew reads 49.6 ps at SS against
+       55.6 ps. The scan_out paths meet their budgets since each chain ends
+       at its flop nearest its pin. The block's one setup miss (-8.8 ps) is
+       inside the block, on retirement to verdict_data
 
    * - DR-16
      - The partition select of the XOR-fold flow hash depends on only 22 of

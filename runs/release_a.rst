@@ -102,3 +102,59 @@ The whole partition step took 4,003 s. Sign-off took 817 s on 6 threads.
 
 top-r16: synthesis, floorplan and placement at commit 2dd0c78, from the
 tree stage on at 13cf933, on 8 threads, on part-r4's views.
+
+* Tree: 815 leaf delay buffers and 73 clock slew buffers. Chains of 886,
+  885, 1,475 and 1,474 flops, whose tails lie 194 to 235 um from their
+  scan_out pins. Port registers 678.9 to 694.9 ps (late arrival, placement
+  estimate). 1,506 hold buffers.
+* Global route: 0 overflow, 68 hold buffers, setup +39.6 ps at the flow's
+  estimate.
+* Detailed route: 0 violations after 7 passes (14,155 / 3,164 / 2,157 /
+  72 / 11 / 11 / 0), 5,129 s.
+* ECO stage: failed (FLW-0224), record "Top ECO Stage on the Routed
+  Database", section 4.
+
+Sign-off (``signoff run signoff/titania_acl.toml -D revision=a -j 8
+--record``)::
+
+    SIGNOFF FAIL titania_acl-a (not signed off): 27 passed; failed: slack, electrical; not applicable: lock, frozen, antenna, faults, record
+    fail setup/func/SS: -0.008752 ns (at least 0), u_retirement_buffer/head_select[8]$_SDFFE_PN0P_/QN to u_verdict_output/verdict_data[9]$_SDFF_PN0_/D; 1 of 11100 endpoints miss
+    fail slew/func/SS: 4 pins over; worst u_spine_forward/config_valid[7]$_SDFF_PN0_/SI 0.3429 ns (at most 0.32), _22568_/A2 0.3347 ns (at most 0.32)
+
+=====================  ==============  ==============  ==============
+Mode, corner           Setup (ps)      Hold (ps)       Removal (ps)
+=====================  ==============  ==============  ==============
+func SS                -8.8            +26.9           n/a
+func TT                +203.5          +12.2           n/a
+func FF                +280.8          +1.3            n/a
+shift SS               +3,849.8        +26.9           +21.4
+shift TT               +4,162.4        +12.2           +14.6
+shift FF               +4,321.9        +1.3            +9.7
+=====================  ==============  ==============  ==============
+
+* clocks: register clock-pin slew 52.0 ps at TT, 0 of 4,722 pins over.
+  Port skew 49.6 ps at SS against 55.6 ps (315 port registers).
+* electrical: 4 pins over 320 ps at SS, none at TT or FF, every port
+  buffered.
+* ir: VDD 1.76% (12.3 mV), VSS 2.18% (15.2 mV), against 2.25%.
+* power: 525.2 mW at TT on the workload test, the eight partitions
+  included.
+* drc (3 of 3, 3,066 s), lvs 7 of 7, rtl 7 of 7, equiv 6 of 6, gatesim 22
+  of 22, levels 1 of 1 (the partition's report says PASS), goals 6 of 6.
+* mutants: 29 of 30 and 18 of 20 caught, one of the latter proved
+  equivalent. The survivors noted are 19 (dispatcher outstanding count),
+  94 (return arbiter priority mask) and 110 (miss queue verdict load).
+
+Own final check (``make top-final-check``) fails on one item:
+
+* clock_slew_ps: 92.3 ps at SS at u_retirement_buffer/g_entry[40]'s clock
+  gates, against 60 ps.
+* Port register insertion passes: 691.5 to 733.8 ps, mean 709.8 ps.
+* SLVT 0.0%, aspect 2.065, channels 10.000 um: pass.
+
+4. Steps
+========
+
+Verdicts of the fourth start's steps, as ``build/release/a/verdicts`` wrote
+them::
+

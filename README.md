@@ -11,43 +11,59 @@ in ASAP7 at 900 MHz.
 
 ![Routed partition, revision a](runs/images/acl_partition_a_routed.png)
 
-The picture is the revision a partition (192 x 168 um) routed by its
-release steps (run part-r3), drawn by the flow's final report stage and
-reduced: the memory row of four facing pairs along the south half, logic
-above it, every pin on the north edge.
+The picture is the revision a partition (192 x 168 um) routed by the
+release run (part-r4), drawn by the flow's final report stage and reduced:
+the memory row of four facing pairs along the south half, logic above it,
+every pin on the north edge.
 
 ![Routed top, revision a](runs/images/titania_acl_a_routed.png)
 
-The second picture is the routed top (817.92 x 396 um, run top-r14), from
-the same report stage and reduced: eight partitions in two mirrored rows,
-the routed spine between them with the dispatcher and update engine at the
-west end and the retirement entries over the east third, the scan and test
-pins on the north edge.
+The second picture is the routed top (817.92 x 396 um) of the release run
+(top-r16), from the same report stage and reduced: eight partitions in two
+mirrored rows, the routed spine between them with the dispatcher and update
+engine at the west end and the retirement entries over the east third, the
+scan and test pins on the north edge.
 
-**Status: not signed off.** Every figure below names its run, and
-runs/index.rst gives each run's commit: part-r3 ran the partition steps of
-commit 65dc128 to placement and of 2cdee07 from the tree on, top-r14 the
-top steps of commit 67fbe39. The partition (part-r3) is routed to
-GDS, and its whole `signoff run --record` passes every check but one:
-SIGNOFF FAIL on electrical, because two scan_out ports of that build have no
-port buffer (fixed in the flow, not rebuilt). The top (top-r14, on part-r2's
-database with rewritten views) is routed to GDS with 0 router violations in
-7 passes and 1 h 40 min; only sign-off's timing checks were run on it, and
-they leave slack, clocks and electrical open. The flow changes that answer
-those misses are committed, and their run (top-r15, on part-r3's views) had
-not finished when this README was written. `make signoff` has not run end
-to end at this commit. `.ci/run` on a clean clone of commit ee51d00 with
-an empty HOME (ci-ee51d00, 6 threads) passed 9 of 9 steps; later commits
-change documents and records only. The RTL
-is frozen at commit da2ffcc.
+**Release 1.0 of revision a: not signed off.**
+
+* Commit: the release run of revision a ran `make signoff` at commit
+  749665f, on branch release-a and merged into main. That commit is 13cf933
+  with one Makefile change that makes the flow calls serial.
+* How it ran: the partition's flow ran at 03fdf07 and its stages were kept
+  by their content keys. The run was started four times (record "Release
+  Run of Revision a").
+* Partition (part-r4): **SIGNOFF PASS acl_partition-a** (28 passed). Its
+  own final check and IR check pass.
+* Top (top-r16): **SIGNOFF FAIL titania_acl-a: 27 passed; failed: slack,
+  electrical.**
+  * setup -8.8 ps at SS on 1 of 11,100 endpoints
+  * 4 pins from 320 to 342.9 ps of slew at SS
+  * Every other check passes: drc, lvs, ir, clocks, levels, goals, rtl,
+    equiv, gatesim, mutants and bench among them.
+  * The top's ECO stage read +12.7 ps and had placed the slew repeaters
+    for those 4 pins. It stopped on one router violation (M3 spacing against
+    VDD), so its edits did not land.
+  * The top's own final check fails on clock-tree pin slew: 92.3 ps at SS
+    against 60 ps. Its port register insertion passes: 691.5 to 733.8 ps
+    about a mean of 709.8 ps.
+* Revision b: routed at neither level. Both levels reached global route
+  (part-b2, top-b2), and its pin check passes there.
+* CI: `.ci/run` on a clean clone of fcdf93b with an empty HOME passed 9 of
+  9 (ci-fcdf93b).
+* Later commits: the commits after the release commit on main change the
+  ECO stage's second route (5fc34c5), the top's clock pass on the global
+  routes (e2369d6) and the partition's global-route slew repair (5632987).
+  No routed run has them yet, and the partition's keys change with them.
+* Every figure names its run, and runs/index.rst gives each run's commit.
+  The RTL is frozen at commit da2ffcc.
 
 ## Targets and measured results
 
-Partition figures are sign-off's (`signoff run --record` on part-r3, 6
-cores, 907 s) unless the run column says otherwise. Top figures are from
-top-r14 and, where it was not measured, from top-r13 (the previous session's
-release run, with the previous tree). Bench, coverage and mutant figures
-come from part-r3's sign-off run, which runs the benches too.
+Partition figures are sign-off's (`signoff run --record` on part-r4, 6
+threads, 817 s) unless the run column says otherwise. Top figures are from
+top-r16's `signoff run --record` (8 threads) and scripts/final_checks.tcl
+on its final database. Bench, coverage and mutant figures come from the
+sign-off runs, which run the benches too.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -72,67 +88,108 @@ come from part-r3's sign-off run, which runs the benches too.
 | Partition clock-pin slew | 60 ps | 42.6 ps at TT (sign-off); 50.5 ps at SS on every clock-tree pin (own check) | part-r4 |
 | Partition port buffers | every port | every port (electrical 13 of 13) | part-r4 sign-off |
 | Partition cells at synthesis | 48,000 | 25,228 | part-r4 sign-off |
-| Top global route | no overflow | 0 overflow in 6 min 13 s; setup +36.7 ps at the flow's estimate | top-r14 |
-| Top hold buffers | hundreds | 1,204 after the tree, 144 at global route (top-x2: 5,052 and 260) | top-r14 |
-| Top detailed route | 0 violations, about 2 h on 8 threads | 0 after 7 passes (14,020 after pass 1), 1 h 40 min | top-r14 |
-| Top setup, func, SS (sign-off) | 0 | register to register +1.8 ps; into scan_out[0] to [3] -127.0 ps, TNS -318.8 ps | top-r14 timing checks |
-| Top hold, func, FF (sign-off) | 0 | -44.9 ps, 111 endpoints (scan_in, verdict_ready, desc_data ports) | top-r14 timing checks |
-| Top removal, shift (sign-off) | 0 | -9.6 ps at SS on rst_n to the synchronizer | top-r14 timing checks |
-| Top clock-pin slew (sign-off) | 60 ps | 70.2 ps at TT, 3 of 4,722 pins | top-r14 timing checks |
-| Top clock-tree pin slew (own check) | 60 ps | 162.7 ps at SS, 29 of 6,876 pins | top-r14, scripts/final_checks.tcl |
-| Top pin slew | 320 ps | 59 pins over at SS, test_mode group buffers at 3.2 ns | top-r14 timing checks |
-| Port registers' insertion | within 30 ps of their mean | 679.2 to 742.1 ps, mean 725.7 ps (minimum fails) | top-r14, scripts/final_checks.tcl |
-| Top DRC, LVS, IR, equivalence, gate-level simulation (sign-off) | pass | DRC 0, lvs 7 of 7, IR 2.17%, equiv 6 of 6, gatesim 22 of 22 | top-r13 sign-off |
-| Top power with all eight partitions | reported | 521.5 mW (515.8 mW partitions) | top-r13 sign-off |
-| Cells at all levels | about 208,000 | 196,363 | top-r13 sign-off |
-| Top outline, channels, aspect | 10 um channels, 2.07 | 817.92 x 396 um, 9.984 to 10.000 um, 2.065 | top-r14, scripts/final_checks.tcl |
-| Top SLVT share | at most 32% | 0.0% | top-r14, scripts/final_checks.tcl |
-| Top scan flush (final netlists) | every chain | 36 chains, 47,952 flops, pass | top-r14 with part-r2 |
-| Flat timing, boundary paths | 0 | setup +60.2 ps at SS, hold +77.1 ps at SS and +14.7 ps at FF | flat-r14 |
-| Flat timing, all paths | 0 | setup -158.3 ps at SS, hold -44.7 ps at FF, on the top's scan and input ports | flat-r14 |
+| Top global route | no overflow | 0 overflow; setup +39.6 ps at the flow's estimate | top-r16 |
+| Top hold buffers | hundreds | 1,506 after the tree, 68 at global route | top-r16 |
+| Top detailed route | 0 violations, about 2 h on 8 threads | 0 after 7 passes (14,155 after pass 1), 1 h 25 min | top-r16 |
+| Top setup, func, SS (sign-off) | 0 | -8.8 ps on 1 endpoint (retirement head_select to verdict_data) | top-r16 sign-off |
+| Top setup, func, TT and FF (sign-off) | 0 | +203.5 ps, +280.8 ps | top-r16 sign-off |
+| Top hold, func, SS, TT, FF (sign-off) | 0 | +26.9, +12.2, +1.3 ps | top-r16 sign-off |
+| Top hold and removal, shift (sign-off) | 0 | hold +26.9, +12.2, +1.3 ps; removal on rst_n +21.4, +14.6, +9.7 ps | top-r16 sign-off |
+| Top clock-pin slew (sign-off) | 60 ps at TT | 52.0 ps, 0 of 4,722 pins over | top-r16 sign-off |
+| Top clock-tree pin slew (own check) | 60 ps at SS | 92.3 ps at a retirement entry's clock gate (fails) | top-r16, scripts/final_checks.tcl |
+| Top pin slew (sign-off) | 320 ps | 4 pins over at SS, worst 342.9 ps; TT and FF pass | top-r16 sign-off |
+| Port registers' insertion | within 30 ps of their mean | 691.5 to 733.8 ps, mean 709.8 ps (passes); sign-off's port skew 49.6 ps at SS against 55.6 ps | top-r16 |
+| Top DRC, LVS, equivalence, gate-level simulation (sign-off) | pass | drc 3 of 3, lvs 7 of 7, equiv 6 of 6, gatesim 22 of 22, rtl 7 of 7 | top-r16 sign-off |
+| Top static IR drop | 2.25% | VDD 1.76% (12.3 mV), VSS 2.18% (15.2 mV) | top-r16 sign-off |
+| Top power with all eight partitions | reported | 525.2 mW at TT on the workload test | top-r16 sign-off |
+| Mutants, top | 85% of 30, 70% of 20 | 96.7% (29 of 30), 90% (18 of 20, 1 proved equivalent); the survivors are listed under Open | top-r16 sign-off |
+| Coverage, top bench | 90% lines and branches | 99.6% lines, 98.7% branches | top-r16 sign-off |
+| Top cells | 32,000 planned | 15,091, buffers and ties aside | top-r16 sign-off |
+| Top die area | at most 323,897 um2 | 323,896 um2 (817.92 x 396 um) | top-r16 sign-off |
+| Top outline, channels, aspect | 10 um channels, 2.07 | 817.92 x 396 um, 10.000 um, 2.065 | top-r16, scripts/final_checks.tcl |
+| Top SLVT share | at most 32% | 0.0% | top-r16, scripts/final_checks.tcl |
+| Top ECO stage | closes the last misses | timing +12.7 ps at SS, route left 1 violation, nothing written | top-r16 |
+| Top scan flush (final netlists) | every chain | see release record | top-r16 with part-r4 |
+| Flat timing | 0 | see release record | top-r16 with part-r4 |
 
 ## Closed and open
 
-Closed: interface and block specifications, design review record (DR-1 to
-DR-16, statuses from this session's runs), Python reference model, Murphi
-models, RTL of both levels (frozen), the testbench with coverage and
-mutants, SDC of both modes at both levels, the partition flow to GDS with
-its ECO stage and views written one corner a session from an SDC without
-a driving cell, partition synthesis that keeps the RTL's register names
-(sign-off's rtl check passes on part-r3), the partition's clock tree held to
-50 ps on its global routes, flat timing that keeps every boundary net's
-parasitics and checks them, the top's leaf balancing by launch slack with
-strong leaf delay buffers, scan chains ordered by clock arrival after the
-tree (hold buffers down from about 5,000 to about 1,350), clock-pin slew
-repair at the tree stage, a top detailed route in 7 passes and 1 h 40 min,
-the retirement read into verdict_data met (+1.8 ps at SS), the port
-registers' insertion bound derived from the port budgets and checked,
-revision b's outline trials, pin tables and pin check, its sign-off
-configurations with the die-area goals, and the hand-off target.
+Closed:
+
+* Specifications, the design review record (DR-1 to DR-16), the Python
+  reference model and the Murphi models.
+* The RTL of both levels (frozen), the testbench with coverage and mutants,
+  and the SDC of both modes at both levels.
+* The partition flow to GDS with its ECO stage, and views written one
+  corner a session from an SDC without a driving cell.
+* **Revision a's partition signed off** in the release run (part-r4): SIGNOFF
+  PASS, own final check and IR check pass.
+  * The scan_out port buffers closed electrical.
+  * The clock slew limit of 50 ps on its global routes brought the worst
+    clock-tree pin to 50.5 ps at SS.
+* The top's tree, which passes sign-off's clocks check on top-r16 (52.0 ps
+  at TT; top-r14 read 70.2 ps and top-r15 162.35 ps). It has:
+  * leaf balancing by launch slack, with strong leaf delay buffers;
+  * clock-pin slew repair by pin groups;
+  * scan chains ordered by clock arrival after the tree, each ending at its
+    flop nearest its scan_out pin;
+  * a port register pass.
+* The top's port registers held within 30 ps of their mean on top-r16
+  (own check).
+* The top's ECO stage on the routed database, timed one mode and corner a
+  session:
+  * On top-r15 it met setup, hold and slew in sign-off's own timing checks
+    (top-r15s: setup +13.2 ps, hold +10.6 ps, electrical 13 of 13).
+  * It is part of `make signoff`.
+* Top detailed route in 7 passes and 1 h 25 min on 8 threads.
+* The top's drc, lvs, ir (1.76% and 2.18% against 2.25%), levels, rtl,
+  equiv and gatesim checks pass in the release run. Power, 525.2 mW, counts
+  all eight partitions (DR-14).
+* Revision b:
+  * outline, pin tables and pin check (passes at global route, top-b2);
+  * sign-off configurations with the die-area goals;
+  * its partition's global-route slew repair (EST-0104 fixed);
+  * both levels to global route.
+* The hand-off target.
 
 Open, each in signoff/pending where sign-off or an own check measures it:
 
-- The partition's electrical check (two scan_out ports without a buffer)
-  and its own clock-pin slew check at SS (68.2 ps on 2 pins). The stitch now
-  buffers every scan_out. Both need a partition rebuild.
-- The top's slack, clocks and electrical checks and its own clock-tree
-  slew and port-insertion checks, with top-r14's figures above. The flow of
-  commit b1c9aee answers each cause (runs/top_tree_scan.rst). Its run,
-  top-r15 on part-r3's views, reached global route (0 overflow, setup
-  +38.9 ps at the flow's estimate) and was still routing. Its tree still left
-  a register clock pin at 186.5 ps on the estimate; the grouped slew repair
-  of the next commit brought that to 49.3 ps on the same placement
-  (expR15), and it has not been routed.
-- Input port hold at FF: the flow loads both corners and takes the port
-  budgets' reference from the slow arrival, so it does not see these
-  misses. The ECO stage is meant to repair them, and `make top-eco` is
-  still being made to work.
-- The top's drc, lvs, ir, power and logic checks were not run on top-r14;
-  their figures are top-r13's.
-- `make signoff` has not run end to end at this commit, so the release
-  chain's verdict is not known.
-- Revision b beyond placement (part-b1, top-b1), and its committed views,
-  which come from its placed databases.
+- **Top slack and electrical (top-r16).**
+  - The misses: setup -8.8 ps at SS on one endpoint, and 4 pins from 320 to
+    342.9 ps of slew at SS.
+  - The release's ECO stage repaired both in its own timing: +12.7 ps and 15
+    repeaters.
+  - Its detailed route left one M3 spacing between VDD and a clock net that
+    it had routed again, so it wrote nothing. Trial top-r16e re-routed that
+    net alone, from another seed, and ended at the same place.
+  - Still to try (runs/top_eco.rst): keep clock nets out of the nets routed
+    again, or move the new cell that covers their metal.
+- **Top clock-tree pin slew, own check (top-r16).**
+  - 92.3 ps at SS at the retirement entries' clock gates, against 60 ps.
+  - The cause is the placement estimate against the global routes.
+  - The top's second clock pass on the global routes met 60 ps on the
+    release's tree at global route (trial grt-t2). It is committed (e2369d6)
+    and not yet routed. In that trial, port registers sat 4.9 ps over their
+    upper bound at the global-route estimate.
+- **Release steps after the top's sign-off.** The top's IR, scan flush, flat
+  timing, reset check and hand-off views of the release run are given in
+  the release record ("Release Run of Revision a") as far as they had run
+  when this README was written.
+- **Surviving mutants at the top.** Sign-off noted three, and the bench has
+  no test that catches them yet:
+  - 19: an inverted bit of the dispatcher's outstanding count;
+  - 94: the return arbiter's priority mask update with its condition stuck
+    at 1;
+  - 110: a miss queue context's verdict load with its context match stuck
+    at 1.
+
+  One of them was proved equivalent. Both rates pass their limits.
+- **Revision b beyond global route.** Neither level is routed or signed
+  off. Its committed views still come from its placed databases.
+- **A whole release in one go.** The partition's flow of the release ran at
+  03fdf07, and its stages were kept by key for the run at 749665f. The
+  commits after it change partition inputs (5632987), so the next
+  `make signoff REVISION=a` builds the partition again.
 
 ## RTL freeze
 
