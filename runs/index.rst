@@ -61,6 +61,9 @@ part-r4     partition  a    sign-off    +9.1       0           +3.9        0    
 part-b2     partition  b    global rt.  +0.3       flow est.   +20.1       0         n/a    53%
 top-b2      top        b    global rt.  +39.1      flow est.   n/a         0         n/a    188+220 hold
 grt-t2      top        a    global rt.  n/a        n/a         n/a         n/a       n/a    clock pass trial
+top-r16     top        a    global rt.  +39.6      flow est.   n/a         0         n/a    1,506+68 hold
+top-r16     top        a    sign-off    -8.8       -8.8        +1.3        0         0      817.92 x 396 um
+rel-a1      both       a    release     see rows   n/a         n/a         n/a       n/a    part PASS, top FAIL
 top-r16e    top        a    ECO         +12.7      flow est.   n/a         n/a       1      stopped, FLW-0224
 ci-eb1222b  both       a    CI          n/a        n/a         n/a         n/a       n/a    9 of 9 pass
 ci-ee51d00  both       a    CI          n/a        n/a         n/a         n/a       n/a    9 of 9 pass
@@ -136,7 +139,11 @@ on a clean clone of commit eb1222b with an empty HOME on 6 threads, and
 ci-ee51d00 and ci-da120f1 the same on commits ee51d00 and da120f1 (the
 latter in 28 minutes, beside the release run's detailed route).
 
-part-r4 is the partition of the release run of revision a (record
+top-r16 is the top of the release run of revision a (record "Release Run
+of Revision a"): placement at 2dd0c78, the tree on at 13cf933, sign-off at
+749665f, with its ECO stage failed (top-r16e is the second route of commit
+5fc34c5 tried on a copy of its database, 6 threads). rel-a1 is that release
+run as a whole. part-r4 is the partition of the release run of revision a (record
 "Release Run of Revision a"): flow at commit 03fdf07 on 8 threads, its
 ``signoff run --record`` at 13cf933 on 6 threads, SIGNOFF PASS. part-b2 is
 revision b's partition on 4 threads with the global-route clock slew repair
