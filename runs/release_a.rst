@@ -158,3 +158,44 @@ Own final check (``make top-final-check``) fails on one item:
 Verdicts of the fourth start's steps, as ``build/release/a/verdicts`` wrote
 them::
 
+    pass partition_flow      1 s (kept by key)
+    pass top_flow          350 s (final report and GDS; earlier stages kept)
+    pass signoff_partition 853 s
+    pass partition_final_check 24 s
+    pass partition_ir       85 s
+    fail top_eco         1,284 s (FLW-0224, one router violation)
+    fail signoff_top     3,071 s (slack, electrical)
+    fail top_final_check    20 s (clock_slew_ps 92.3 ps)
+    pass top_ir            321 s
+    pass scan_flush        219 s
+    fail flat_timing       281 s
+    pass reset_xcheck        3 s
+
+The hand-off step ran last; its verdict is in section 5.
+
+* top_ir, the flow's own analysis: VDD 11.01 mV (1.573%) and VSS 14.46 mV
+  (2.066%) against 2.25%.
+* scan_flush: all 36 chains flush on the final netlists of top-r16 and
+  part-r4, at both levels.
+* flat_timing (scripts/flat_timing.sh on both sign-off runs' data):
+
+  ==========  =========  =========  =========  =========  ===========  ===========
+  Run         Setup WNS  Setup TNS  Hold WNS   Hold TNS   Bound. setup Bound. hold
+  ==========  =========  =========  =========  =========  ===========  ===========
+  func_slow   -8.8       -8.8       +1.2       0.0        +77.1        +43.8
+  shift_slow  +3,852.0   0.0        +21.6      0.0        +3,935.3     +86.4
+  func_fast   +245.3     0.0        -12.7      -25.8      +498.7       +4.7
+  shift_fast  +4,283.3   0.0        -12.7      -34.4      +4,283.3     +31.8
+  ==========  =========  =========  =========  =========  ===========  ===========
+
+  Boundary paths and partition-internal paths pass at both corners. Inside
+  each partition, flat hold at FF is +3.9 ps, as in the partition's own
+  sign-off. The setup miss is top-r16's own. The hold misses at FF lie on
+  top-level paths. The report lists boundary and partition-internal paths
+  only, and the two endpoints were not read out. Sign-off reads the top's
+  worst hold at FF at +1.3 ps, from scan_in[2] into a result lane's tail
+  register. The port budgets' reference register is picked among all
+  registers of the flat netlist, partitions' flops included. That could
+  account for the 14 ps difference, but this is not yet shown.
+* reset_xcheck: pass.
+
