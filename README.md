@@ -109,8 +109,10 @@ sign-off runs, which run the benches too.
 | Top outline, channels, aspect | 10 um channels, 2.07 | 817.92 x 396 um, 10.000 um, 2.065 | top-r16, scripts/final_checks.tcl |
 | Top SLVT share | at most 32% | 0.0% | top-r16, scripts/final_checks.tcl |
 | Top ECO stage | closes the last misses | timing +12.7 ps at SS, route left 1 violation, nothing written | top-r16 |
-| Top scan flush (final netlists) | every chain | see release record | top-r16 with part-r4 |
-| Flat timing | 0 | see release record | top-r16 with part-r4 |
+| Top scan flush (final netlists) | every chain | 36 chains flush at both levels | top-r16 with part-r4 |
+| Flat timing, boundary paths | 0 | setup +77.1 ps at SS; hold +43.8 ps at SS and +4.7 ps at FF | rel-a1 flat timing |
+| Flat timing, all paths | 0 | setup -8.8 ps at SS (the top's own miss); hold -12.7 ps at FF on 2 top-level endpoints in each mode (fails) | rel-a1 flat timing |
+| Top static IR drop (own analysis) | 2.25% | VDD 1.57%, VSS 2.07% | top-r16, scripts/top_ir.tcl |
 
 ## Closed and open
 
@@ -171,10 +173,12 @@ Open, each in signoff/pending where sign-off or an own check measures it:
     release's tree at global route (trial grt-t2). It is committed (e2369d6)
     and not yet routed. In that trial, port registers sat 4.9 ps over their
     upper bound at the global-route estimate.
-- **Release steps after the top's sign-off.** The top's IR, scan flush, flat
-  timing, reset check and hand-off views of the release run are given in
-  the release record ("Release Run of Revision a") as far as they had run
-  when this README was written.
+- **Flat timing (rel-a1).**
+  - Boundary paths and partition-internal paths pass at both corners.
+  - Hold at FF misses by 12.7 ps on two top-level endpoints in each mode,
+    where sign-off reads the top's worst hold at FF at +1.3 ps.
+  - The flat report does not name those endpoints. Their cause is not yet
+    shown (record "Release Run of Revision a").
 - **Surviving mutants at the top.** Sign-off noted three, and the bench has
   no test that catches them yet:
   - 19: an inverted bit of the dispatcher's outstanding count;
