@@ -171,7 +171,17 @@ them::
     fail flat_timing       281 s
     pass reset_xcheck        3 s
 
-The hand-off step ran last; its verdict is in section 5.
+    pass handoff           143 s
+
+The chain's last line: ``a: 9 passed, 4 failed``.
+
+The hand-off step wrote build/handoff/a:
+
+* acl_partition: .odb, .def, .gds, .lef, Liberty at slow, typical and fast,
+  .v with and without supply pins, SPEF at each corner, SDC of both modes;
+* titania_acl: the same without Liberty.
+
+Its partition abstracts are byte for byte the committed views/a.
 
 * top_ir, the flow's own analysis: VDD 11.01 mV (1.573%) and VSS 14.46 mV
   (2.066%) against 2.25%.
@@ -190,12 +200,31 @@ The hand-off step ran last; its verdict is in section 5.
 
   Boundary paths and partition-internal paths pass at both corners. Inside
   each partition, flat hold at FF is +3.9 ps, as in the partition's own
-  sign-off. The setup miss is top-r16's own. The hold misses at FF lie on
-  top-level paths. The report lists boundary and partition-internal paths
-  only, and the two endpoints were not read out. Sign-off reads the top's
-  worst hold at FF at +1.3 ps, from scan_in[2] into a result lane's tail
-  register. The port budgets' reference register is picked among all
-  registers of the flat netlist, partitions' flops included. That could
-  account for the 14 ps difference, but this is not yet shown.
+  sign-off. The setup miss is top-r16's own.
+
+  The report listed boundary and partition-internal paths only. Since
+  commit 8bd2a04 it also gives the worst paths of each check. A second
+  flat run on the same data (flat-r16b) names the two FF hold misses:
+
+  * scan_in[2] into u_spine_return/g_lane[5].u_result_buffer/tail[1] SI,
+    at -12.7 ps;
+  * scan_in[3] into g_lane[6].u_result_buffer/tail[0] SI, at -8.1 ps.
+
+  Their input delay counts from a clock arrival of 392.7 ps at FF. That is
+  the reference register which the SDC's mean-arrival rule picks among all
+  registers of the flat netlist, the partitions' 43,000 flops included.
+  The top's sign-off picks it among the top's own registers, and there the
+  same paths read +1.3 ps. So the misses follow from where flat timing
+  takes the port budgets' reference, not from the layout::
+
+      0.0    0.0   clock core_clk (rise edge)
+    392.7  392.7   clock network delay (propagated)
+      0.0  392.7 v input external delay
+      5.3  398.0 v scan_in[2] (in)
+     ...
+                 467.7   data arrival time
+    467.3  467.3   clock network delay (propagated)
+                 480.4   data required time
+                 -12.7   slack (VIOLATED)
 * reset_xcheck: pass.
 

@@ -236,6 +236,14 @@ note [format "%-12s %12s %14s" setup $setup_wns $setup_tns]
 note [format "%-12s %12s %14s" hold $hold_wns $hold_tns]
 note "Timed after [elapsed]"
 
+# The worst path of each check, wherever it lies, so that a miss outside
+# the boundary and the partitions is named too
+section "Worst paths"
+foreach side {max min} {
+  note [capture [list report_checks -path_delay $side -group_path_count 2 \
+    -fields {capacitance slew fanout} -digits 1]]
+}
+
 # ------------------------------------------------------------------------------
 # Paths inside each partition
 # ------------------------------------------------------------------------------
