@@ -203,7 +203,7 @@ Its partition abstracts are byte for byte the committed views/a.
   sign-off. The setup miss is top-r16's own.
 
   The report listed boundary and partition-internal paths only. Since
-  commit 8bd2a04 it also gives the worst paths of each check. A second
+  commit db9db39 it also gives the worst paths of each check. A second
   flat run on the same data (flat-r16b) names the two FF hold misses:
 
   * scan_in[2] into u_spine_return/g_lane[5].u_result_buffer/tail[1] SI,
@@ -212,7 +212,7 @@ Its partition abstracts are byte for byte the committed views/a.
 
   Their input delay counts from a clock arrival of 392.7 ps at FF. That is
   the reference register which the SDC's mean-arrival rule picks among all
-  registers of the flat netlist, the partitions' 43,000 flops included.
+  registers of the flat netlist, the partitions' 43,120 registers included.
   The top's sign-off picks it among the top's own registers, and there the
   same paths read +1.3 ps. So the misses follow from where flat timing
   takes the port budgets' reference, not from the layout::

@@ -111,7 +111,7 @@ sign-off runs, which run the benches too.
 | Top ECO stage | closes the last misses | timing +12.7 ps at SS, route left 1 violation, nothing written | top-r16 |
 | Top scan flush (final netlists) | every chain | 36 chains flush at both levels | top-r16 with part-r4 |
 | Flat timing, boundary paths | 0 | setup +77.1 ps at SS; hold +43.8 ps at SS and +4.7 ps at FF | rel-a1 flat timing |
-| Flat timing, all paths | 0 | setup -8.8 ps at SS (the top's own miss); hold -12.7 ps at FF on 2 top-level endpoints in each mode (fails) | rel-a1 flat timing |
+| Flat timing, all paths | 0 | setup -8.8 ps at SS (the top's own miss); hold -12.7 ps at FF from scan_in[2], whose budget's reference register is picked among the partitions' flops too (fails) | rel-a1 flat timing |
 | Top static IR drop (own analysis) | 2.25% | VDD 1.57%, VSS 2.07% | top-r16, scripts/top_ir.tcl |
 
 ## Closed and open
@@ -177,8 +177,14 @@ Open, each in signoff/pending where sign-off or an own check measures it:
   - Boundary paths and partition-internal paths pass at both corners.
   - Hold at FF misses by 12.7 ps on two top-level endpoints in each mode,
     where sign-off reads the top's worst hold at FF at +1.3 ps.
-  - The flat report does not name those endpoints. Their cause is not yet
-    shown (record "Release Run of Revision a").
+  - The misses are scan_in[2] and scan_in[3] into result-lane tail
+    registers (flat-r16b).
+  - Their input delay counts from a reference register that the
+    mean-arrival rule picks among all registers of the flat netlist,
+    partitions' flops included. Sign-off of the top picks it among the
+    top's own registers.
+  - Flat timing's port reference is therefore to be set as the top's; not
+    yet done.
 - **Surviving mutants at the top.** Sign-off noted three, and the bench has
   no test that catches them yet:
   - 19: an inverted bit of the dispatcher's outstanding count;
