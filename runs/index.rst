@@ -65,9 +65,11 @@ top-r16     top        a    global rt.  +39.6      flow est.   n/a         0    
 top-r16     top        a    sign-off    -8.8       -8.8        +1.3        0         0      817.92 x 396 um
 rel-a1      both       a    release     see rows   n/a         n/a         n/a       n/a    part PASS, top FAIL
 top-r16e    top        a    ECO         +12.7      flow est.   n/a         n/a       1      stopped, FLW-0224
+flat-r16b   both       a    flat        -8.8       -8.8        -12.7       n/a       n/a    worst paths named
 ci-eb1222b  both       a    CI          n/a        n/a         n/a         n/a       n/a    9 of 9 pass
 ci-ee51d00  both       a    CI          n/a        n/a         n/a         n/a       n/a    9 of 9 pass
 ci-da120f1  both       a    CI          n/a        n/a         n/a         n/a       n/a    9 of 9 pass
+ci-fcdf93b  both       a    CI          n/a        n/a         n/a         n/a       n/a    9 of 9 pass
 ==========  =========  ===  ==========  =========  ==========  ==========  ========  =====  ==============
 
 part-r1 is the release build of the partition on the RTL of da2ffcc; its
@@ -143,7 +145,10 @@ top-r16 is the top of the release run of revision a (record "Release Run
 of Revision a"): placement at 2dd0c78, the tree on at 13cf933, sign-off at
 749665f, with its ECO stage failed (top-r16e is the second route of commit
 5fc34c5 tried on a copy of its database, 6 threads). rel-a1 is that release
-run as a whole. part-r4 is the partition of the release run of revision a (record
+run as a whole; its flat timing step is in its row of the record, and
+flat-r16b is scripts/flat_timing.sh of commit db9db39 on the same sign-off
+data, which also reports the worst paths of each check. ci-fcdf93b is
+`.ci/run` on a clean clone of commit fcdf93b, 9 of 9. part-r4 is the partition of the release run of revision a (record
 "Release Run of Revision a"): flow at commit 03fdf07 on 8 threads, its
 ``signoff run --record`` at 13cf933 on 6 threads, SIGNOFF PASS. part-b2 is
 revision b's partition on 4 threads with the global-route clock slew repair
