@@ -46,14 +46,21 @@ scan and test pins on the north edge.
   * The top's own final check fails on clock-tree pin slew: 92.3 ps at SS
     against 60 ps. Its port register insertion passes: 691.5 to 733.8 ps
     about a mean of 709.8 ps.
+* The release chain ended `a: 9 passed, 4 failed`.
+  * Failed: the top's ECO stage, the top's sign-off, the top's own final
+    check (clock-tree pin slew) and flat timing (FF hold from scan_in[2]
+    and [3]; see Open).
+  * Passed: the partition's flow, sign-off, final check and IR, the top's
+    flow and IR, the scan flush, the reset check and the hand-off views.
 * Revision b: routed at neither level. Both levels reached global route
   (part-b2, top-b2), and its pin check passes there.
 * CI: `.ci/run` on a clean clone of fcdf93b with an empty HOME passed 9 of
   9 (ci-fcdf93b).
 * Later commits: the commits after the release commit on main change the
   ECO stage's second route (5fc34c5), the top's clock pass on the global
-  routes (e2369d6) and the partition's global-route slew repair (5632987).
-  No routed run has them yet, and the partition's keys change with them.
+  routes (e2369d6), the partition's global-route slew repair (5632987)
+  and the flat timing report (db9db39). No routed run has them yet, and
+  the partition's keys change with them.
 * Every figure names its run, and runs/index.rst gives each run's commit.
   The RTL is frozen at commit da2ffcc.
 
