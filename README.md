@@ -67,7 +67,7 @@ scan and test pins on the north edge.
 ## Targets and measured results
 
 Partition figures are sign-off's (`signoff run --record` on part-r4, 6
-threads, 817 s) unless the run column says otherwise. Top figures are from
+threads, 853 s) unless the run column says otherwise. Top figures are from
 top-r16's `signoff run --record` (8 threads) and scripts/final_checks.tcl
 on its final database. Bench, coverage and mutant figures come from the
 sign-off runs, which run the benches too.
@@ -112,6 +112,7 @@ sign-off runs, which run the benches too.
 | Mutants, top | 85% of 30, 70% of 20 | 96.7% (29 of 30), 90% (18 of 20, 1 proved equivalent); the survivors are listed under Open | top-r16 sign-off |
 | Coverage, top bench | 90% lines and branches | 99.6% lines, 98.7% branches | top-r16 sign-off |
 | Top cells | 32,000 planned | 15,091, buffers and ties aside | top-r16 sign-off |
+| Cells at all levels | about 208,000 | 202,523 (15,091 + 8 x 23,429), buffers and ties aside | top-r16 and part-r4 sign-off |
 | Top die area | at most 323,897 um2 | 323,896 um2 (817.92 x 396 um) | top-r16 sign-off |
 | Top outline, channels, aspect | 10 um channels, 2.07 | 817.92 x 396 um, 10.000 um, 2.065 | top-r16, scripts/final_checks.tcl |
 | Top SLVT share | at most 32% | 0.0% | top-r16, scripts/final_checks.tcl |
