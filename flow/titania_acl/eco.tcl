@@ -3,14 +3,18 @@
 # Timing repair on the routed top, new nets rerouted
 # ============================================================================
 
-# Each sign-off mode is timed in a session of its own with the final SPEF
-# (eco_timing.tcl), which swaps cells on paths that miss setup to LVT and
-# puts BUFx2 chains ahead of pins that miss hold or removal, both aimed
-# 10 ps past zero. The new buffers alone are legalized. Their nets and the
+# Each sign-off mode is timed at each corner in a session of its own with
+# the final SPEF (eco_timing.tcl). The functional session at SS puts BUFx4
+# repeaters on data nets near the slew limit and swaps cells on paths that
+# miss setup to LVT; every session puts BUFx2 chains ahead of pins that
+# miss hold or removal, both aimed 10 ps past zero. The new buffers alone are legalized. Their nets and the
 # kept nets that lie on them are routed again while every other net stands
 # as fixed metal, and the repaired database replaces 6_1_fill.odb, from
 # which the flow's final report and GDS steps write 6_final again.
 #
+# Results on top-r15 and the release's top-r16 are in the run record "Top
+# ECO Stage on the Routed Database". An earlier version of the stage, with
+# one session a mode, gave this on top-r13.
 # Trial on top-r13, 4 threads: 216 swaps and 158 buffers, 871 nets routed
 # in 10 passes (2,521 violations after the first, none after the last),
 # 39 minutes. By the stage's own timing, functional setup at SS went from
