@@ -70,6 +70,7 @@ ci-eb1222b  both       a    CI          n/a        n/a         n/a         n/a  
 ci-ee51d00  both       a    CI          n/a        n/a         n/a         n/a       n/a    9 of 9 pass
 ci-da120f1  both       a    CI          n/a        n/a         n/a         n/a       n/a    9 of 9 pass
 ci-fcdf93b  both       a    CI          n/a        n/a         n/a         n/a       n/a    9 of 9 pass
+ci-c809c81  both       a    CI          n/a        n/a         n/a         n/a       n/a    9 of 9 pass
 ==========  =========  ===  ==========  =========  ==========  ==========  ========  =====  ==============
 
 part-r1 is the release build of the partition on the RTL of da2ffcc; its
@@ -148,7 +149,9 @@ of Revision a"): placement at 2dd0c78, the tree on at 13cf933, sign-off at
 run as a whole; its flat timing step is in its row of the record, and
 flat-r16b is scripts/flat_timing.sh of commit db9db39 on the same sign-off
 data, which also reports the worst paths of each check. ci-fcdf93b is
-`.ci/run` on a clean clone of commit fcdf93b, 9 of 9. part-r4 is the partition of the release run of revision a (record
+`.ci/run` on a clean clone of commit fcdf93b, 9 of 9, and ci-c809c81 the
+same on c809c81 (8 threads), the last commit that changed code before the
+records. part-r4 is the partition of the release run of revision a (record
 "Release Run of Revision a"): flow at commit 03fdf07 on 8 threads, its
 ``signoff run --record`` at 13cf933 on 6 threads, SIGNOFF PASS. part-b2 is
 revision b's partition on 4 threads with the global-route clock slew repair

@@ -54,8 +54,9 @@ scan and test pins on the north edge.
     flow and IR, the scan flush, the reset check and the hand-off views.
 * Revision b: routed at neither level. Both levels reached global route
   (part-b2, top-b2), and its pin check passes there.
-* CI: `.ci/run` on a clean clone of fcdf93b with an empty HOME passed 9 of
-  9 (ci-fcdf93b).
+* CI: `.ci/run` on clean clones with an empty HOME passed 9 of 9 at fcdf93b
+  (ci-fcdf93b) and at c809c81 (ci-c809c81). The commits after c809c81
+  change comments, documents and records only.
 * Later commits: the commits after the release commit on main change the
   ECO stage's second route (5fc34c5), the top's clock pass on the global
   routes (e2369d6), the partition's global-route slew repair (5632987)
