@@ -37,7 +37,16 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival scan_clk]
+
+# Port delays count from the register nearest the mean clock arrival of the
+# top's registers. Flat timing (scripts/flat_timing.sh) sees the partitions'
+# flops as registers too, which would move that mean, so it names the
+# register that the top's sign-off picked in ::port_reference(scan_clk).
+if {[info exists ::port_reference(scan_clk)]} {
+  set outside [list -clock scan_clk -reference_pin [get_pins $::port_reference(scan_clk)]]
+} else {
+  set outside [at_mean_arrival scan_clk]
+}
 
 # Every port gets half of the 10 ns shift cycle on each side.
 set budget_max 5000

@@ -128,14 +128,77 @@ done
 # Sessions
 # ------------------------------------------------------------------------------
 
+# The kit's clock gates (ICG*) give their falling arc from CLK the condition
+# "(ENA) + (!ENA * SE)". Where case analysis holds SE or ENA at 1, as shift
+# mode does, the timer takes that arc in place of the default one, no rising
+# edge passes the gate, and every register behind it goes untimed (the
+# sign-off command's 'closing' help, asap7). Each Liberty file with such an
+# arc is read from a run-time copy without the condition.
+mkdir -p "$out/liberty" || error "can't create $out/liberty"
+mend() {
+  local file=$1 copy count
+  copy=$out/liberty/$(basename "$file")
+  count=$(grep -cE 'when : "\(ENA\) \+ \(!ENA \* SE\)";' "$file")
+  if [ "$count" -eq 0 ]; then
+    echo "$file"
+    return 0
+  fi
+  perl -0pe 's/(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";\s*/$1/g' \
+    "$file" >"$copy" || return 1
+  # Only the falling arcs' conditions go; the others stay.
+  [ $(( count - $(grep -cE 'when : "\(ENA\) \+ \(!ENA \* SE\)";' "$copy") )) -gt 0 ] || return 1
+  echo "$copy"
+}
+mended_slow=""
+mended_fast=""
+for file in $slow_libs; do
+  mended_slow+=" $(mend "$file")" || error "can't mend $file"
+done
+for file in $fast_libs; do
+  mended_fast+=" $(mend "$file")" || error "can't mend $file"
+done
+slow_libs=$mended_slow
+fast_libs=$mended_fast
+grep -q "^" <(ls "$out"/liberty/*.lib 2>/dev/null) || error "no clock gate Liberty was mended"
+
 session_threads=$(( threads / sessions ))
 [ $session_threads -ge 1 ] || error "--jobs exceeds --threads"
 
+# The port delays count from the register that the top's sign-off picked
+# as nearest its registers' mean clock arrival, in that mode and corner
+# (timing/MODE/CORNER/effective.sdc). Picked again here, among the flat
+# netlist's registers, the partitions' flops would move the mean: on the
+# release run of revision a (rel-a1), scan_in[2] then read -12.7 ps of hold
+# at FF where the top's sign-off read +1.3 ps.
+reference_for() {
+  local mode=$1 corner=$2 file pins
+  file=$top_dir/timing/$mode/$( [ "$corner" = slow ] && echo SS || echo FF )/effective.sdc
+  [ -f "$file" ] || return 1
+  pins=$(grep -o -- '-reference_pin \[get_pins {[^}]*}\]' "$file" | sed 's/.*{\(.*\)}.*/\1/' | sort -u)
+  [ -n "$pins" ] && [ "$(wc -l <<<"$pins")" -eq 1 ] || return 1
+  echo "$pins"
+}
+
+declare -A references
+if [ "$clocks" = propagated ]; then
+  [ -n "$top_dir" ] || error "propagated clocks need --top, whose sign-off names the port reference register"
+  for corner in slow fast; do
+    for mode in func shift; do
+      references[${mode}_$corner]=$(reference_for $mode $corner) \
+        || error "no single reference register in $top_dir/timing/$mode for the $corner corner"
+    done
+  done
+fi
+
 run_session() {
-  local mode=$1 corner=$2 libs name status
+  local mode=$1 corner=$2 libs name status reference=""
   name=${mode}_$corner
   libs=$([ "$corner" = slow ] && echo "$slow_libs" || echo "$fast_libs")
+  if [ "$clocks" = propagated ]; then
+    reference="$([ $mode = func ] && echo core_clk || echo scan_clk) ${references[$name]}"
+  fi
   FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_CLOCKS=$clocks FLAT_NOTE=$note FLAT_PATHS=10 \
+  FLAT_REFERENCE=$reference \
   FLAT_SDC=$root/constraints/titania_acl_$mode.sdc \
   FLAT_LIBS=$libs \
   FLAT_PARTITION_NETLIST=$partition_netlist FLAT_TOP_NETLIST=$top_netlist \

@@ -107,7 +107,21 @@ note "Linked after [elapsed]"
 # Port delays count from the mean clock arrival once the tree is built, as
 # in sign-off. A top without a tree is timed with ideal clocks instead.
 set ::clock_tree_built [expr {$clocks eq "propagated"}]
+if {$::env(FLAT_REFERENCE) ne ""} {
+  lassign $::env(FLAT_REFERENCE) reference_clock reference_pin
+  if {[sta::find_pin $reference_pin] eq "NULL"} {
+    stop "the top's port reference register $reference_pin is not in the flat netlist"
+  }
+  set ::port_reference($reference_clock) $reference_pin
+  note "Port reference $reference_clock $reference_pin, as in the top's sign-off"
+}
 read_sdc $sdc
+if {[info exists reference_pin]} {
+  set used [sta::find_pin $reference_pin]
+  if {[llength [get_pins $reference_pin]] != 1 || [get_full_name [get_pins $reference_pin]] ne [get_full_name $used]} {
+    stop "the SDC's get_pins does not find exactly $reference_pin"
+  }
+}
 if {$clocks eq "propagated"} {
   set_propagated_clock [all_clocks]
 }
@@ -220,6 +234,17 @@ if {[llength $missing] > 0 || $partial > 0} {
   stop "nets without parasitics: $top_spef or $part_spef does not annotate the netlist"
 }
 note "Annotated after [elapsed]"
+
+# The port delays count from the reference register's rising clock. A clock
+# gate that passes no rising edge (see scripts/flat_timing.sh) would leave
+# it without one, and every port untimed.
+if {[info exists reference_pin]} {
+  set rise [get_property [sta::find_pin $reference_pin] arrival_max_rise]
+  if {![string is double -strict $rise] || abs($rise) > 1e6} {
+    stop "the port reference register $reference_pin has no rising clock arrival ($rise)"
+  }
+  note "Port reference rising clock arrival [format %.1f $rise]"
+}
 
 # ------------------------------------------------------------------------------
 # Whole design
