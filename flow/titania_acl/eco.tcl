@@ -208,7 +208,33 @@ foreach inst [$block getInsts] {
 if {[llength $new_cells] > 0} {
   set_placement_padding -instances [get_cells $added] -left 1 -right 1
 }
+
+# Clock nets keep their wires. A clock net routed again moves its leaf
+# latencies, and on the release run of 13cf933 one such net, routed again
+# beside a VDD via stack, left the one violation that the router could not
+# remove. Their M1 and M2 metal within 20 um of a new cell, widened by the
+# same 0.1 um that releases a net below, is a placement blockage while the
+# new cells are legalized.
+set margin    [expr {$dbu / 10}]
+set near      [tiled [around $new_cells [expr {20 * $dbu}]]]
+set blockages {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  wire_shapes $net {
+    if {$layer in {M1 M2} && [overlaps $near [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+      lappend blockages [odb::dbBlockage_create $block \
+        [expr {[$shape xMin] - $margin}] [expr {[$shape yMin] - $margin}] \
+        [expr {[$shape xMax] + $margin}] [expr {[$shape yMax] + $margin}]]
+    }
+  }
+}
+utl::info FLW 229 "ECO: [llength $blockages] clock-net shapes blocked for the legalization"
 detailed_placement
+foreach blockage $blockages {
+  odb::dbBlockage_destroy $blockage
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -220,11 +246,12 @@ global_connect
 
 # The placer does not see wires. A kept net whose M1 or M2 metal lies on a
 # new cell, or within 0.1 um of it, would short its pins or block their
-# access, so it is routed again, clock nets too. In the trial those were 52
-# clock nets, and their leaf latencies moved by up to 21 ps. With clock
-# metal kept out of the legalization by placement blockages instead, the
-# router still had 12 to 15 violations after 20 passes.
-set margin [expr {$dbu / 10}]
+# access, so it is routed again. Clock nets are released only where the
+# legalization could not keep off their metal; the log counts them by
+# signal type. (On top-r13, with every kept net held and clock metal
+# blocked, the router of that time still had 12 to 15 violations after 20
+# passes; the stage then released clock nets too, 52 of them, whose leaf
+# latencies moved by up to 21 ps.)
 set on_cells [tiled [around $new_cells $margin]]
 set released [dict create]
 foreach net [$block getNets] {

@@ -37,7 +37,22 @@ set libraries [dict create \
   slow    $::env(SLOW_LIB_FILES) \
   typical [concat $::env(TC_NLDM_LIB_FILES) $macro_typical] \
   fast    $::env(FAST_LIB_FILES)]
+# The kit's clock gates (ICG*) give their falling arc from CLK the condition
+# "(ENA) + (!ENA * SE)". Where shift mode holds SE at 1, the timer takes
+# that arc in place of the default one, no rising edge passes the gate, and
+# the registers behind it would go untimed, as in flat timing before commit
+# cc2bbad. A file with such an arc is read from a copy without the condition.
+set condition {(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";\s*}
 foreach file [dict get $libraries $corner] {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  if {[regsub -all $condition $text {\1} text] > 0} {
+    set file $::env(OBJECTS_DIR)/eco_[file tail $file]
+    set handle [open $file w]
+    puts -nonewline $handle $text
+    close $handle
+  }
   read_liberty $file
 }
 
