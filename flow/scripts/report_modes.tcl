@@ -15,7 +15,22 @@ set report $::env(REPORTS_DIR)/timing_${stage}_${mode}_$corner.txt
 set prefix [dict get {slow WC fast BC} $corner]
 
 source $::env(PLATFORM_TCL)
+# The kit's clock gates (ICG*) give their falling arc from CLK the condition
+# "(ENA) + (!ENA * SE)". Where shift mode holds SE at 1, the timer takes
+# that arc in place of the default one, no rising edge passes the gate, and
+# the registers behind it would go untimed. A file with such an arc is read
+# from a copy without the condition, as in flat timing and the top's ECO.
+set condition {(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";\s*}
 foreach library [concat $::env(${prefix}_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+  set handle [open $library]
+  set text [read $handle]
+  close $handle
+  if {[regsub -all $condition $text {\1} text] > 0} {
+    set library $::env(OBJECTS_DIR)/modes_[file tail $library]
+    set handle [open $library w]
+    puts -nonewline $handle $text
+    close $handle
+  }
   read_liberty $library
 }
 read_db $::env(RESULTS_DIR)/$stage.odb
