@@ -66,6 +66,8 @@ top-r16     top        a    sign-off    -8.8       -8.8        +1.3        0    
 rel-a1      both       a    release     see rows   n/a         n/a         n/a       n/a    part PASS, top FAIL
 top-r16e    top        a    ECO         +12.7      flow est.   n/a         n/a       1      stopped, FLW-0224
 flat-r16b   both       a    flat        -8.8       -8.8        -12.7       n/a       n/a    worst paths named
+top-r16f    top        a    ECO         +19.2      0           +8.9        n/a       0      sign-off timing
+flat-r16c   both       a    flat        -8.8       -8.8        +1.3        n/a       n/a    top's reference
 ci-eb1222b  both       a    CI          n/a        n/a         n/a         n/a       n/a    9 of 9 pass
 ci-ee51d00  both       a    CI          n/a        n/a         n/a         n/a       n/a    9 of 9 pass
 ci-da120f1  both       a    CI          n/a        n/a         n/a         n/a       n/a    9 of 9 pass
@@ -148,7 +150,15 @@ of Revision a"): placement at 2dd0c78, the tree on at 13cf933, sign-off at
 5fc34c5 tried on a copy of its database, 6 threads). rel-a1 is that release
 run as a whole; its flat timing step is in its row of the record, and
 flat-r16b is scripts/flat_timing.sh of commit db9db39 on the same sign-off
-data, which also reports the worst paths of each check. ci-fcdf93b is
+data, which also reports the worst paths of each check. top-r16f is the
+ECO stage's eco.tcl of commit 7e3d6a2 (clock nets held; eco_timing.tcl of
+5fc34c5) on a copy of top-r16's routed database, 6 threads, then the flow's
+final report and GDS and ``signoff run --only slack,clocks,electrical``; its
+WNS and hold are sign-off's (record "Top ECO Stage on the Routed
+Database"). flat-r16c is scripts/flat_timing.sh of commit cc2bbad on
+rel-a1's sign-off data: the port reference register taken from the top's
+sign-off, and the clock gates' Liberty mended; its only miss is the top's
+own func SS setup. ci-fcdf93b is
 `.ci/run` on a clean clone of commit fcdf93b, 9 of 9, and ci-c809c81 the
 same on c809c81 (8 threads), the last commit that changed code before the
 records. part-r4 is the partition of the release run of revision a (record

@@ -126,7 +126,55 @@ the wires the stage holds. Not yet tried:
   that covers their metal instead;
 * letting the router change only the pin access of that one net.
 
-5. Open
+5. Clock nets held (top-r16f)
+=============================
+
+Commit 7e3d6a2 keeps clock nets out of the set routed again. While the new
+cells are legalized, the M1 and M2 metal of every clock net within 20 um of
+them, widened by 0.1 um, is a placement blockage; afterwards the blockages
+are removed. Trial top-r16f ran the stage's eco.tcl of that commit, with the
+eco_timing.tcl of 5fc34c5 (before the clock-gate Liberty change), on a copy
+of top-r16's routed database on 6 threads, then the flow's final report and
+GDS, then ``signoff run --only slack,clocks,electrical``::
+
+    [INFO FLW-0229] ECO: 19227 clock-net shapes blocked for the legalization
+    [INFO FLW-0221] ECO: 25 new cells, 20 swaps, 25 wires removed, kept nets on new cells: SIGNAL 128
+    [INFO FLW-0227] ECO: 24084 nets held as fixed metal, 178 routed
+    [INFO FLW-0225] ECO: 25 new cells, 20 swaps, 0 router violations, 1388 s
+
+The route went 1,277 / 157 / 72 / ... / 5 / 5 / 0 in 19 minutes, and no
+clock net was released (top-r16: 11). The stage's own timing after the
+route reads func setup +19.2 ps at SS and hold +9.8 ps at FF.
+
+Sign-off's checks on the result (6 threads):
+
+=========================  ====================  ====================
+Item                       top-r16               top-r16f
+=========================  ====================  ====================
+setup, func, SS            -8.8 ps, 1 end        +19.2 ps
+hold, worst                +1.3 ps (func FF)     +8.9 ps
+slack items                38 of 39 pass         39 of 39 pass
+electrical, slew at SS     4 pins, 320-342.9 ps  0 pins, worst 313 ps
+clocks                     pass, 52.0 ps at TT   10 of 10, 52.3 ps at TT
+port skew, func, SS        49.6 ps of 55.6       49.7 ps of 55.6
+=========================  ====================  ====================
+
+::
+
+    PASS  electrical   13 of 13 items passed, 76 s
+    PASS  slack        39 of 39 items passed, 77 s
+    PASS  clocks       10 of 10 items passed, 145 s
+    figures: period_ns=1.111 setup_slack_ns=0.019206 hold_slack_ns=0.008925
+
+The same commit makes the shift sessions read the kit's clock-gate Liberty
+without the condition "(ENA) + (!ENA * SE)" on the falling arc from CLK.
+With SE held at 1 in shift mode that arc replaced the default one, so no
+rising edge passed a clock gate and the registers behind it went untimed.
+A shift session at FF on top-r16 (timing only) then reads setup
++4,321.9 ps and hold +1.3 ps, sign-off's own figures; the unmended session
+read +4,306.3 and +13.5 ps. Not yet run as a whole stage with that change.
+
+6. Open
 =======
 
 * Clock-pin slew is not the stage's. It comes from the tree: top-r15's tree
