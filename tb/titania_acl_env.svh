@@ -16,6 +16,8 @@ class titania_acl_env;
   localparam int INIT_MAX       = 320;
   localparam int SETTLE_CYCLES  = 24;
   localparam int MAX_ERRORS     = 20;
+  localparam int HIT_LATENCY    = 8;
+  localparam int PROBE_LATENCY  = 41;
 
   localparam int CNT_LOOKUPS    = 0;
   localparam int CNT_HITS       = 1;

@@ -901,6 +901,47 @@
 
   // ========================================================= backpressure
 
+  // A probe over every slot and a hit of a lower-numbered partition, accepted
+  // 33 cycles later, reach the write ports in the same cycle. Lone hits of
+  // the partitions below the probe's leave the round-robin pointer past the
+  // hit's lane on any port that the two share, and the pointer moves only on
+  // a grant. The probe therefore retires at its uncontended latency, and the
+  // hit right behind it.
+  task round_robin_pair(bit [113:0] flows [8], int older, int younger);
+    bit [113:0]  probe_key = full_probe_key(3'(older));
+    int unsigned probe_seq;
+    longint      probe_cycle;
+
+    // last grants in partition order
+    for (int q = 0; q < older; q++) begin
+      lookup(flows[q], 1'b1);
+      wait_idle();
+    end
+
+    // results meet at the return arbiter
+    lookup(probe_key);
+    probe_seq   = tail_seq - 1;
+    probe_cycle = last_accept_cycle;
+    idle_cycles(PROBE_LATENCY - HIT_LATENCY - 1);
+    lookup(flows[younger], 1'b1);
+    if (last_accept_cycle != probe_cycle + PROBE_LATENCY - HIT_LATENCY) begin
+      fail($sformatf("round robin: hit in partition %0d accepted %0d cycles after the probe, expected %0d",
+                     younger, last_accept_cycle - probe_cycle, PROBE_LATENCY - HIT_LATENCY));
+    end
+
+    // probe first, then the hit
+    while (head_seq <= probe_seq) @(negedge bus.clk);
+    if (last_latency != PROBE_LATENCY) begin
+      fail($sformatf("round robin: probe in partition %0d beside a hit in partition %0d retired after %0d cycles, expected %0d",
+                     older, younger, last_latency, PROBE_LATENCY));
+    end
+    wait_idle();
+    if (last_latency != HIT_LATENCY + 1) begin
+      fail($sformatf("round robin: hit in partition %0d behind a probe in partition %0d retired after %0d cycles, expected %0d",
+                     younger, older, last_latency, HIT_LATENCY + 1));
+    end
+  endtask
+
   task test_backpressure();
     int unsigned taken;
     bit [113:0] flows [8];
@@ -917,6 +958,13 @@
       rule_insert(q, slot_bound[q], q % 4, q[0], flows[q], STATUS_DONE);
     end
     warm(flows);
+
+    // round-robin order of the return ports
+    for (int older = 1; older < 8; older++) begin
+      for (int younger = 0; younger < older; younger++) begin
+        round_robin_pair(flows, older, younger);
+      end
+    end
 
     // one flow in one partition at full rate, ready toggled
     p        = $urandom_range(7);
