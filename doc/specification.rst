@@ -607,8 +607,9 @@ test=drain         a change one cycle behind a miss to the farthest partition,
                    and exact counter reads
 test=generation    20 rule changes under a saturating hit flow
 test=merge         a burst of one new flow
-test=backpressure  full queues, all partitions returning at once, and
-                   ``verdict_ready`` toggled
+test=backpressure  full queues, all partitions returning at once,
+                   ``verdict_ready`` toggled, and the round-robin order of
+                   a probe and a hit that reach the return ports together
 test=reset         reset in mid-traffic at the minimum length, from a random
                    state, and a descriptor in the first cycle after release
 test=random        random traffic and configuration against the expected

@@ -60,19 +60,31 @@ cache-way replacement                    of eight new flows in one set, exactly
                                          the last four hit (test=merge)
 =======================================  ==========================================
 
-Three survivors of the top's draw remain, and no check written from the
-interface can catch them:
+Three survivors of the top's draw remained on the release run of revision a
+(rel-a1). Commit 7d84e1d catches the second of them (below), and two remain,
+which no check written from the interface can catch:
 
 * Bit 6 of partition 1's outstanding count inverted. The count looks zero
   only at 0 or 64, and a partition never holds 64 lookups (the most seen was
   29), so a drain can end one cycle later. The interface does not fix that
   cycle.
-* Port 1's round-robin pointer moved in cycles without a grant. The grant
-  order after an idle cycle changes, which moves a verdict by a few cycles
-  under contention. The interface does not bound that either.
+* Port 1's round-robin pointer moved in cycles without a grant (mutant
+  94). The Interface Specification's table of colliding requests (section
+  11) gives the order as round robin, whose pointer moves only on a grant.
+  test=backpressure now sends, for every pair of partitions, lone hits in
+  the partitions below the older one, then a probe over every slot there
+  and a hit in the younger one accepted 33 cycles later, so that both
+  results reach the return ports in the same cycle. The probe must retire
+  at its uncontended 41 cycles and the hit at 9. The mutant fails the six
+  pairs within partitions 4 to 7 (41 becomes 42 and 9 becomes 10), on a
+  hand-made copy first and then in sign-off's draw: 29 of 30 and 19 of 20,
+  with 96 proved equivalent. The run grew from 12,811 to 16,612 cycles.
 * The verdict load of context 3 in partition 7. A direct verdict happens
   only with no slot enabled, where every verdict is zero, which is what the
-  mutant writes. No port shows it.
+  mutant writes. No port shows it. A scratch test with several live
+  contexts in partition 7, merged misses, direct verdicts, slots switched on
+  and off and a reset matched the unmutated RTL at every top output, cycle
+  for cycle. Sign-off's equivalence proof of it does not finish in its time.
 
 Two weaknesses of the new checks are known. The waiter and context-5 cases
 reach their states through the present pipeline timing, so a later RTL
