@@ -73,6 +73,7 @@ ci-ee51d00  both       a    CI          n/a        n/a         n/a         n/a  
 ci-da120f1  both       a    CI          n/a        n/a         n/a         n/a       n/a    9 of 9 pass
 ci-fcdf93b  both       a    CI          n/a        n/a         n/a         n/a       n/a    9 of 9 pass
 ci-c809c81  both       a    CI          n/a        n/a         n/a         n/a       n/a    9 of 9 pass
+ci-8bc2a3b  both       a    CI          n/a        n/a         n/a         n/a       n/a    9 of 9 pass
 ==========  =========  ===  ==========  =========  ==========  ==========  ========  =====  ==============
 
 part-r1 is the release build of the partition on the RTL of da2ffcc; its
@@ -161,7 +162,9 @@ sign-off, and the clock gates' Liberty mended; its only miss is the top's
 own func SS setup. ci-fcdf93b is
 `.ci/run` on a clean clone of commit fcdf93b, 9 of 9, and ci-c809c81 the
 same on c809c81 (8 threads), the last commit that changed code before the
-records. part-r4 is the partition of the release run of revision a (record
+records. ci-8bc2a3b is the same on commit 8bc2a3b on 4 threads,
+beside the release run's detailed route, with the new round-robin case of
+test=backpressure. part-r4 is the partition of the release run of revision a (record
 "Release Run of Revision a"): flow at commit 03fdf07 on 8 threads, its
 ``signoff run --record`` at 13cf933 on 6 threads, SIGNOFF PASS. part-b2 is
 revision b's partition on 4 threads with the global-route clock slew repair
