@@ -43,6 +43,7 @@ set libraries [dict create \
 # the registers behind it would go untimed, as in flat timing before commit
 # cc2bbad. A file with such an arc is read from a copy without the condition.
 set condition {(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";\s*}
+set scene_libraries {}
 foreach file [dict get $libraries $corner] {
   set handle [open $file]
   set text [read $handle]
@@ -54,6 +55,7 @@ foreach file [dict get $libraries $corner] {
     close $handle
   }
   read_liberty $file
+  lappend scene_libraries $file
 }
 
 read_db $::env(ECO_DB)
@@ -62,7 +64,7 @@ set_thread_count $::env(NUM_CORES)
 
 read_spef -name routed $::env(ECO_SPEF)
 set_mode $mode
-define_scene ${mode}_$corner -mode $mode -liberty [dict get $libraries $corner] -spef routed
+define_scene ${mode}_$corner -mode $mode -liberty $scene_libraries -spef routed
 set ::clock_tree_built 1
 read_sdc -mode $mode $::env(PROJECT_ROOT)/constraints/titania_acl_$mode.sdc
 set_propagated_clock [all_clocks]
