@@ -74,6 +74,7 @@ ci-da120f1  both       a    CI          n/a        n/a         n/a         n/a  
 ci-fcdf93b  both       a    CI          n/a        n/a         n/a         n/a       n/a    9 of 9 pass
 ci-c809c81  both       a    CI          n/a        n/a         n/a         n/a       n/a    9 of 9 pass
 ci-8bc2a3b  both       a    CI          n/a        n/a         n/a         n/a       n/a    9 of 9 pass
+part-b3     partition  b    sign-off    +17.6      0           +1.3        0         0      52.59%
 ==========  =========  ===  ==========  =========  ==========  ==========  ========  =====  ==============
 
 part-r1 is the release build of the partition on the RTL of da2ffcc; its
@@ -164,7 +165,16 @@ own func SS setup. ci-fcdf93b is
 same on c809c81 (8 threads), the last commit that changed code before the
 records. ci-8bc2a3b is the same on commit 8bc2a3b on 4 threads,
 beside the release run's detailed route, with the new round-robin case of
-test=backpressure. part-r4 is the partition of the release run of revision a (record
+test=backpressure. part-b3 is revision b's partition on 4 threads at commit
+d01b2f4, its stages to global route kept from part-b2 by key: detailed route
+11,728 / 2,050 / 1,426 / 32 / 12 / 12 / 0, the ECO stage (setup -19.3 to
++17.6 ps, 28 swaps) and views, then ``signoff run`` on 3 threads without
+--record: SIGNOFF FAIL on clocks (port skew 58.7 ps at SS against 55.6 ps,
+14 of 229 port registers, u_rule_update/read_data early at 234.6 ps against
+a mean of 293.3 ps), electrical (3 pins to 322.5 ps at SS), rebuilt (views/b
+still from the placed database) and record (no row yet); hold at FF is
++1.3 ps. Its own final check passes: 52.59% utilization, clock skew 108.8
+ps against 111 ps, clock-pin slew 48.0 ps at SS. part-r4 is the partition of the release run of revision a (record
 "Release Run of Revision a"): flow at commit 03fdf07 on 8 threads, its
 ``signoff run --record`` at 13cf933 on 6 threads, SIGNOFF PASS. part-b2 is
 revision b's partition on 4 threads with the global-route clock slew repair
