@@ -69,8 +69,40 @@ upper bound by 4.9 ps. Only the final extraction decides: top-r15 had no
 such pass and read 760.2 to 784.9 ps on its final database, within the
 bound.
 
-4. Open
-=======
+4. First routed run (top-r17)
+=============================
 
-The pass has not yet been part of a routed run. The release of revision a
-(top-r16) ran without it, from commit 13cf933.
+The second release run of revision a (rel-a2, top-r17) carried the pass.
+At global route it added 24 upsized buffers and 26 repeaters, and the port
+registers read 782.7 to 832.6 ps about a mean of 791.8 ps on the estimate.
+
+Setup at SS on the routed database, before the ECO stage, was -80.7 ps on
+66 endpoints (top-r16: -8.8 ps on 1). The worst path launches from a
+retirement entry's done flag into the verdict output's clock gate::
+
+    707.8 ^ clkbuf_leaf_35_clock_register_root_clk_regs/Y (BUFx12_ASAP7_75t_L)
+    738.1 ^ clock_leaf_delay_73413827/Y (BUFx4_ASAP7_75t_L)
+    769.5 ^ clock_leaf_delay_3513126/Y (BUFx24_ASAP7_75t_L)
+    827.9 ^ clock_slew_26/Y (BUFx12_ASAP7_75t_L)
+    854.2 ^ clock_slew_2/Y (BUFx12_ASAP7_75t_L)
+    881.5 ^ clock_slew_3613869/Y (BUFx24_ASAP7_75t_L)
+    933.2 ^ clock_slew_27/Y (BUFx12_ASAP7_75t_L)
+    956.8 ^ clock_slew_14/Y (BUFx12_ASAP7_75t_L)
+    956.8 ^ u_retirement_buffer/done[15]$_SDFFE_PP0P_/CLK
+    ...
+    581.0   clock network delay at u_verdict_output/u_output_gate/u_icg/CLK
+    -80.7   slack (VIOLATED)
+
+Each slew round splits the last stretch of a leaf net with one more
+repeater in series. Five repeaters stand in a row ahead of this register,
+one from the tree stage (clock_slew_3613869) and four from the rounds at
+global route, and they add 187 ps that nothing balanced against the capture
+side. The pass meets the
+slew limit by adding latency where the retirement entries already arrive
+late. The ECO stage recovered it with 136 swaps (setup +6.8 ps after its
+route, record "Top ECO Stage on the Routed Database").
+
+The fix to try next is to repair slew on a leaf net by sizing its driver or
+splitting its loads across parallel buffers at the driver, never by a
+further buffer in series, and to time the leaf latencies again after the
+pass.
