@@ -464,6 +464,14 @@ global_connect
 if {$drc_count > 0} {
   utl::error FLW 224 "ECO detailed route left $drc_count violations"
 }
+
+# A net named like an instance makes the netlist unreadable (top-r17)
+set clashes [lmap net [$block getNets] {
+  expr {[$block findInst [$net getName]] ne "NULL" ? [$net getName] : [continue]}
+}]
+if {[llength $clashes] > 0} {
+  utl::error FLW 230 "ECO: [llength $clashes] nets named like an instance, first [lindex $clashes 0]"
+}
 write_db $results/6_1_fill.odb
 
 # ----------------------------------------------------------------------------

@@ -172,7 +172,7 @@ if {[info exists ::env(ECO_SWAP)] && $::env(ECO_SWAP) eq "1"} {
     }]
     set worst_load [tcl::mathfunc::max {*}[lmap load $loads {lindex $load 1}]]
     insert_buffer -buffer_cell $slew_cell -load_pins $pins -location [list $x $y] \
-      -buffer_name eco_slew_ -net_name eco_slew_
+      -buffer_name eco_slew_ -net_name eco_slew_net_
     set buffer [[[[[lindex $loads 0 0] getNet] getFirstOutput] getInst] getName]
     puts $changes "added $buffer $slew_cell [format {%s (%d loads, %.1f ps)} $name [llength $loads] $worst_load]"
     incr repeaters
@@ -320,9 +320,11 @@ for {set round 0} {$round < 6 && [worst min] < $hold_target} {incr round} {
       # row (R0), south for the mirrored north row (MX)
       set y [expr {[$inst getOrient] eq "R0" ? $y + 1.0 : $y - 1.0}]
     }
-    # The tool appends a serial number to both names
+    # The tool appends a serial number to both names. With one prefix for
+    # both, buffers took the names of nets made before them (top-r17: 121),
+    # and the netlist could not be read. Each session has its own prefixes.
     insert_buffer -buffer_cell $hold_cell -load_pins $pin -location [list $x $y] \
-      -buffer_name eco_hold_ -net_name eco_hold_
+      -buffer_name eco_hold_${mode}_${corner}_ -net_name eco_hold_net_${mode}_${corner}_
     set buffer [[[[$iterm getNet] getFirstOutput] getInst] getName]
     puts $changes "added $buffer $hold_cell $name"
     if {!$slow_func} {
