@@ -174,7 +174,45 @@ A shift session at FF on top-r16 (timing only) then reads setup
 +4,321.9 ps and hold +1.3 ps, sign-off's own figures; the unmended session
 read +4,306.3 and +13.5 ps. Not yet run as a whole stage with that change.
 
-6. Open
+6. Second release run (top-r17)
+===============================
+
+The second release run of revision a (rel-a2, commit 8bc2a3b) ran the stage
+of commit 7e3d6a2 on 8 threads. Its routed database missed setup by 80.7 ps
+at SS on 66 endpoints before the stage, after the clock pass on the global
+routes (record "Top Clock Tree Repaired on the Global Routes"). The stage
+made 136 swaps, 20 slew repeaters and 103 hold buffers, held 23,650 nets and
+routed 642, and closed its own timing::
+
+    [INFO FLW-0210] ECO after func SS: setup WNS 6.8 ps TNS 0.0 ps (0 ends), hold WNS 19.3 ps ...
+    [INFO FLW-0210] ECO after func FF: setup WNS 202.2 ps TNS 0.0 ps (0 ends), hold WNS 4.8 ps ...
+    [INFO FLW-0225] ECO: 123 new cells, 136 swaps, 0 router violations, 1297 s
+
+Sign-off then found two faults of the stage.
+
+* Names. insert_buffer appends one serial number to the buffer's and the
+  net's name, and the stage gave both the same prefix, so 121 buffers took
+  the names of nets made before them (first eco_slew_15770). Yosys could
+  not read the final netlist, and rtl, structure, crossings, equiv, power,
+  ir and gatesim stopped with an error. The parasitics check found the same
+  121 nets without parasitics. Commit df7316a gives nets and each session's
+  buffers their own prefixes, and the stage now stops with FLW-0230 on any
+  net named like an instance. On top-r17's database that check reports 121
+  clashes.
+* Routing. Sign-off's routing check found 253 violations (Corner_Spacing on
+  M2 to M4, EOL keep-out and spacing on M2 to M5, one Metal_Spacing on M4).
+  Every one involves a net whose wires the stage changed (155 of the 349
+  nets named, compared against the routed database before the stage). The
+  stage holds the other nets as special wires during its route, and the
+  router does not apply these rules against special wires, so it reported
+  0 violations. top-r16f's and top-r15s's runs checked timing only, so
+  they did not show this.
+
+The route must therefore see the held nets as ordinary fixed wiring, or be
+followed by a repair pass of the router with every net ordinary. Neither is
+done yet.
+
+7. Open
 =======
 
 * Clock-pin slew is not the stage's. It comes from the tree: top-r15's tree
