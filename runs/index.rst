@@ -75,6 +75,10 @@ ci-fcdf93b  both       a    CI          n/a        n/a         n/a         n/a  
 ci-c809c81  both       a    CI          n/a        n/a         n/a         n/a       n/a    9 of 9 pass
 ci-8bc2a3b  both       a    CI          n/a        n/a         n/a         n/a       n/a    9 of 9 pass
 part-b3     partition  b    sign-off    +17.6      0           +1.3        0         0      52.59%
+part-r5     partition  a    sign-off    +9.7       0           +3.6        0         0      50.75%
+top-r17     top        a    sign-off    +6.8       0           +4.8        0         193    ECO name clash
+rel-a2      both       a    release     see rows   n/a         n/a         n/a       n/a    part PASS, top FAIL
+top-r16g    top        a    ECO         +18.1      flow est.   +9.9        n/a       0      routing unjudged
 ==========  =========  ===  ==========  =========  ==========  ==========  ========  =====  ==============
 
 part-r1 is the release build of the partition on the RTL of da2ffcc; its
@@ -174,7 +178,14 @@ d01b2f4, its stages to global route kept from part-b2 by key: detailed route
 a mean of 293.3 ps), electrical (3 pins to 322.5 ps at SS), rebuilt (views/b
 still from the placed database) and record (no row yet); hold at FF is
 +1.3 ps. Its own final check passes: 52.59% utilization, clock skew 108.8
-ps against 111 ps, clock-pin slew 48.0 ps at SS. part-r4 is the partition of the release run of revision a (record
+ps against 111 ps, clock-pin slew 48.0 ps at SS. rel-a2 is the second release run of revision a
+(record "Release Run of Revision a", section 5): a clean clone of 6dceb89
+brought to 8bc2a3b while the partition's flow ran, 8 threads. part-r5 is
+its partition, SIGNOFF PASS; top-r17 its top, whose figures are sign-off's
+after the ECO stage of 7e3d6a2, SIGNOFF FAIL (the DRC column is sign-off's
+drc count; routing found 253). top-r16g is the ECO stage of df7316a on a
+copy of top-r16's routed database, 6 threads, figures from the stage's own
+timing after its route. part-r4 is the partition of the release run of revision a (record
 "Release Run of Revision a"): flow at commit 03fdf07 on 8 threads, its
 ``signoff run --record`` at 13cf933 on 6 threads, SIGNOFF PASS. part-b2 is
 revision b's partition on 4 threads with the global-route clock slew repair

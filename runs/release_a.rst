@@ -228,3 +228,83 @@ Its partition abstracts are byte for byte the committed views/a.
                  -12.7   slack (VIOLATED)
 * reset_xcheck: pass.
 
+5. Second release run (rel-a2)
+==============================
+
+``make signoff`` ran in a clean clone of commit 6dceb89, on 8 flow threads
+and 6 for the partition's checks. The clone was brought to 8bc2a3b while
+the partition's flow ran. The commits in between change the top's ECO
+stage, the mode SDCs' port reference for flat timing, flat timing itself
+and the top's bench, none of which the partition's or the top's flow
+stages read. The run carried the partition's global-route slew repair
+(5632987) and the top's clock pass on the global routes (e2369d6).
+
+Verdicts::
+
+    pass partition_flow         4,228 s
+    pass signoff_partition        820 s
+    pass partition_final_check     27 s
+    pass partition_ir              93 s
+    pass top_flow               7,859 s
+    pass top_eco                1,656 s
+    fail signoff_top            about 3,200 s (drc 3,134 s)
+    fail top_final_check
+    pass top_ir                   392 s
+    fail scan_flush
+    fail flat_timing
+    pass reset_xcheck               3 s
+    pass handoff                  153 s
+
+The chain's last line: ``a: 9 passed, 4 failed``. The top's flow and the
+partition's checks ran side by side.
+
+* Partition (part-r5): ``SIGNOFF PASS acl_partition-a: 28 passed``. Setup
+  +9.7 ps at SS, hold +3.6 ps at FF, IR 0.21% and 0.19%, power 64.85 mW.
+  Its detailed route went 11,340 / 1,948 / 1,603 / 50 / 5 / 4 / 4 / 0. Its
+  own final check passes: 50.75%, SLVT 7.7%, skew 67.9 ps, clock-pin slew
+  50.5 ps at SS.
+* Top (top-r17): ``SIGNOFF FAIL titania_acl-a: 16 passed; failed: gatesim,
+  equiv, rtl, structure, crossings, routing, power, ir, drc, parasitics,
+  slack, clocks, electrical``.
+
+  * Detailed route 13,983 / 3,217 / 2,132 / ... / 105 / 3 / 3 / 0, then the
+    ECO stage (record "Top ECO Stage on the Routed Database").
+  * slack and electrical: every item passes (setup +6.8 ps at SS, hold
+    +4.8 ps at FF, removal +28.8 ps at FF in shift); they fail only because
+    the pending rows for them no longer cover a miss.
+  * gatesim, equiv, rtl, structure, crossings, power and ir stopped: Yosys
+    could not read the final netlist, where 121 of the ECO stage's buffers
+    have the names of nets. parasitics found the same 121 nets without
+    parasitics. Fixed in df7316a.
+  * routing (253) and drc (193): spacing between nets that the ECO stage
+    routed again and nets that it held.
+  * clocks: port skew 78.0 ps at SS and 63.1 ps at TT against 55.6 ps, at
+    u_verdict_output/retire (765.6 ps about a mean of 687.6 ps), after the
+    clock pass on the global routes.
+
+* Own final check of the top: clock-tree pin slew 67.0 ps at SS on 1 pin
+  (clock_slew_26/A; top-r16 read 92.3 ps), port registers 688.2 to 765.6
+  ps about a mean of 713.0 ps, the latest over the bound of 743.0 ps.
+* top_ir: VDD 11.15 mV (1.592%) and VSS 14.63 mV (2.091%) against 2.25%.
+* scan_flush: the partition's four chains flush; the top's netlist could
+  not be read (the name clash).
+* flat_timing: each session stopped on nets without parasitics (the name
+  clash).
+
+6. Trial of the fixed ECO stage (top-r16g)
+==========================================
+
+Commit df7316a's ECO stage ran on a copy of top-r16's routed database (the
+first release's top, without the clock pass on the global routes), 6
+threads, followed by the flow's final report and GDS and a whole
+``signoff run --record`` on 6 threads in that copy. It added 27 cells (two
+more hold buffers in shift at FF than top-r16f, now that the clock gates
+are timed there), made 20 swaps and routed 189 nets with 0 violations in
+1,494 s. Sign-off's items: structure, crossings, equiv, parasitics, power,
+gatesim, lvs, bench, coverage and clocks pass; slack (setup +19.2 ps) and
+electrical pass item by item and fail on the same stale pending rows. The
+stage's own timing after its route reads setup +18.1 ps at SS and hold
++9.9 ps at FF. Its routing and drc checks had not finished when this was
+written; the stage routes as in top-r17, so they are expected to show the
+same kind of violations, on fewer nets.
+

@@ -11,13 +11,13 @@ acl_partition-a,core_area_um2,31851.9
 acl_partition-a,die_area_um2,32256
 acl_partition-a,excepted_endpoints,0
 acl_partition-a,exceptions,4
-acl_partition-a,hold_slack_ns,0.003908
+acl_partition-a,hold_slack_ns,0.003587
 acl_partition-a,period_ns,1.111
 acl_partition-a,power_mw,64.854
-acl_partition-a,setup_slack_ns,0.00909
+acl_partition-a,setup_slack_ns,0.009671
 acl_partition-a,synth_cells,25228
 acl_partition-a,timed_endpoints,24094
-acl_partition-a,wire_length_um,268998
+acl_partition-a,wire_length_um,268997
 titania_acl-a,bench_hit_cycles_per_kilo,1000
 titania_acl-a,bench_hit_latency_cycles,8
 titania_acl-a,bench_init_cycles,264
@@ -25,17 +25,16 @@ titania_acl-a,bench_probe16_latency_cycles,41
 titania_acl-a,bench_probe_cycles_per_kilo,2000
 titania_acl-a,bench_random_probe_cycles_per_kilo,2378
 titania_acl-a,bench_tuple_slots,16
-titania_acl-a,cell_area_um2,3865.73
+titania_acl-a,cell_area_um2,3870.77
 titania_acl-a,core_area_um2,321118
 titania_acl-a,die_area_um2,323896
 titania_acl-a,excepted_endpoints,6
 titania_acl-a,exceptions,6
-titania_acl-a,hold_slack_ns,0.00126
+titania_acl-a,hold_slack_ns,0.004769
 titania_acl-a,max_delays_ns,1.111
 titania_acl-a,period_ns,1.111
-titania_acl-a,power_mw,525.183
 titania_acl-a,probe_throughput_ratio,1
-titania_acl-a,setup_slack_ns,-0.008752
+titania_acl-a,setup_slack_ns,0.006817
 titania_acl-a,synth_cells,16382
 titania_acl-a,timed_endpoints,22343
-titania_acl-a,wire_length_um,716192
+titania_acl-a,wire_length_um,716859
