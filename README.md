@@ -24,54 +24,55 @@ mirrored rows, the routed spine between them with the dispatcher and update
 engine at the west end and the retirement entries over the east third, the
 scan and test pins on the north edge.
 
-**Release 1.0 of revision a: not signed off.**
+**Release 1.0 of revision a: not signed off.** Revision b is not signed
+off either.
 
-* Commit: the release run of revision a ran `make signoff` at commit
-  749665f, on branch release-a and merged into main. That commit is 13cf933
-  with one Makefile change that makes the flow calls serial.
-* How it ran: the partition's flow ran at 03fdf07 and its stages were kept
-  by their content keys. The run was started four times (record "Release
-  Run of Revision a").
-* Partition (part-r4): **SIGNOFF PASS acl_partition-a** (28 passed). Its
-  own final check and IR check pass.
-* Top (top-r16): **SIGNOFF FAIL titania_acl-a: 27 passed; failed: slack,
-  electrical.**
-  * setup -8.8 ps at SS on 1 of 11,100 endpoints
-  * 4 pins from 320 to 342.9 ps of slew at SS
-  * Every other check passes: drc, lvs, ir, clocks, levels, goals, rtl,
-    equiv, gatesim, mutants and bench among them.
-  * The top's ECO stage read +12.7 ps and had placed the slew repeaters
-    for those 4 pins. It stopped on one router violation (M3 spacing against
-    VDD), so its edits did not land.
-  * The top's own final check fails on clock-tree pin slew: 92.3 ps at SS
-    against 60 ps. Its port register insertion passes: 691.5 to 733.8 ps
-    about a mean of 709.8 ps.
-* The release chain ended `a: 9 passed, 4 failed`.
-  * Failed: the top's ECO stage, the top's sign-off, the top's own final
-    check (clock-tree pin slew) and flat timing (FF hold from scan_in[2]
-    and [3]; see Open).
-  * Passed: the partition's flow, sign-off, final check and IR, the top's
-    flow and IR, the scan flush, the reset check and the hand-off views.
-* Revision b: routed at neither level. Both levels reached global route
-  (part-b2, top-b2), and its pin check passes there.
-* CI: `.ci/run` on clean clones with an empty HOME passed 9 of 9 at fcdf93b
-  (ci-fcdf93b) and at c809c81 (ci-c809c81). The commits after c809c81
-  change comments, documents and records only.
-* Later commits: the commits after the release commit on main change the
-  ECO stage's second route (5fc34c5), the top's clock pass on the global
-  routes (e2369d6), the partition's global-route slew repair (5632987)
-  and the flat timing report (db9db39). No routed run has them yet, and
-  the partition's keys change with them.
+* Last release run (rel-a2): `make signoff` in a clean clone of commit
+  6dceb89, brought to 8bc2a3b while the partition's flow ran (record
+  "Release Run of Revision a", section 5). The chain ended
+  `a: 9 passed, 4 failed`.
+* Partition (part-r5): **SIGNOFF PASS acl_partition-a** (28 passed), as in
+  the first release run (part-r4). Its own final check and IR check pass.
+* Top (top-r17): **SIGNOFF FAIL titania_acl-a.**
+  * The ECO stage closed its own timing (setup +6.8 ps at SS, hold +4.8 ps
+    at FF), and sign-off's slack and electrical items all pass.
+  * The stage gave 121 buffers the names of nets, so sign-off could not
+    read the final netlist (gatesim, equiv, rtl, structure, crossings,
+    power, ir and parasitics). Fixed in df7316a: on a copy of top-r16
+    (trial top-r16g) those checks pass.
+  * The stage's route left 253 spacing violations against the nets it held
+    (routing; drc 193). Open.
+  * Port skew 78.0 ps at SS against 55.6 ps (clocks), after the clock pass
+    on the global routes. top-r16, without that pass, read 49.6 ps. Open.
+  * Its own final check fails on clock-tree pin slew (67.0 ps against 60)
+    and on the latest port register (765.6 ps against 743.0).
+  * The scan flush and flat timing could not read its netlist (the name
+    clash). Flat timing itself is mended (cc2bbad): on rel-a1's data it now
+    agrees with sign-off (flat-r16c).
+* The first release run (rel-a1, commit 749665f; top-r16) failed only on
+  slack (-8.8 ps) and electrical (4 pins). Its routed top with the ECO stage
+  of commit 7e3d6a2 passed sign-off's slack, clocks and electrical checks
+  (trial top-r16f).
+* Revision b: the partition is routed (part-b3) and fails sign-off on port
+  skew (58.7 ps), slew (3 pins to 322.5 ps) and its stale committed views.
+  The top reached detailed routing and was stopped. Neither is signed off.
+* CI: `.ci/run` on a clean clone with an empty HOME passed 9 of 9 at
+  8bc2a3b (ci-8bc2a3b). The later commits change the top's ECO stage and
+  records only.
 * Every figure names its run, and runs/index.rst gives each run's commit.
   The RTL is frozen at commit da2ffcc.
 
 ## Targets and measured results
 
 Partition figures are sign-off's (`signoff run --record` on part-r4, 6
-threads, 853 s) unless the run column says otherwise. Top figures are from
-top-r16's `signoff run --record` (8 threads) and scripts/final_checks.tcl
-on its final database. Bench, coverage and mutant figures come from the
-sign-off runs, which run the benches too.
+threads, 853 s, from the first release run at commit 749665f) unless the
+run column says otherwise; the second release run's partition (part-r5)
+read the same within a few ps. Top figures are from top-r16's
+`signoff run --record` (8 threads, same release) and
+scripts/final_checks.tcl on its final database, since the second release
+run's top (top-r17) could not be read whole (see above); rows from later
+runs name them. Bench, coverage and mutant figures come from the sign-off
+runs, which run the benches too.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -117,10 +118,11 @@ sign-off runs, which run the benches too.
 | Top die area | at most 323,897 um2 | 323,896 um2 (817.92 x 396 um) | top-r16 sign-off |
 | Top outline, channels, aspect | 10 um channels, 2.07 | 817.92 x 396 um, 10.000 um, 2.065 | top-r16, scripts/final_checks.tcl |
 | Top SLVT share | at most 32% | 0.0% | top-r16, scripts/final_checks.tcl |
-| Top ECO stage | closes the last misses | timing +12.7 ps at SS, route left 1 violation, nothing written | top-r16 |
+| Top ECO stage | closes the last misses | top-r17: setup -80.7 to +6.8 ps at SS, hold +4.8 ps at FF, 0 router violations, but 253 spacing violations against held nets by sign-off's routing check (fails); top-r16g: setup -8.8 to +18.1 ps by its own timing | top-r17, top-r16g |
+| Mutants, top (second release) | 85% of 30, 70% of 20 | 96.7% (29 of 30), 95% (19 of 20, 1 proved equivalent); survivors 19 and 110 | top-r17 sign-off |
 | Top scan flush (final netlists) | every chain | 36 chains flush at both levels | top-r16 with part-r4 |
 | Flat timing, boundary paths | 0 | setup +77.1 ps at SS; hold +43.8 ps at SS and +4.7 ps at FF | rel-a1 flat timing |
-| Flat timing, all paths | 0 | setup -8.8 ps at SS (the top's own miss); hold -12.7 ps at FF from scan_in[2], whose budget's reference register is picked among the partitions' flops too (fails) | rel-a1 flat timing |
+| Flat timing, all paths | 0 | setup -8.8 ps at SS (the top's own miss, fails); hold +1.3 ps at FF in both modes, equal to sign-off, with the top's reference register and the clock gates' Liberty mended (rel-a1 read -12.7 ps before the fix) | flat-r16c |
 | Top static IR drop (own analysis) | 2.25% | VDD 1.57%, VSS 2.07% | top-r16, scripts/top_ir.tcl |
 
 ## Closed and open
@@ -133,8 +135,8 @@ Closed:
   and the SDC of both modes at both levels.
 * The partition flow to GDS with its ECO stage, and views written one
   corner a session from an SDC without a driving cell.
-* **Revision a's partition signed off** in the release run (part-r4): SIGNOFF
-  PASS, own final check and IR check pass.
+* **Revision a's partition signed off** in both release runs (part-r4,
+  part-r5): SIGNOFF PASS, own final check and IR check pass.
   * The scan_out port buffers closed electrical.
   * The clock slew limit of 50 ps on its global routes brought the worst
     clock-tree pin to 50.5 ps at SS.
@@ -154,61 +156,57 @@ Closed:
   * It is part of `make signoff`.
 * Top detailed route in 7 passes and 1 h 25 min on 8 threads.
 * The top's drc, lvs, ir (1.76% and 2.18% against 2.25%), levels, rtl,
-  equiv and gatesim checks pass in the release run. Power, 525.2 mW, counts
-  all eight partitions (DR-14).
+  equiv and gatesim checks pass in the first release run (top-r16). Power,
+  525.2 mW, counts all eight partitions (DR-14).
 * Revision b:
   * outline, pin tables and pin check (passes at global route, top-b2);
   * sign-off configurations with the die-area goals;
   * its partition's global-route slew repair (EST-0104 fixed);
-  * both levels to global route.
-* The hand-off target.
+  * both levels to global route, and the partition routed (part-b3).
+* The hand-off target, run in both release runs.
+* Flat timing takes the top's sign-off reference register for the port
+  budgets and reads the kit's clock gates without their held-enable
+  condition (cc2bbad). On rel-a1's data its hold at FF equals sign-off's
+  (flat-r16c). The top's ECO stage and the partition's mode report read
+  the clock gates the same way.
+* The top's ECO stage keeps clock nets' wires (7e3d6a2: top-r16f routed
+  with 0 violations and passed sign-off's slack, clocks and electrical),
+  and gives its nets and buffers distinct names, with a check (df7316a).
+* Top mutant 94 is caught by a round-robin case of test=backpressure.
 
 Open, each in signoff/pending where sign-off or an own check measures it:
 
-- **Top slack and electrical (top-r16).**
-  - The misses: setup -8.8 ps at SS on one endpoint, and 4 pins from 320 to
-    342.9 ps of slew at SS.
-  - The release's ECO stage repaired both in its own timing: +12.7 ps and 15
-    repeaters.
-  - Its detailed route left one M3 spacing between VDD and a clock net that
-    it had routed again, so it wrote nothing. Trial top-r16e re-routed that
-    net alone, from another seed, and ended at the same place.
-  - Still to try (runs/top_eco.rst): keep clock nets out of the nets routed
-    again, or move the new cell that covers their metal.
-- **Top clock-tree pin slew, own check (top-r16).**
-  - 92.3 ps at SS at the retirement entries' clock gates, against 60 ps.
-  - The cause is the placement estimate against the global routes.
-  - The top's second clock pass on the global routes met 60 ps on the
-    release's tree at global route (trial grt-t2). It is committed (e2369d6)
-    and not yet routed. In that trial, port registers sat 4.9 ps over their
-    upper bound at the global-route estimate.
-- **Flat timing (rel-a1).**
-  - Boundary paths and partition-internal paths pass at both corners.
-  - Hold at FF misses by 12.7 ps on two top-level endpoints in each mode,
-    where sign-off reads the top's worst hold at FF at +1.3 ps.
-  - The misses are scan_in[2] and scan_in[3] into result-lane tail
-    registers (flat-r16b).
-  - Their input delay counts from a reference register that the
-    mean-arrival rule picks among all registers of the flat netlist,
-    partitions' flops included. Sign-off of the top picks it among the
-    top's own registers.
-  - Flat timing's port reference is therefore to be set as the top's; not
-    yet done.
-- **Surviving mutants at the top.** Sign-off noted three, and the bench has
-  no test that catches them yet:
-  - 19: an inverted bit of the dispatcher's outstanding count;
-  - 94: the return arbiter's priority mask update with its condition stuck
-    at 1;
-  - 110: a miss queue context's verdict load with its context match stuck
-    at 1.
-
-  One of them was proved equivalent. Both rates pass their limits.
-- **Revision b beyond global route.** Neither level is routed or signed
-  off. Its committed views still come from its placed databases.
-- **A whole release in one go.** The partition's flow of the release ran at
-  03fdf07, and its stages were kept by key for the run at 749665f. The
-  commits after it change partition inputs (5632987), so the next
-  `make signoff REVISION=a` builds the partition again.
+- **Top routing and drc (top-r17).** 253 routing and 193 drc violations,
+  each on a net that the ECO stage routed again while it held the other
+  nets as special wires, against which the router does not apply these
+  spacing rules. The route must see held nets as ordinary fixed wiring, or
+  be followed by a router repair with every net ordinary.
+- **Top port skew and clock-tree slew (top-r17).** The clock pass on the
+  global routes (e2369d6) meets the slew limit by repeaters in series on
+  leaf nets: five in a row ahead of a retirement entry added 187 ps, setup
+  fell to -80.7 ps before the ECO stage, and port skew rose to 78.0 ps at
+  SS against 55.6 ps. The own check still reads 67.0 ps of clock-tree pin
+  slew and the latest port register at 765.6 ps against 743.0 ps. The
+  repair is to size the driver or split the loads in parallel, then time
+  the leaves again (runs/top_clock_grt.rst).
+- **Checks not read on top-r17.** gatesim, equiv, rtl, structure,
+  crossings, power, ir, parasitics, the scan flush and flat timing could
+  not read its netlist (the ECO stage's name clash, fixed in df7316a and
+  passing on top-r16g). They are to be run on the next release.
+- **Flat timing on the final data.** Mended, but not yet run on a top that
+  passes: flat-r16c (rel-a1's data) misses only the top's own setup.
+- **Surviving mutants at the top.** 19 (bit 6 of partition 1's outstanding
+  count inverted) and 110 (context 3's verdict load in partition 7). The
+  first needs 64 lookups in a partition, which never holds more than about
+  34; the second writes the same all-zero verdict that a direct verdict
+  carries. No check from the interface can catch either
+  (runs/mutant_baseline.rst). Both rates pass their limits.
+- **Revision b.** The partition (part-b3) fails port skew (58.7 ps), slew
+  (3 pins to 322.5 ps at SS) and its committed views (still from the placed
+  database), and its hold at FF is +1.3 ps, inside the 4 to 6 ps that flat
+  timing reads worse. The top was stopped in detailed routing.
+- **A whole release in one go.** rel-a2 ran in one go but was brought to
+  a later commit while it ran; the next run starts from one commit.
 
 ## RTL freeze
 
@@ -243,8 +241,12 @@ scripts/keyed_stage.sh). Once the partition's views exist, its
 flow and ECO stage (`make top-eco`). Then come the top's
 `signoff run --record`, the top's own checks, the scan flush, flat timing,
 the reset check and the hand-off views. It ends with
-`release: N passed, N failed`, and its step logs are in
-`build/release/<revision>/`. Own scripts: `make partition-final-check`,
+`<revision>: N passed, N failed`, and its step logs are in
+`build/release/<revision>/`. One revision took about 4 h 40 min on this
+machine (rel-a2: partition flow 70 min, top flow 2 h 11 min, ECO stage 28
+min, top sign-off about 53 min), so the two revisions do not fit one
+session together: `make signoff REVISION=a` and `make signoff REVISION=b`
+each run in one go from a clean checkout of the same commit. Own scripts: `make partition-final-check`,
 `top-final-check`, `scan-flush`, `flat-timing` and `reset-xcheck`. The
 reset check needs Icarus Verilog 13 or later.
 
