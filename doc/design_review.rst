@@ -113,8 +113,9 @@ the test or run that covers it.
        192 x 168 um and the top 817.92 x 396 um.
      - utilization check on the routed partition of both revisions
      - met in revision a: 50.75% on the routed partition of the release
-       run (part-r4). Revision b: 53% at global route (part-b2), below the
-       56% that revision b allows; not yet routed
+       run (part-r4, and part-r5 in the second). Met in revision b: 52.59%
+       on the routed partition (part-b3), below the 56% that revision b
+       allows
    * - DR-10
      - With more than two partitions returning in one cycle onto two write
        ports, a ready registered through the spine arrived a cycle late and a
@@ -182,7 +183,11 @@ the test or run that covers it.
        30 ps bound, and sign-off's port skew reads 49.6 ps at SS against
        55.6 ps. The scan_out paths meet their budgets since each chain ends
        at its flop nearest its pin. The block's one setup miss (-8.8 ps) is
-       inside the block, on retirement to verdict_data
+       inside the block, on retirement to verdict_data. Not met in the
+       second release run (top-r17): after the clock pass on the global
+       routes the latest port register, u_verdict_output/retire, lies at
+       765.6 ps against a mean of 713.0 ps, and sign-off's port skew reads
+       78.0 ps at SS
 
    * - DR-16
      - The partition select of the XOR-fold flow hash depends on only 22 of
