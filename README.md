@@ -123,6 +123,7 @@ runs, which run the benches too.
 | Top scan flush (final netlists) | every chain | 36 chains flush at both levels | top-r16 with part-r4 |
 | Flat timing, boundary paths | 0 | setup +77.1 ps at SS; hold +43.8 ps at SS and +4.7 ps at FF | rel-a1 flat timing |
 | Flat timing, all paths | 0 | setup -8.8 ps at SS (the top's own miss, fails); hold +1.3 ps at FF in both modes, equal to sign-off, with the top's reference register and the clock gates' Liberty mended (rel-a1 read -12.7 ps before the fix) | flat-r16c |
+| Flat timing, top-r16g with part-r4 | 0 | FLAT TIMING PASS: setup +10.7 ps at SS, hold +3.9 ps at FF, boundary setup +78.0 ps and boundary hold +8.4 ps | flat-r16g |
 | Top static IR drop (own analysis) | 2.25% | VDD 1.57%, VSS 2.07% | top-r16, scripts/top_ir.tcl |
 
 ## Closed and open
@@ -193,8 +194,9 @@ Open, each in signoff/pending where sign-off or an own check measures it:
   crossings, power, ir, parasitics, the scan flush and flat timing could
   not read its netlist (the ECO stage's name clash, fixed in df7316a and
   passing on top-r16g). They are to be run on the next release.
-- **Flat timing on the final data.** Mended, but not yet run on a top that
-  passes: flat-r16c (rel-a1's data) misses only the top's own setup.
+- **Flat timing on the release's data.** Mended, and it passes on the
+  fixed ECO stage's trial top (flat-r16g), but the release's top-r17
+  could not be read.
 - **Surviving mutants at the top.** 19 (bit 6 of partition 1's outstanding
   count inverted) and 110 (context 3's verdict load in partition 7). The
   first needs 64 lookups in a partition, which never holds more than about
