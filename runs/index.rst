@@ -78,7 +78,7 @@ part-b3     partition  b    sign-off    +17.6      0           +1.3        0    
 part-r5     partition  a    sign-off    +9.7       0           +3.6        0         0      50.75%
 top-r17     top        a    sign-off    +6.8       0           +4.8        0         193    ECO name clash
 rel-a2      both       a    release     see rows   n/a         n/a         n/a       n/a    part PASS, top FAIL
-top-r16g    top        a    ECO         +18.1      flow est.   +9.9        n/a       0      routing unjudged
+top-r16g    top        a    ECO         +18.1      flow est.   +9.9        n/a       98     routing fails
 flat-r16g   both       a    flat        +10.7      0           +3.9        n/a       n/a    FLAT TIMING PASS
 ==========  =========  ===  ==========  =========  ==========  ==========  ========  =====  ==============
 
@@ -186,7 +186,7 @@ its partition, SIGNOFF PASS; top-r17 its top, whose figures are sign-off's
 after the ECO stage of 7e3d6a2, SIGNOFF FAIL (the DRC column is sign-off's
 drc count; routing found 253). top-r16g is the ECO stage of df7316a on a
 copy of top-r16's routed database, 6 threads, figures from the stage's own
-timing after its route. flat-r16g is scripts/flat_timing.sh of commit
+timing after its route; its DRC column is sign-off's routing check. flat-r16g is scripts/flat_timing.sh of commit
 df7316a on top-r16g's sign-off data with part-r4's: FLAT TIMING PASS, with
 boundary setup +78.0 ps at SS and boundary hold +8.4 ps at FF. part-r4 is the partition of the release run of revision a (record
 "Release Run of Revision a"): flow at commit 03fdf07 on 8 threads, its

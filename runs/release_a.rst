@@ -304,7 +304,10 @@ are timed there), made 20 swaps and routed 189 nets with 0 violations in
 gatesim, lvs, bench, coverage and clocks pass; slack (setup +19.2 ps) and
 electrical pass item by item and fail on the same stale pending rows. The
 stage's own timing after its route reads setup +18.1 ps at SS and hold
-+9.9 ps at FF. Its routing and drc checks had not finished when this was
-written; the stage routes as in top-r17, so they are expected to show the
-same kind of violations, on fewer nets.
++9.9 ps at FF. Sign-off's routing check found 98 violations of the same
+kinds as on top-r17 (corner spacing on M2 to M4, end-of-line rules on M4
+and M5, one M4 spacing), along the spine where the stage worked; rtl and ir
+pass. Its drc check had not finished when this was written. Flat timing on
+its sign-off data passes (flat-r16g): setup +10.7 ps at SS, hold +3.9 ps
+at FF, boundary setup +78.0 ps and boundary hold +8.4 ps.
 

@@ -39,9 +39,10 @@ off either.
   * The stage gave 121 buffers the names of nets, so sign-off could not
     read the final netlist (gatesim, equiv, rtl, structure, crossings,
     power, ir and parasitics). Fixed in df7316a: on a copy of top-r16
-    (trial top-r16g) those checks pass.
+    (trial top-r16g) those checks pass, and so do slack, electrical and
+    clocks item by item, and flat timing.
   * The stage's route left 253 spacing violations against the nets it held
-    (routing; drc 193). Open.
+    (routing; drc 193), and 98 on top-r16g. Open.
   * Port skew 78.0 ps at SS against 55.6 ps (clocks), after the clock pass
     on the global routes. top-r16, without that pass, read 49.6 ps. Open.
   * Its own final check fails on clock-tree pin slew (67.0 ps against 60)
