@@ -74,6 +74,7 @@ ci-da120f1  both       a    CI          n/a        n/a         n/a         n/a  
 ci-fcdf93b  both       a    CI          n/a        n/a         n/a         n/a       n/a    9 of 9 pass
 ci-c809c81  both       a    CI          n/a        n/a         n/a         n/a       n/a    9 of 9 pass
 ci-8bc2a3b  both       a    CI          n/a        n/a         n/a         n/a       n/a    9 of 9 pass
+ci-206759b  both       a    CI          n/a        n/a         n/a         n/a       n/a    9 of 9 pass
 part-b3     partition  b    sign-off    +17.6      0           +1.3        0         0      52.59%
 part-r5     partition  a    sign-off    +9.7       0           +3.6        0         0      50.75%
 top-r17     top        a    sign-off    +6.8       0           +4.8        0         193    ECO name clash
@@ -170,7 +171,8 @@ own func SS setup. ci-fcdf93b is
 same on c809c81 (8 threads), the last commit that changed code before the
 records. ci-8bc2a3b is the same on commit 8bc2a3b on 4 threads,
 beside the release run's detailed route, with the new round-robin case of
-test=backpressure. part-b3 is revision b's partition on 4 threads at commit
+test=backpressure. ci-206759b is the same on commit 206759b on 6 threads
+(23 minutes); the commits after it change records only. part-b3 is revision b's partition on 4 threads at commit
 d01b2f4, its stages to global route kept from part-b2 by key: detailed route
 11,728 / 2,050 / 1,426 / 32 / 12 / 12 / 0, the ECO stage (setup -19.3 to
 +17.6 ps, 28 swaps) and views, then ``signoff run`` on 3 threads without

@@ -58,8 +58,8 @@ off either.
   skew (58.7 ps), slew (3 pins to 322.5 ps) and its stale committed views.
   The top reached detailed routing and was stopped. Neither is signed off.
 * CI: `.ci/run` on a clean clone with an empty HOME passed 9 of 9 at
-  8bc2a3b (ci-8bc2a3b). The later commits change the top's ECO stage and
-  records only.
+  8bc2a3b (ci-8bc2a3b) and at 206759b (ci-206759b). The later commits
+  change records only.
 * Every figure names its run, and runs/index.rst gives each run's commit.
   The RTL is frozen at commit da2ffcc.
 
