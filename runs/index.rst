@@ -172,8 +172,8 @@ same on c809c81 (8 threads), the last commit that changed code before the
 records. ci-8bc2a3b is the same on commit 8bc2a3b on 4 threads,
 beside the release run's detailed route, with the new round-robin case of
 test=backpressure. ci-206759b is the same on commit 206759b on 6 threads
-(23 minutes); the commits after it change records only. part-b3 is revision b's partition on 4 threads at commit
-d01b2f4, its stages to global route kept from part-b2 by key: detailed route
+(23 minutes); the commits after it change records only. part-b3 is
+revision b's partition on 4 threads at commit d01b2f4, its stages to global route kept from part-b2 by key: detailed route
 11,728 / 2,050 / 1,426 / 32 / 12 / 12 / 0, the ECO stage (setup -19.3 to
 +17.6 ps, 28 swaps) and views, then ``signoff run`` on 3 threads without
 --record: SIGNOFF FAIL on clocks (port skew 58.7 ps at SS against 55.6 ps,
