@@ -3,8 +3,10 @@
 # Clock-pin slew of the top's tree, and the port registers about their mean
 # ============================================================================
 
-# Sourced by post_cts.tcl on the placement estimate and by
-# post_global_route.tcl on the global routes. Sign-off allows 60 ps at a
+# Sourced by post_cts.tcl on the placement estimate. Its global-route mode
+# (-global_routing) and the port register trim served the pass on the
+# global routes of the second release run (top-r17), since left
+# (post_global_route.tcl). Sign-off allows 60 ps at a
 # register's clock pin at TT, and the project's own check holds every
 # clock-tree pin to 60 ps at SS. The tree builder works to the buffers' own
 # Liberty limit.

@@ -32,6 +32,27 @@ read_flow_constraints
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Clock-pin slew, ahead of the balancing
+# ----------------------------------------------------------------------------
+
+# Slew repair puts buffers in series on leaf nets. Run after the balancing,
+# as it was until the second release run (top-r17), it moved registers that
+# the balancing had placed: 75 buffers after the port registers were set
+# within 19.2 ps of each other, and those registers spread over 65.3 ps at
+# global route without any pass there (trial grt-t6). Run first, the
+# balancing below sees the latency that it adds. The target sits below the
+# own check's 60 ps by the margin that the global routes took on the same
+# tree: 50 ps on the estimate read up to 73.8 ps there (grt-t6), since
+# every clock pin reaches its route through vias that the estimate leaves
+# out (clock_repair.tcl). With the repair first, at 50 ps the global routes
+# read 97.1 ps and the port registers spread 29.9 ps (grt-t7); at 35 ps,
+# 50.1 ps and 28.2 ps (grt-t8), both within the own check's bounds, at the
+# cost of 1,201 hold buffers in this stage against 72 before.
+source $::env(PROJECT_ROOT)/flow/titania_acl/clock_repair.tcl
+set clock_slew_target 35.0
+clock_slew_repair $clock_slew_target -placement
+
+# ----------------------------------------------------------------------------
 # Leaves and taps
 # ----------------------------------------------------------------------------
 
@@ -575,10 +596,9 @@ utl::info FLW 223 "$swept unloaded buffers removed after restitching"
 # Clock-pin slew
 # ----------------------------------------------------------------------------
 
-# On the placement estimate here, and once more on the global routes
-# (post_global_route.tcl)
-source $::env(PROJECT_ROOT)/flow/titania_acl/clock_repair.tcl
-clock_slew_repair 50.0 -placement
+# Once more, for the delay buffers and scan buffers placed since, to the
+# same target
+clock_slew_repair $clock_slew_target -placement
 
 # The new links and scan_out buffers are repaired with the rest.
 estimate_parasitics -placement

@@ -1,33 +1,21 @@
 # ============================================================================
 # post_global_route.tcl
-# The top's clock tree held again on the global routes
+# Nothing is done to the top's clock tree on the global routes
 # ============================================================================
 
-# The tree stage repairs clock-pin slew and places the port registers on
-# the placement estimate, which the global routes exceed (clock_repair.tcl).
-# Both are done again here on the routes' parasitics: slew to 50 ps at SS,
-# with the trunk's nets to the partitions included, and port registers more
-# than 10 ps before their mean delayed where their launch keeps 40 ps. The
-# new buffers' nets are routed and the slew repaired once more on those
-# routes, since the first round's own wires are only estimated while it
-# runs: on the release's tree (trial grt-t1), one round left 2 pins at 60.1
-# and 62.7 ps by the own check, and two rounds none above 60 ps (grt-t2). Hold and
-# setup that the shifted arrivals cost are left to the ECO stage on the
-# routed database, which times each corner on the extracted wires.
-source $::env(PROJECT_ROOT)/flow/titania_acl/clock_repair.tcl
-
-global_route -start_incremental
-lassign [clock_slew_repair 50.0 -global_routing] sized buffers
-set trimmed [clock_port_trim 10.0 40.0 -global_routing]
-detailed_placement
-global_connect
-global_route -end_incremental
-
-global_route -start_incremental
-lassign [clock_slew_repair 50.0 -global_routing] sized_again buffers_again
-detailed_placement
-global_connect
-global_route -end_incremental
-estimate_parasitics -global_routing
-utl::info FLW 187 [format "Clock tree on the global routes: %d buffers sized up, %d repeaters, %d port register nets delayed" \
-  [expr {$sized + $sized_again}] [expr {$buffers + $buffers_again}] $trimmed]
+# The tree stage repairs clock-pin slew to 35 ps at SS on the placement
+# estimate, ahead of its balancing (post_cts.tcl), which the global routes
+# read as 50.1 ps against the own check's 60 ps, with the port registers
+# within 28.2 ps of each other (trial grt-t8).
+#
+# Three passes here were tried and left (record "Top Clock Tree Repaired on
+# the Global Routes"), since no timing repair follows them before the routed
+# database:
+# - repeaters in series and a port register trim (second release run,
+#   top-r17): five buffers in a row ahead of a retirement entry, 187 ps
+#   late, and port skew 78.0 ps by sign-off;
+# - copies of the driving buffer beside it (grt-t4): the copies' inputs at
+#   up to 345.7 ps, port registers over 126.4 ps;
+# - buffers sized up only (grt-t5): 74.2 ps, port registers over 71.1 ps,
+#   against 73.8 ps and 65.3 ps with no pass (grt-t6).
+utl::info FLW 187 "Clock tree left as the tree stage built it"
