@@ -81,6 +81,11 @@ top-r17     top        a    sign-off    +6.8       0           +4.8        0    
 rel-a2      both       a    release     see rows   n/a         n/a         n/a       n/a    part PASS, top FAIL
 top-r16g    top        a    ECO         +18.1      flow est.   +9.9        n/a       98     routing fails
 flat-r16g   both       a    flat        +10.7      0           +3.9        n/a       n/a    FLAT TIMING PASS
+grt-t4      top        a    global rt.  +35.1      n/a         n/a         n/a       n/a    slew 345.7 ps
+grt-t5      top        a    global rt.  +35.1      n/a         n/a         n/a       n/a    slew 74.2 ps
+grt-t6      top        a    global rt.  +35.1      n/a         n/a         n/a       n/a    slew 73.8 ps
+grt-t7      top        a    global rt.  +36.5      n/a         n/a         n/a       n/a    slew 97.1 ps
+grt-t8      top        a    global rt.  +38.8      n/a         n/a         n/a       n/a    slew 50.1 ps
 ==========  =========  ===  ==========  =========  ==========  ==========  ========  =====  ==============
 
 part-r1 is the release build of the partition on the RTL of da2ffcc; its
@@ -205,6 +210,11 @@ release (commit 782f64c); revision b's pin check passes on it (168 west,
 east and south pins equal to revision a's, 74 north pins moved). grt-t1 to
 grt-t3 are trials of the top's clock pass on the global routes (record
 "Top Clock Tree Repaired on the Global Routes") on the release's tree.
+grt-t4 to grt-t8 are the same record's section 5: stages of the flow at
+commit 16079ed with the change named there, on 1 or 2 threads, from
+top-r17's placement or tree; WNS is the flow's report at global route
+before any clock pass, and the Area column the worst clock-tree pin by the
+own check at SS. grt-t8's change is commit 17b970f.
 
 part-b1 and top-b1 are revision b's trials to placement on 4 threads, the
 top on part-b1's placed views (record "Revision b Trials to Placement").
@@ -234,7 +244,7 @@ abstract of the planned 176 um outline. DRC is the router's count.
 * Top tree, scan order and hold buffer count (top-x2, expF, top-r14).
 * Top ECO stage on the routed database (top-r15, top-r15e, top-r15s).
 * Release run of revision a (part-r4, top-r16).
-* Top clock tree repaired on the global routes (grt-t1 to grt-t3).
+* Top clock tree repaired on the global routes (grt-t1 to grt-t8).
 * Partition clock-pin slew (part-r2, trial to global route).
 
 fn-bb10316 is ``signoff run --only lock,design,bench,mutants`` at both

@@ -106,3 +106,52 @@ The fix to try next is to repair slew on a leaf net by sizing its driver or
 splitting its loads across parallel buffers at the driver, never by a
 further buffer in series, and to time the leaf latencies again after the
 pass.
+
+5. Trials after top-r17 (grt18)
+===============================
+
+Each trial started from top-r17's placement or tree database (commit
+8bc2a3b's flow) and ran the flow's stages named below on 1 or 2 threads,
+then ``make top-final-check`` on the global-route database. None was
+routed. Figures by the own check (scripts/final_checks.tcl: every clock-tree
+pin at SS, and the port registers by the mean of early and late arrival
+at SS, each within 30 ps of their mean).
+
+=======  ==============================================  ==================  ===============================
+Trial    Change (stages run)                             Clock-tree pins     Port registers
+=======  ==============================================  ==================  ===============================
+grt-t4   global-route pass splits by copies of the       345.7 ps, 33 over   734.9-861.3 ps, spread 126.4
+         driving buffer beside it (global route)
+grt-t5   global-route pass sizes buffers only            74.2 ps, 11 over    725.0-796.2 ps, spread 71.1
+         (global route)
+grt-t6   no global-route pass (global route)             73.8 ps, 13 over    716.4-781.6 ps, spread 65.3
+grt-t7   tree stage: slew repair at 50 ps ahead of the   97.1 ps, 9 over     737.0-766.9 ps, spread 29.9
+         balancing; no pass (tree, global route)
+grt-t8   tree stage: slew repair at 35 ps ahead of the   50.1 ps, 0 over     742.5-770.7 ps, spread 28.2
+         balancing; no pass (tree, global route)
+=======  ==============================================  ==================  ===============================
+
+* grt-t4: every copy hung a long wire on the net that fed its original, and
+  its own input read up to 345.7 ps (clock_slew_copy_20/A) once routed.
+  The pass had judged those inputs on nets that the incremental route had
+  not yet routed.
+* grt-t5: 49 pins stayed over 50 ps at the largest buffer, and the sizing
+  moved port registers earlier, so it did worse on the ports than no pass.
+* grt-t6 gives this tree's starting point: the retirement entries' leaf
+  pins read 73.8 ps. The port registers had been set within 19.2 ps of
+  each other by the tree stage (681.1 to 700.3 ps), and the slew repair
+  that followed the port balancing in that stage added 75 buffers in
+  series on leaf nets.
+* grt-t7 and grt-t8 move the slew repair ahead of the leaf, trunk and port
+  balancing, so that the balancing sees the latency that it adds. The port
+  spread falls from 65.3 to 28-30 ps. At 35 ps on the estimate the global
+  routes read 50.1 ps.
+
+Cost of grt-t8 in the tree stage, against top-r17's tree: 155 slew buffers
+(75), 1,431 leaf delay buffers (733), 1,201 hold buffers (72). Setup at the
+global route's report: +38.8 ps (top-r17's tree: +35.1 ps). The insertion
+delay of the port registers rose from about 695 to 761 ps at SS; the port
+budgets count from their mean, so this moves no port budget.
+
+grt-t8's change is committed (17b970f) and the global-route pass is left.
+The third release run (rel-a3) builds the top with it.
