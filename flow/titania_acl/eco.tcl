@@ -332,11 +332,79 @@ phase placed
 # detached meanwhile; they and the guides come back unchanged afterwards.
 # A violation that the router leaves after all its passes lies where it
 # cannot move fixed metal: on the release run of 13cf933, one M3 spacing
-# between VDD and a clock net that the stage had routed again. The signal
-# nets of the violations then lose their wires and are routed once more,
-# alone, from another seed, with every other net held as before.
-set passes {}
-for {set attempt 0} {$attempt < 2} {incr attempt} {
+# between VDD and a clock net that the stage had routed again.
+#
+# The router does not hold its new wires to the end-of-line and corner
+# rules against special wires, so a clean route can still break them
+# beside a held net: on top-r16g, sign-off's routing check found 98 such
+# violations and on top-r17 253, each on a net routed here, most between
+# it and a held net. Once the held nets are ordinary again, the router's own checker
+# (drt::check_drc) therefore reads the whole die. On top-r16g it found 415
+# markers, each of sign-off's 98 among them by layer, net and place. Every
+# marker on a net routed here counts: that net loses its wires and is
+# routed once more, from another seed, with every other net held as before
+# and the marker's place blocked, until no marker between two nets is left. A marker
+# on other nets only is reported, not acted on, since the routed database
+# before the stage was judged without it. The stage stops with an error if
+# a marker between two nets remains after the last attempt, and warns of
+# markers on one net alone, which the checker also sets where sign-off
+# finds nothing (eco_violations).
+proc eco_find_net {block name} {
+  foreach candidate [list $name [string map {\\ {}} $name]] {
+    set net [$block findNet $candidate]
+    if {$net ne "NULL"} {
+      return $net
+    }
+  }
+  return NULL
+}
+
+# Markers in a checker report on nets of rerouted: the count of those
+# between two nets, the count of those on one net alone, their signal nets
+# together, the count of the markers on other nets, and the places of the
+# first kinds as {layer x0 y0 x1 y1} in um. The checker marks
+# more than sign-off's routing check counts: on the rev a partition's routed
+# database, which that check passes, 364 markers on one net against its own
+# wires and 36 between two nets.
+proc eco_violations {block file rerouted} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set pairs   0
+  set singles 0
+  set other   0
+  set nets    [dict create]
+  set boxes   {}
+  foreach {- sources x0 y0 x1 y1 layer} [regexp -all -inline \
+      {violation type:[^\n]*\n\s*srcs:([^\n]*)\n\s*bbox = \(\s*(\S+),\s*(\S+)\) - \(\s*(\S+),\s*(\S+)\) on Layer (\S+)} $text] {
+    set found [dict create]
+    foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
+      set net [eco_find_net $block $name]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set found [$net getName] $net
+      }
+    }
+    set mine [llength [lmap name [dict keys $found] { expr {[dict exists $rerouted $name] ? 1 : [continue]} }]]
+    if {$mine == 0} {
+      incr other
+      continue
+    } elseif {[dict size $found] >= 2} {
+      incr pairs
+    } else {
+      incr singles
+    }
+    set nets [dict merge $nets $found]
+    lappend boxes [list $layer $x0 $y0 $x1 $y1]
+  }
+  return [list $pairs $singles $nets $other $boxes]
+}
+
+set attempts 4
+set passes   {}
+set checks   {}
+set rerouted     $touched
+set obstructions {}
+for {set attempt 0} {$attempt < $attempts} {incr attempt} {
   set held   {}
   set guides {}
   foreach net [$block getNets] {
@@ -410,7 +478,7 @@ for {set attempt 0} {$attempt < 2} {incr attempt} {
   append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
   set route_log $reports/6_eco_route[expr {$attempt ? "_$attempt" : ""}].log
   file delete -force $drc_file
-  tee -file $route_log [list detailed_route {*}$route_args]
+  set route_failed [catch {tee -file $route_log [list detailed_route {*}$route_args]} route_message]
 
   foreach {net wire} $held {
     odb::dbNet_destroySWires $net
@@ -426,6 +494,24 @@ for {set attempt 0} {$attempt < 2} {incr attempt} {
     $guide setIsJumper $jumper
   }
 
+  # An obstruction at a marker can leave a pin of a net without an access
+  # point (DRT-1231). The attempt then runs once more without them.
+  if {$route_failed} {
+    if {[llength $obstructions] > 0 && [string match *DRT-1231* $route_message]} {
+      utl::warn FLW 235 "ECO attempt $attempt stopped on a pin without access point; run again without the obstructions at the markers"
+      foreach obstruction $obstructions {
+        odb::dbObstruction_destroy $obstruction
+      }
+      set obstructions {}
+      incr attempt -1
+      continue
+    }
+    utl::error FLW 236 "ECO detailed route stopped: $route_message"
+  }
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+  set obstructions {}
   set handle [open $route_log]
   lappend passes {*}[lmap {- count} [regexp -all -inline {Number of violations = (\d+)} [read $handle]] { set count }]
   close $handle
@@ -436,33 +522,91 @@ for {set attempt 0} {$attempt < 2} {incr attempt} {
     close $handle
   }
 
-  if {$drc_count == 0 || $attempt == 1} {
+  # Every net ordinary again: the checker reads the die. It runs in a
+  # session of its own on the database as written, since in this session
+  # it keeps the router's view of the held nets as special: on top-r16's
+  # ECO it found 4 violations here and 415 in a session of its own.
+  set check_file $reports/6_eco_check[expr {$attempt ? "_$attempt" : ""}].rpt
+  set check_db   $objects/6_eco_check.odb
+  file delete -force $check_file
+  write_db $check_db
+  set handle [open $objects/6_eco_check.tcl w]
+  puts $handle [list read_db $check_db]
+  puts $handle [list drt::check_drc -output_file $check_file]
+  close $handle
+  set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+  if {[catch {exec $openroad -exit -no_init -threads $::env(NUM_CORES) $objects/6_eco_check.tcl \
+                >& $reports/6_eco_check[expr {$attempt ? "_$attempt" : ""}].log} message]} {
+    utl::error FLW 233 "ECO: the router's checker stopped: $message"
+  }
+  file delete -force $check_db
+  if {![file exists $check_file]} {
+    utl::error FLW 231 "ECO: the router's checker wrote no report"
+  }
+  lassign [eco_violations $block $check_file $rerouted] check_count single_count check_nets other_count \
+    marker_boxes
+  lappend checks $check_count/$single_count
+  utl::info FLW 232 "ECO attempt $attempt: $drc_count router violations; checker markers on nets routed here: $check_count between two nets, $single_count on one net; $other_count on other nets"
+
+  if {($drc_count == 0 && $check_count == 0) || $attempt == $attempts - 1} {
     break
   }
-  set handle [open $drc_file]
-  set names [lsort -unique [lmap {- name} [regexp -all -inline {net:(\S+)} [read $handle]] {set name}]]
-  close $handle
+  # The nets routed here that carry a marker are routed again, and the held
+  # nets beside them stay held. Made ordinary, those would be routed from
+  # their guides of the flow's global route, which no longer reach every
+  # pin once repair has moved them (DRT-0218 on two trials). Instead each
+  # marker's place, widened by 40 nm, is an obstruction on its layer for
+  # the next route, so that the new wire keeps clear of the spot that the
+  # router cannot judge.
+  set marked $check_nets
+  if {[file exists $drc_file]} {
+    set handle [open $drc_file]
+    foreach {- name} [regexp -all -inline {net:(\S+)} [read $handle]] {
+      set net [eco_find_net $block $name]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set marked [$net getName] $net
+      }
+    }
+    close $handle
+  }
   set touched [dict create]
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+  dict for {name net} $marked {
+    if {[dict exists $rerouted $name]} {
       dict set touched $name $net
       clear_wire $net
     }
   }
-  utl::info FLW 228 "ECO: $drc_count violations left, [dict size $touched] of their nets routed again"
+  set dbu [$block getDbUnitsPerMicron]
+  foreach box $marker_boxes {
+    lassign $box layer_name x0 y0 x1 y1
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL" || $layer_name eq "M1"} {
+      continue
+    }
+    lappend obstructions [odb::dbObstruction_create $block $layer \
+      [expr {round(($x0 - 0.04) * $dbu)}] [expr {round(($y0 - 0.04) * $dbu)}] \
+      [expr {round(($x1 + 0.04) * $dbu)}] [expr {round(($y1 + 0.04) * $dbu)}]]
+  }
+  utl::info FLW 228 "ECO: [dict size $touched] nets of the markers routed again, [llength $obstructions] marker places blocked"
   if {[dict size $touched] == 0} {
     break
   }
 }
+foreach obstruction $obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
+set obstructions {}
 phase routed
 
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
 
-if {$drc_count > 0} {
-  utl::error FLW 224 "ECO detailed route left $drc_count violations"
+if {$single_count > 0} {
+  utl::warn FLW 234 "ECO: $single_count checker markers on one net alone remain on nets routed here; sign-off's routing check judges them"
+}
+if {$drc_count > 0 || $check_count > 0} {
+  utl::error FLW 224 "ECO detailed route left $drc_count router violations and $check_count checker violations between two nets with one routed here"
 }
 
 # A net named like an instance makes the netlist unreadable (top-r17)
@@ -501,6 +645,7 @@ set handle [open $::env(ECO_CHANGES)]
 puts -nonewline $report [read $handle]
 close $handle
 puts $report "router violations by pass [join $passes { }]"
+puts $report "checker markers on rerouted nets by attempt (between two nets/on one net): [join $checks { }]; markers on other nets: $other_count"
 foreach {name seconds} $phases {
   puts $report "phase $name $seconds s"
 }
