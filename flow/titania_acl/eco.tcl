@@ -342,8 +342,8 @@ phase placed
 # (drt::check_drc) therefore reads the whole die. On top-r16g it found 415
 # markers, each of sign-off's 98 among them by layer, net and place. Every
 # marker on a net routed here counts: that net loses its wires and is
-# routed once more, from another seed, with every other net held as before
-# and the marker's place blocked, until no marker between two nets is left. A marker
+# routed once more, from another seed, with every other net held as before,
+# until no marker between two nets is left. A marker
 # on other nets only is reported, not acted on, since the routed database
 # before the stage was judged without it. The stage stops with an error if
 # a marker between two nets remains after the last attempt, and warns of
@@ -404,7 +404,25 @@ set attempts 4
 set passes   {}
 set checks   {}
 set rerouted     $touched
-set obstructions {}
+
+# The nets routed here keep twice each layer's spacing to every other shape
+# while they are routed: the router holds them to a plain spacing against
+# the held nets, which it does apply to special wires, so they stay out of
+# reach of the end-of-line and corner rules that it does not. Each net's
+# own rule comes back after the route.
+create_ndr -name eco_spacing -spacing {*2} -width {*1}
+set eco_ndr    [$block findNonDefaultRule eco_spacing]
+set prior_ndrs [dict create]
+proc eco_spacing_rule {nets} {
+  global eco_ndr prior_ndrs
+  dict for {name net} $nets {
+    if {![dict exists $prior_ndrs $name]} {
+      dict set prior_ndrs $name [$net getNonDefaultRule]
+    }
+    $net setNonDefaultRule $eco_ndr
+  }
+}
+eco_spacing_rule $touched
 for {set attempt 0} {$attempt < $attempts} {incr attempt} {
   set held   {}
   set guides {}
@@ -476,15 +494,11 @@ for {set attempt 0} {$attempt < $attempts} {incr attempt} {
   append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
   append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
   append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-  # With marker places blocked, the router can find no clean way for a few
-  # nets and runs on against the obstructions, which the checker after the
-  # route no longer sees (trial: 9 violations from its fifth pass on). Such
-  # a route ends after ten passes, and the checker judges it.
-  if {[llength $obstructions] > 0} {
-    lappend route_args -droute_end_iter 10
-  } else {
-    append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-  }
+  # The route ends after 20 passes, ten on a second attempt, and the
+  # checker judges it: the router counts the wider spacing among its
+  # violations, and on a trial with marker places blocked it held 9 from
+  # its fifth pass on. Without a cap it runs to 64.
+  lappend route_args -droute_end_iter [expr {$attempt > 0 ? 10 : 20}]
   set route_log $reports/6_eco_route[expr {$attempt ? "_$attempt" : ""}].log
   file delete -force $drc_file
   set route_failed [catch {tee -file $route_log [list detailed_route {*}$route_args]} route_message]
@@ -503,24 +517,9 @@ for {set attempt 0} {$attempt < $attempts} {incr attempt} {
     $guide setIsJumper $jumper
   }
 
-  # An obstruction at a marker can leave a pin of a net without an access
-  # point (DRT-1231). The attempt then runs once more without them.
   if {$route_failed} {
-    if {[llength $obstructions] > 0 && [string match *DRT-1231* $route_message]} {
-      utl::warn FLW 235 "ECO attempt $attempt stopped on a pin without access point; run again without the obstructions at the markers"
-      foreach obstruction $obstructions {
-        odb::dbObstruction_destroy $obstruction
-      }
-      set obstructions {}
-      incr attempt -1
-      continue
-    }
     utl::error FLW 236 "ECO detailed route stopped: $route_message"
   }
-  foreach obstruction $obstructions {
-    odb::dbObstruction_destroy $obstruction
-  }
-  set obstructions {}
   set handle [open $route_log]
   lappend passes {*}[lmap {- count} [regexp -all -inline {Number of violations = (\d+)} [read $handle]] { set count }]
   close $handle
@@ -563,10 +562,8 @@ for {set attempt 0} {$attempt < $attempts} {incr attempt} {
   # The nets routed here that carry a marker are routed again, and the held
   # nets beside them stay held. Made ordinary, those would be routed from
   # their guides of the flow's global route, which no longer reach every
-  # pin once repair has moved them (DRT-0218 on two trials). Instead each
-  # marker's place, widened by 40 nm, is an obstruction on its layer for
-  # the next route, so that the new wire keeps clear of the spot that the
-  # router cannot judge.
+  # pin once repair has moved them (DRT-0218 on two trials). Blocking each
+  # marker's place instead took one trial from 98 markers to 91 only.
   set marked $check_nets
   if {[file exists $drc_file]} {
     set handle [open $drc_file]
@@ -585,26 +582,15 @@ for {set attempt 0} {$attempt < $attempts} {incr attempt} {
       clear_wire $net
     }
   }
-  set dbu [$block getDbUnitsPerMicron]
-  foreach box $marker_boxes {
-    lassign $box layer_name x0 y0 x1 y1
-    set layer [$tech findLayer $layer_name]
-    if {$layer eq "NULL" || $layer_name eq "M1"} {
-      continue
-    }
-    lappend obstructions [odb::dbObstruction_create $block $layer \
-      [expr {round(($x0 - 0.04) * $dbu)}] [expr {round(($y0 - 0.04) * $dbu)}] \
-      [expr {round(($x1 + 0.04) * $dbu)}] [expr {round(($y1 + 0.04) * $dbu)}]]
-  }
-  utl::info FLW 228 "ECO: [dict size $touched] nets of the markers routed again, [llength $obstructions] marker places blocked"
+  eco_spacing_rule $touched
+  utl::info FLW 228 "ECO: [dict size $touched] nets of the markers routed again"
   if {[dict size $touched] == 0} {
     break
   }
 }
-foreach obstruction $obstructions {
-  odb::dbObstruction_destroy $obstruction
+dict for {name rule} $prior_ndrs {
+  [$block findNet $name] setNonDefaultRule $rule
 }
-set obstructions {}
 phase routed
 
 filler_placement $::env(FILL_CELLS)
