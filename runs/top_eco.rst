@@ -208,11 +208,55 @@ Sign-off then found two faults of the stage.
   0 violations. top-r16f's and top-r15s's runs checked timing only, so
   they did not show this.
 
-The route must therefore see the held nets as ordinary fixed wiring, or be
-followed by a repair pass of the router with every net ordinary. Neither is
-done yet.
+Section 7 gives what was tried next.
 
-7. Open
+7. The router's checker after each ECO route
+=============================================
+
+Trials eco-t1 to eco-t5 ran the ECO stage, or a part of it, on a copy of
+top-r16's routed database (the first release run's, commit 13cf933, with
+part-r4's views) on 6 threads; the ECO decisions equal top-r16g's (27 new
+cells, 20 swaps, 189 nets routed). The release run rel-a3 ran the stage on
+top-r18.
+
+* **eco-t1, whole-die repair.** With every net ordinary, the router started
+  from the wires of top-r16g's ECO database and stopped twice on DRT-1231
+  (a pin without an access point) at scan-enable pins of flops that the
+  stage had not touched (u_update_engine/g_slot[14].tuple_word[14],
+  u_retirement_buffer/g_entry[33].tag[11]), about 8 minutes a start.
+  Destroying each net's wires got past each stop. Stopped: unbounded.
+* **The router's checker.** ``drt::check_drc`` in a session of its own
+  read top-r16g's ECO database in 7 minutes on 4 threads: 415 markers, and
+  each of sign-off's 98 routing violations lies among them by layer, net
+  and place. On part-r5's routed partition, which sign-off's routing check
+  passes, it sets 400 markers: 364 on one net against its own wires and
+  36 between two nets. Its markers are therefore judged only where they
+  touch a net that the stage routed.
+* **eco-t2.** The checker run in the route's own session saw 4 markers
+  where a fresh session saw 415, since it kept the router's view of the
+  held nets as special. The stage runs it on the written database in a
+  session of its own.
+* **eco-t3.** After the first route: 98 markers between two nets and 4 on
+  one net on the nets routed here, and 313 on other nets. Routing the
+  marked nets again together with the held nets beside them stopped on
+  DRT-0218 (guide not connected) for 45 held nets: their guides from the
+  flow's global route no longer reach every pin.
+* **eco-t4.** The held nets beside the markers left ordinary with their
+  wires: DRT-0218 again, as the router reads their guides too.
+* **eco-t5.** Each marker's place, widened by 40 nm, an obstruction for
+  the next route of the marked nets alone: 98 markers between two nets
+  fell to 91, and the router held 9 violations against the obstructions
+  from its fifth pass on.
+* **rel-a3, first start (commit 4084a3c).** top-r18's ECO routed 321 nets;
+  the checker found 149 markers between two nets on them and 306 on other
+  nets. Stopped with eco-t5's result in hand.
+
+The stage now gives the nets it routes a rule of twice each layer's
+spacing while they are routed (commit 115d08a). The router holds a plain
+spacing against special wires, so this keeps the new wires out of reach of
+the end-of-line and corner rules that it does not apply there.
+
+8. Open
 =======
 
 * Clock-pin slew is not the stage's. It comes from the tree: top-r15's tree
