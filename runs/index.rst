@@ -86,6 +86,10 @@ grt-t5      top        a    global rt.  +35.1      n/a         n/a         n/a  
 grt-t6      top        a    global rt.  +35.1      n/a         n/a         n/a       n/a    slew 73.8 ps
 grt-t7      top        a    global rt.  +36.5      n/a         n/a         n/a       n/a    slew 97.1 ps
 grt-t8      top        a    global rt.  +38.8      n/a         n/a         n/a       n/a    slew 50.1 ps
+eco-t3      top        a    ECO         +12.7      n/a         +10.0       n/a       102    checker markers
+eco-t5      top        a    ECO         +12.7      n/a         +10.0       n/a       91     second route
+part-b4     partition  b    global rt.  +0.7       0           n/a         0         n/a    stopped (memory)
+ci-85b7ccf  both       a    CI          n/a        n/a         n/a         n/a       n/a    9 of 9 pass
 ==========  =========  ===  ==========  =========  ==========  ==========  ========  =====  ==============
 
 part-r1 is the release build of the partition on the RTL of da2ffcc; its
@@ -215,6 +219,18 @@ commit 16079ed with the change named there, on 1 or 2 threads, from
 top-r17's placement or tree; WNS is the flow's report at global route
 before any clock pass, and the Area column the worst clock-tree pin by the
 own check at SS. grt-t8's change is commit 17b970f.
+eco-t3 and eco-t5 are trials of the top's ECO stage on a copy of top-r16's
+routed database, 6 threads (record "Top ECO Stage on the Routed Database",
+section 7): WNS and hold are the stage's own timing before its route, and
+the DRC column the router's checker markers on the nets that it routed,
+after the first route (eco-t3) and after a second route around the
+blocked marker places (eco-t5). part-b4 is revision b's partition at
+commit 6116b32 of branch revb4 (port registers toward the registers' mean
+after the tree, repair to 90% of the slew limit), 4 threads; the tree
+stage put its 223 port registers at 301.4 to 324.3 ps against a mean of
+331.0 ps, and its detailed route was killed in its second pass by the
+kernel for memory, beside the release run and an ECO trial. ci-85b7ccf is
+`.ci/run` on a clean clone of commit 85b7ccf with an empty HOME, 4 threads.
 
 part-b1 and top-b1 are revision b's trials to placement on 4 threads, the
 top on part-b1's placed views (record "Revision b Trials to Placement").
