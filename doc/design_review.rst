@@ -187,7 +187,10 @@ the test or run that covers it.
        second release run (top-r17): after the clock pass on the global
        routes the latest port register, u_verdict_output/retire, lies at
        765.6 ps against a mean of 713.0 ps, and sign-off's port skew reads
-       78.0 ps at SS
+       78.0 ps at SS. Met again in the third (top-r18), with the tree
+       stage's slew repair ahead of its balancing and no clock pass on the
+       global routes: port registers 698.6 to 736.7 ps about 707.1 ps,
+       port skew 33.4 ps at SS
 
    * - DR-16
      - The partition select of the XOR-fold flow hash depends on only 22 of

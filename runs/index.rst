@@ -90,6 +90,9 @@ eco-t3      top        a    ECO         +12.7      n/a         +10.0       n/a  
 eco-t5      top        a    ECO         +12.7      n/a         +10.0       n/a       91     second route
 part-b4     partition  b    global rt.  +0.7       0           n/a         0         n/a    stopped (memory)
 ci-85b7ccf  both       a    CI          n/a        n/a         n/a         n/a       n/a    9 of 9 pass
+part-r6     partition  a    sign-off    +9.7       0           +3.6        0         0      50.75%
+top-r18     top        a    sign-off    +16.4      0           +10.2       0         149    routing, drc open
+rel-a3      both       a    release     see rows   n/a         n/a         n/a       n/a    part PASS, top FAIL
 ==========  =========  ===  ==========  =========  ==========  ==========  ========  =====  ==============
 
 part-r1 is the release build of the partition on the RTL of da2ffcc; its
@@ -231,6 +234,12 @@ stage put its 223 port registers at 301.4 to 324.3 ps against a mean of
 331.0 ps, and its detailed route was killed in its second pass by the
 kernel for memory, beside the release run and an ECO trial. ci-85b7ccf is
 `.ci/run` on a clean clone of commit 85b7ccf with an empty HOME, 4 threads.
+rel-a3 is the third release run of revision a (record "Release Run of
+Revision a", section 7), run from commit c600a8f with its partition flow
+kept by key from a first start at 16079ed; part-r6 is its partition,
+SIGNOFF PASS, and top-r18 its top, whose figures are sign-off's after the
+ECO stage (DRC column: sign-off's routing check; drc found 110 in the
+windows drawn).
 
 part-b1 and top-b1 are revision b's trials to placement on 4 threads, the
 top on part-b1's placed views (record "Revision b Trials to Placement").

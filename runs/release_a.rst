@@ -311,3 +311,81 @@ pass. Its drc check had not finished when this was written. Flat timing on
 its sign-off data passes (flat-r16g): setup +10.7 ps at SS, hold +3.9 ps
 at FF, boundary setup +78.0 ps and boundary hold +8.4 ps.
 
+7. Third release run (rel-a3)
+=============================
+
+``make signoff REVISION=a`` in a clean clone of /work/main, on 8 flow
+threads and 6 for the partition's checks beside the top's flow.
+
+* First start, at commit 16079ed: the partition's flow alone
+  (``partition-abstract``, 8 threads), 4,330 s beside the session's trials.
+* Second start, at 17b970f (the top's tree with its slew repair ahead of
+  the balancing, no clock pass on the global routes): the partition's
+  stages kept by key, its checks, and the top's flow, 8,870 s. Its ECO
+  stage was stopped twice for changes to the stage (4084a3c, 115d08a;
+  record "Top ECO Stage on the Routed Database", section 7).
+* Third start, at c600a8f: partition and top flow kept by key; the
+  partition's checks, the top's ECO stage and everything after ran.
+
+The commits from 16079ed to c600a8f change only the top's tree, its
+global-route hook, its ECO stage and records, none of which the
+partition's stages read.
+
+Verdicts of the third start::
+
+    pass partition_flow            kept (4,330 s at the first start)
+    pass top_flow                  kept (8,870 s at the second start)
+    pass signoff_partition       1,023 s
+    pass partition_final_check      26 s
+    pass partition_ir              101 s
+    pass top_eco                 2,080 s
+    fail signoff_top             about 3,450 s (drc 3,440 s)
+    pass top_final_check            20 s
+    (the steps after it are in section 7.1)
+
+* Partition (part-r6): ``SIGNOFF PASS acl_partition-a: 28 passed; not
+  applicable: lock, frozen, antenna, levels, faults, record``, with the
+  same flow result as part-r5.
+* Top (top-r18): ``SIGNOFF FAIL titania_acl-a (not signed off): 26 passed;
+  failed: clocks; open: routing, drc; not applicable: lock, frozen,
+  antenna, faults, record``.
+
+  * Tree stage: slew repair to 35 ps ahead of the balancing, port
+    registers 753.3 to 778.3 ps on the estimate, 1,431 leaf delay buffers
+    and 1,201 hold buffers. Global route: 0 overflow, setup +38.8 ps by the
+    flow's estimate, 11 hold buffers, no clock pass.
+  * Detailed route 14,260 / 3,477 / 2,193 / 97 / 25 / 8 / 8 / 0, 1 h 49 min
+    on 8 threads beside the partition's checks and trials.
+  * ECO stage: before it, setup -13.3 ps at SS on 1 endpoint and hold
+    -28.4 ps at SS (3 endpoints) and -47.2 ps in shift at SS; 34 swaps, 18
+    slew repeaters, 40 hold buffers; 321 nets routed (1,613 / 214 / 89 / 6
+    / 6 / ... / 0 router violations); the router's checker then counted 149
+    markers between two nets on those nets and 306 on other nets
+    (FLW-0224, a warning).
+  * Sign-off, ps:
+
+    ======  ========  ========  ========  =======  =======  =======
+    Mode    Setup SS  Setup TT  Setup FF  Hold SS  Hold TT  Hold FF
+    ======  ========  ========  ========  =======  =======  =======
+    func    +16.4     +202.4    +275.1    +33.2    +22.0    +10.2
+    shift   +3,810.4  +4,088.3  +4,267.9  +33.2    +22.0    +10.2
+    ======  ========  ========  ========  =======  =======  =======
+
+    TNS 0. Removal on rst_n in shift: +77.4, +47.9, +29.3 ps. The worst
+    setup path runs from u_retirement_buffer/head_select[10] to
+    u_verdict_output/verdict_data[13]; the worst hold at FF is a scan link
+    between two result lanes' read_data registers.
+  * clocks: port skew 33.4 ps at SS (u_verdict_output/retire at 736.7 ps
+    about 703.3 ps), 31.7 at TT, 30.4 at FF; clock-pin slew 40.5 ps at TT.
+    The check failed only on its pending row (top-r17's 78.0 ps), now
+    removed.
+  * routing: 149 (corner spacing 118 on M2 to M4, end-of-line keep-out and
+    spacing 30 on M2 to M5, one metal spacing on M4). drc: 110 in the 656
+    windows drawn of 3,280 (M2.S.6 24, M3.S.6 76, M4.S.2 10).
+  * ir: VDD 1.757%, VSS 2.179% (2.25%). Power 526.4 mW at TT with the
+    eight partitions. Mutants 29 of 30 and 19 of 20.
+  * Own final check: passes. Clock-tree pin slew 56.1 ps at SS, port
+    registers 698.6 to 736.7 ps about 707.1 ps (bound 677.1 to 737.1 ps),
+    registers' skew 150.2 ps.
+
+runs/signoff.csv is this run's ``--record``.

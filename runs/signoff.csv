@@ -25,16 +25,17 @@ titania_acl-a,bench_probe16_latency_cycles,41
 titania_acl-a,bench_probe_cycles_per_kilo,2000
 titania_acl-a,bench_random_probe_cycles_per_kilo,2378
 titania_acl-a,bench_tuple_slots,16
-titania_acl-a,cell_area_um2,3870.77
+titania_acl-a,cell_area_um2,3978.98
 titania_acl-a,core_area_um2,321118
 titania_acl-a,die_area_um2,323896
 titania_acl-a,excepted_endpoints,6
 titania_acl-a,exceptions,6
-titania_acl-a,hold_slack_ns,0.004769
+titania_acl-a,hold_slack_ns,0.010216
 titania_acl-a,max_delays_ns,1.111
 titania_acl-a,period_ns,1.111
+titania_acl-a,power_mw,526.356
 titania_acl-a,probe_throughput_ratio,1
-titania_acl-a,setup_slack_ns,0.006817
+titania_acl-a,setup_slack_ns,0.016379
 titania_acl-a,synth_cells,16382
 titania_acl-a,timed_endpoints,22343
-titania_acl-a,wire_length_um,716859
+titania_acl-a,wire_length_um,718577

@@ -18,48 +18,42 @@ every pin on the north edge.
 
 ![Routed top, revision a](runs/images/titania_acl_a_routed.png)
 
-The second picture is the routed top (817.92 x 396 um) of the release run
-(top-r16), from the same report stage and reduced: eight partitions in two
-mirrored rows, the routed spine between them with the dispatcher and update
-engine at the west end and the retirement entries over the east third, the
-scan and test pins on the north edge.
+The second picture is the routed top (817.92 x 396 um) of the third release
+run (top-r18), the flow's final report stage's routing view, reduced: eight
+partitions in two mirrored rows and the routed spine between them, with the
+dispatcher and update engine at the west end and the retirement entries
+over the east third.
 
-**Release 1.0 of revision a: not signed off.** Revision b is not signed
-off either.
+**Release 1.0 of revision a: not signed off.** The top fails sign-off on
+routing and drc only. Revision b is not signed off either.
 
-* Last release run (rel-a2): `make signoff` in a clean clone of commit
-  6dceb89, brought to 8bc2a3b while the partition's flow ran (record
-  "Release Run of Revision a", section 5). The chain ended
-  `a: 9 passed, 4 failed`.
-* Partition (part-r5): **SIGNOFF PASS acl_partition-a** (28 passed), as in
-  the first release run (part-r4). Its own final check and IR check pass.
-* Top (top-r17): **SIGNOFF FAIL titania_acl-a.**
-  * The ECO stage closed its own timing (setup +6.8 ps at SS, hold +4.8 ps
-    at FF), and sign-off's slack and electrical items all pass.
-  * The stage gave 121 buffers the names of nets, so sign-off could not
-    read the final netlist (gatesim, equiv, rtl, structure, crossings,
-    power, ir and parasitics). Fixed in df7316a: on a copy of top-r16
-    (trial top-r16g) those checks pass, and so do slack, electrical and
-    clocks item by item, and flat timing.
-  * The stage's route left 253 spacing violations against the nets it held
-    (routing; drc 193), and 98 on top-r16g. Open.
-  * Port skew 78.0 ps at SS against 55.6 ps (clocks), after the clock pass
-    on the global routes. top-r16, without that pass, read 49.6 ps. Open.
-  * Its own final check fails on clock-tree pin slew (67.0 ps against 60)
-    and on the latest port register (765.6 ps against 743.0).
-  * The scan flush and flat timing could not read its netlist (the name
-    clash). Flat timing itself is mended (cc2bbad): on rel-a1's data it now
-    agrees with sign-off (flat-r16c).
-* The first release run (rel-a1, commit 749665f; top-r16) failed only on
-  slack (-8.8 ps) and electrical (4 pins). Its routed top with the ECO stage
-  of commit 7e3d6a2 passed sign-off's slack, clocks and electrical checks
-  (trial top-r16f).
-* Revision b: the partition is routed (part-b3) and fails sign-off on port
-  skew (58.7 ps), slew (3 pins to 322.5 ps) and its stale committed views.
-  The top reached detailed routing and was stopped. Neither is signed off.
+* Last release run (rel-a3): `make signoff REVISION=a` in a clean clone,
+  on 8 flow threads and 6 for the partition's checks. Its partition flow
+  ran at commit 16079ed; the clone was brought to c600a8f before the top's
+  flow, and to no later commit (record "Release Run of Revision a",
+  section 7). Chain and figures there; this README's top figures are from
+  it unless a row says otherwise.
+* Partition (part-r6): **SIGNOFF PASS acl_partition-a** (28 passed), as in
+  both earlier release runs. Own final check and IR check pass.
+* Top (top-r18): `SIGNOFF FAIL titania_acl-a (not signed off): 26 passed;
+  failed: clocks; open: routing, drc`.
+  * clocks failed only on its pending row, which nothing under it failed
+    any more: port skew 33.4 ps at SS against 55.6 ps. The row is removed.
+  * Setup +16.4 ps at SS, hold +10.2 ps at FF, in both modes; electrical,
+    slack, equiv, rtl, gatesim, lvs, ir, power and the bench checks pass.
+  * routing (149 violations) and drc (110 in the windows drawn) stay open:
+    the ECO stage's route, which holds the other nets as special wires.
+    The stage's own checker counts the same 149 (runs/top_eco.rst,
+    section 7).
+  * The own final check passes for the first time: clock-tree pin slew
+    56.1 ps at SS (60), port registers 698.6 to 736.7 ps about 707.1 ps.
+* Revision b: the partition with port-register balancing (branch revb4,
+  part-b4) reached detailed routing and was killed there for memory beside
+  the release. part-b3 fails port skew (58.7 ps), slew (3 pins) and its
+  committed views. The top b was stopped in detailed routing last session.
 * CI: `.ci/run` on a clean clone with an empty HOME passed 9 of 9 at
-  8bc2a3b (ci-8bc2a3b) and at 206759b (ci-206759b). The later commits
-  change records only.
+  85b7ccf (ci-85b7ccf). The later commits change the top's ECO stage,
+  which CI does not run, and records.
 * Every figure names its run, and runs/index.rst gives each run's commit.
   The RTL is frozen at commit da2ffcc.
 
@@ -71,8 +65,9 @@ run column says otherwise; the second release run's partition (part-r5)
 read the same within a few ps. Top figures are from top-r16's
 `signoff run --record` (8 threads, same release) and
 scripts/final_checks.tcl on its final database, since the second release
-run's top (top-r17) could not be read whole (see above); rows from later
-runs name them. Bench, coverage and mutant figures come from the sign-off
+run's top (top-r17) could not be read whole; rows from later runs name
+them, and the third release run's top (top-r18, `signoff run --record`
+at commit c600a8f, 8 threads) gives the rows that name it. Bench, coverage and mutant figures come from the sign-off
 runs, which run the benches too.
 
 | Target | Limit | Measured | Run |
@@ -98,29 +93,29 @@ runs, which run the benches too.
 | Partition clock-pin slew | 60 ps | 42.6 ps at TT (sign-off); 50.5 ps at SS on every clock-tree pin (own check) | part-r4 |
 | Partition port buffers | every port | every port (electrical 13 of 13) | part-r4 sign-off |
 | Partition cells at synthesis | 48,000 | 25,228 | part-r4 sign-off |
-| Top global route | no overflow | 0 overflow; setup +39.6 ps at the flow's estimate | top-r16 |
-| Top hold buffers | hundreds | 1,506 after the tree, 68 at global route | top-r16 |
-| Top detailed route | 0 violations, about 2 h on 8 threads | 0 after 7 passes (14,155 after pass 1), 1 h 25 min | top-r16 |
-| Top setup, func, SS (sign-off) | 0 | -8.8 ps on 1 endpoint (retirement head_select to verdict_data) | top-r16 sign-off |
-| Top setup, func, TT and FF (sign-off) | 0 | +203.5 ps, +280.8 ps | top-r16 sign-off |
-| Top hold, func, SS, TT, FF (sign-off) | 0 | +26.9, +12.2, +1.3 ps | top-r16 sign-off |
-| Top hold and removal, shift (sign-off) | 0 | hold +26.9, +12.2, +1.3 ps; removal on rst_n +21.4, +14.6, +9.7 ps | top-r16 sign-off |
-| Top clock-pin slew (sign-off) | 60 ps at TT | 52.0 ps, 0 of 4,722 pins over | top-r16 sign-off |
-| Top clock-tree pin slew (own check) | 60 ps at SS | 92.3 ps at a retirement entry's clock gate (fails) | top-r16, scripts/final_checks.tcl |
-| Top pin slew (sign-off) | 320 ps | 4 pins over at SS, worst 342.9 ps; TT and FF pass | top-r16 sign-off |
-| Port registers' insertion | within 30 ps of their mean | 691.5 to 733.8 ps, mean 709.8 ps (passes); sign-off's port skew 49.6 ps at SS against 55.6 ps | top-r16 |
-| Top DRC, LVS, equivalence, gate-level simulation (sign-off) | pass | drc 3 of 3, lvs 7 of 7, equiv 6 of 6, gatesim 22 of 22, rtl 7 of 7 | top-r16 sign-off |
-| Top static IR drop | 2.25% | VDD 1.76% (12.3 mV), VSS 2.18% (15.2 mV) | top-r16 sign-off |
-| Top power with all eight partitions | reported | 525.2 mW at TT on the workload test | top-r16 sign-off |
+| Top global route | no overflow | 0 overflow; setup +38.8 ps at the flow's estimate | top-r18 |
+| Top hold buffers | hundreds | 1,201 after the tree, 11 at global route, 40 in the ECO stage (fails the aim: the tree's slew repair ahead of its balancing, which met the clock-slew and port bounds, raised the tree stage's count from 72) | top-r18 |
+| Top detailed route | 0 violations, about 2 h on 8 threads | 0 after 8 passes (14,260 after pass 1), 1 h 49 min beside other runs | top-r18 |
+| Top setup, func, SS (sign-off) | 0 | +16.4 ps (retirement head_select to verdict_data) | top-r18 sign-off |
+| Top setup, func, TT and FF (sign-off) | 0 | +202.4 ps, +275.1 ps | top-r18 sign-off |
+| Top hold, func, SS, TT, FF (sign-off) | 0 | +33.2, +22.0, +10.2 ps | top-r18 sign-off |
+| Top hold and removal, shift (sign-off) | 0 | hold +33.2, +22.0, +10.2 ps; removal on rst_n +77.4, +47.9, +29.3 ps; setup +3,810.4 ps at SS | top-r18 sign-off |
+| Top clock-pin slew (sign-off) | 60 ps at TT | 40.5 ps, 0 of 4,722 pins over | top-r18 sign-off |
+| Top clock-tree pin slew (own check) | 60 ps at SS | 56.1 ps (passes; top-r16 92.3 ps, top-r17 67.0 ps) | top-r18, scripts/final_checks.tcl |
+| Top pin slew (sign-off) | 320 ps | 0 pins over (electrical 13 of 13) | top-r18 sign-off |
+| Port registers' insertion | within 30 ps of their mean | 698.6 to 736.7 ps, mean 707.1 ps (passes); sign-off's port skew 33.4 ps at SS against 55.6 ps | top-r18 |
+| Top DRC, LVS, equivalence, gate-level simulation (sign-off) | pass | lvs 7 of 7, equiv 6 of 6, gatesim 22 of 22, rtl 7 of 7; routing 149 and drc 110 violations from the ECO stage's route (open; top-r16 before any ECO: drc 3 of 3) | top-r18 sign-off |
+| Top static IR drop | 2.25% | VDD 1.76% (12.3 mV), VSS 2.18% (15.3 mV) | top-r18 sign-off |
+| Top power with all eight partitions | reported | 526.4 mW at TT on the workload test | top-r18 sign-off |
 | Mutants, top | 85% of 30, 70% of 20 | 96.7% (29 of 30), 90% (18 of 20, 1 proved equivalent); the survivors are listed under Open | top-r16 sign-off |
-| Coverage, top bench | 90% lines and branches | 99.6% lines, 98.7% branches | top-r16 sign-off |
+| Coverage, top bench | 90% lines and branches | 99.6% lines, 98.7% branches | top-r18 sign-off |
 | Top cells | 32,000 planned | 15,091, buffers and ties aside | top-r16 sign-off |
 | Cells at all levels | about 208,000 | 202,523 (15,091 + 8 x 23,429), buffers and ties aside | top-r16 and part-r4 sign-off |
 | Top die area | at most 323,897 um2 | 323,896 um2 (817.92 x 396 um) | top-r16 sign-off |
 | Top outline, channels, aspect | 10 um channels, 2.07 | 817.92 x 396 um, 10.000 um, 2.065 | top-r16, scripts/final_checks.tcl |
 | Top SLVT share | at most 32% | 0.0% | top-r16, scripts/final_checks.tcl |
-| Top ECO stage | closes the last misses | top-r17: setup -80.7 to +6.8 ps at SS, hold +4.8 ps at FF, 0 router violations, but 253 spacing violations against held nets by sign-off's routing check (fails); top-r16g: setup -8.8 to +18.1 ps by its own timing | top-r17, top-r16g |
-| Mutants, top (second release) | 85% of 30, 70% of 20 | 96.7% (29 of 30), 95% (19 of 20, 1 proved equivalent); survivors 19 and 110 | top-r17 sign-off |
+| Top ECO stage | closes the last misses | setup -13.3 to +16.4 ps at SS, hold at SS -28.4 to +33.2 ps and at FF +1.4 to +10.2 ps (sign-off equal); 58 new cells, 34 swaps; its route leaves 149 violations against held nets, which its checker counts too (fails) | top-r18 |
+| Mutants, top (third release) | 85% of 30, 70% of 20 | 96.7% (29 of 30), 95% (19 of 20, 1 proved equivalent); survivors 19 and 110 | top-r18 sign-off |
 | Top scan flush (final netlists) | every chain | 36 chains flush at both levels | top-r16 with part-r4 |
 | Flat timing, boundary paths | 0 | setup +77.1 ps at SS; hold +43.8 ps at SS and +4.7 ps at FF | rel-a1 flat timing |
 | Flat timing, all paths | 0 | setup -8.8 ps at SS (the top's own miss, fails); hold +1.3 ps at FF in both modes, equal to sign-off, with the top's reference register and the clock gates' Liberty mended (rel-a1 read -12.7 ps before the fix) | flat-r16c |
@@ -175,29 +170,30 @@ Closed:
   with 0 violations and passed sign-off's slack, clocks and electrical),
   and gives its nets and buffers distinct names, with a check (df7316a).
 * Top mutant 94 is caught by a round-robin case of test=backpressure.
+* The top's tree stage repairs clock-pin slew to 35 ps ahead of its
+  balancing, and nothing is added on the global routes (17b970f). On
+  top-r18 the own final check passes (clock-tree pin slew 56.1 ps at SS,
+  port registers within 30 ps of their mean), and sign-off's port skew
+  reads 33.4 ps at SS.
+* On top-r18 every sign-off check but routing and drc passes: slack in
+  both modes at all corners, clocks, electrical, equiv, rtl, gatesim, lvs,
+  ir and power (the clocks check failed only on a stale pending row).
 
 Open, each in signoff/pending where sign-off or an own check measures it:
 
-- **Top routing and drc (top-r17).** 253 routing and 193 drc violations,
-  each on a net that the ECO stage routed again while it held the other
-  nets as special wires, against which the router does not apply these
-  spacing rules. The route must see held nets as ordinary fixed wiring, or
-  be followed by a router repair with every net ordinary.
-- **Top port skew and clock-tree slew (top-r17).** The clock pass on the
-  global routes (e2369d6) meets the slew limit by repeaters in series on
-  leaf nets: five in a row ahead of a retirement entry added 187 ps, setup
-  fell to -80.7 ps before the ECO stage, and port skew rose to 78.0 ps at
-  SS against 55.6 ps. The own check still reads 67.0 ps of clock-tree pin
-  slew and the latest port register at 765.6 ps against 743.0 ps. The
-  repair is to size the driver or split the loads in parallel, then time
-  the leaves again (runs/top_clock_grt.rst).
-- **Checks not read on top-r17.** gatesim, equiv, rtl, structure,
-  crossings, power, ir, parasitics, the scan flush and flat timing could
-  not read its netlist (the ECO stage's name clash, fixed in df7316a and
-  passing on top-r16g). They are to be run on the next release.
-- **Flat timing on the release's data.** Mended, and it passes on the
-  fixed ECO stage's trial top (flat-r16g), but the release's top-r17
-  could not be read.
+- **Top routing and drc (top-r18).** 149 routing and 110 drc violations
+  (in the windows drawn), each on a net that the ECO stage routed while it
+  held the other nets as special wires, against which the router applies
+  no end-of-line or corner rule. The stage now reads its route with the
+  router's checker in a session of its own and reports the same 149
+  (FLW-0224). Routing the marked nets again around blocked places (98 to
+  91 markers) or with twice the spacing (19,636 router violations, no
+  progress) did not converge, and the held nets cannot be routed afresh
+  from their stale guides (DRT-0218). A router repair of the whole die on
+  the ECO'd database was running at the end of this session
+  (runs/top_eco.rst, section 7).
+- **Flat timing on the release's data (rel-a3).** See signoff/pending and
+  the release record, section 7.
 - **Surviving mutants at the top.** 19 (bit 6 of partition 1's outstanding
   count inverted) and 110 (context 3's verdict load in partition 7). The
   first needs 64 lookups in a partition, which never holds more than about
@@ -205,11 +201,17 @@ Open, each in signoff/pending where sign-off or an own check measures it:
   carries. No check from the interface can catch either
   (runs/mutant_baseline.rst). Both rates pass their limits.
 - **Revision b.** The partition (part-b3) fails port skew (58.7 ps), slew
-  (3 pins to 322.5 ps at SS) and its committed views (still from the placed
-  database), and its hold at FF is +1.3 ps, inside the 4 to 6 ps that flat
-  timing reads worse. The top was stopped in detailed routing.
-- **A whole release in one go.** rel-a2 ran in one go but was brought to
-  a later commit while it ran; the next run starts from one commit.
+  (3 pins to 322.5 ps at SS) and its committed views, and its hold at FF is
+  +1.3 ps. Branch revb4 balances the partition's port registers toward the
+  registers' mean after the tree (301.4 to 324.3 ps against 331.0 ps at
+  the tree, part-b4) and repairs to 90% of the slew limit; part-b4 was
+  killed for memory in detailed routing, so neither fix is measured routed,
+  and the branch is not merged. The top was stopped in detailed routing.
+- **A whole release in one go.** rel-a3's chain ran from one commit
+  (c600a8f) but kept its partition flow by key from a first start at
+  16079ed (the commits between touch only the top's files), and its top's
+  ECO stage ran on the third start, after two versions of the stage were
+  stopped.
 
 ## RTL freeze
 
