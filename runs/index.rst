@@ -93,6 +93,7 @@ ci-85b7ccf  both       a    CI          n/a        n/a         n/a         n/a  
 part-r6     partition  a    sign-off    +9.7       0           +3.6        0         0      50.75%
 top-r18     top        a    sign-off    +16.4      0           +10.2       0         149    routing, drc open
 rel-a3      both       a    release     see rows   n/a         n/a         n/a       n/a    part PASS, top FAIL
+flat-r18    both       a    flat        +11.3      0           +3.6        n/a       n/a    FLAT TIMING PASS
 ==========  =========  ===  ==========  =========  ==========  ==========  ========  =====  ==============
 
 part-r1 is the release build of the partition on the RTL of da2ffcc; its

@@ -341,7 +341,13 @@ Verdicts of the third start::
     pass top_eco                 2,080 s
     fail signoff_top             about 3,450 s (drc 3,440 s)
     pass top_final_check            20 s
-    (the steps after it are in section 7.1)
+    pass top_ir                    348 s
+    pass scan_flush                228 s
+    pass flat_timing               270 s
+    pass reset_xcheck                2 s
+    pass handoff                   123 s
+
+The chain's last line: ``a: 12 passed, 1 failed``.
 
 * Partition (part-r6): ``SIGNOFF PASS acl_partition-a: 28 passed; not
   applicable: lock, frozen, antenna, levels, faults, record``, with the
@@ -389,3 +395,15 @@ Verdicts of the third start::
     registers' skew 150.2 ps.
 
 runs/signoff.csv is this run's ``--record``.
+
+* Own IR (top_ir): VDD 1.611%, VSS 2.115%.
+* Flat timing (flat-r18, scripts/flat_timing.sh on this run's sign-off
+  data of both levels): FLAT TIMING PASS. func at SS setup +11.3 ps and
+  hold +33.2 ps, at FF hold +3.6 ps; shift the same hold; boundary setup
+  +81.9 ps at SS and boundary hold +17.7 ps at FF. The worst boundary paths
+  are in runs/flat_timing_rel_a3.txt.
+* After the run, with the stale clocks row removed from signoff/pending
+  (commit fcd3f95), ``signoff run --only clocks`` on the same data: PASS,
+  10 of 10.
+* build/handoff/a holds both levels' databases, GDS, LEF, netlists, SPEF
+  and SDC as in the earlier runs, written from top-r18 and part-r6.

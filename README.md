@@ -120,7 +120,8 @@ runs, which run the benches too.
 | Flat timing, boundary paths | 0 | setup +77.1 ps at SS; hold +43.8 ps at SS and +4.7 ps at FF | rel-a1 flat timing |
 | Flat timing, all paths | 0 | setup -8.8 ps at SS (the top's own miss, fails); hold +1.3 ps at FF in both modes, equal to sign-off, with the top's reference register and the clock gates' Liberty mended (rel-a1 read -12.7 ps before the fix) | flat-r16c |
 | Flat timing, top-r16g with part-r4 | 0 | FLAT TIMING PASS: setup +10.7 ps at SS, hold +3.9 ps at FF, boundary setup +78.0 ps and boundary hold +8.4 ps | flat-r16g |
-| Top static IR drop (own analysis) | 2.25% | VDD 1.57%, VSS 2.07% | top-r16, scripts/top_ir.tcl |
+| Flat timing, release data | 0 | FLAT TIMING PASS: setup +11.3 ps at SS, hold +3.6 ps at FF; boundary setup +81.9 ps at SS, boundary hold +17.7 ps at FF (runs/flat_timing_rel_a3.txt) | rel-a3 flat timing (flat-r18) |
+| Top static IR drop (own analysis) | 2.25% | VDD 1.61%, VSS 2.12% | top-r18, scripts/top_ir.tcl |
 
 ## Closed and open
 
@@ -175,6 +176,10 @@ Closed:
   top-r18 the own final check passes (clock-tree pin slew 56.1 ps at SS,
   port registers within 30 ps of their mean), and sign-off's port skew
   reads 33.4 ps at SS.
+* Flat timing passes on the release's data (rel-a3: setup +11.3 ps at SS,
+  hold +3.6 ps at FF, boundary paths +81.9 ps and +17.7 ps), and the scan
+  flush, reset check and hand-off pass. The chain reads `a: 12 passed,
+  1 failed` (signoff_top).
 * On top-r18 every sign-off check but routing and drc passes: slack in
   both modes at all corners, clocks, electrical, equiv, rtl, gatesim, lvs,
   ir and power (the clocks check failed only on a stale pending row).
@@ -192,8 +197,6 @@ Open, each in signoff/pending where sign-off or an own check measures it:
   from their stale guides (DRT-0218). A router repair of the whole die on
   the ECO'd database was running at the end of this session
   (runs/top_eco.rst, section 7).
-- **Flat timing on the release's data (rel-a3).** See signoff/pending and
-  the release record, section 7.
 - **Surviving mutants at the top.** 19 (bit 6 of partition 1's outstanding
   count inverted) and 110 (context 3's verdict load in partition 7). The
   first needs 64 lookups in a partition, which never holds more than about
