@@ -224,7 +224,11 @@ top-r18.
   (a pin without an access point) at scan-enable pins of flops that the
   stage had not touched (u_update_engine/g_slot[14].tuple_word[14],
   u_retirement_buffer/g_entry[33].tag[11]), about 8 minutes a start.
-  Destroying each net's wires got past each stop. Stopped: unbounded.
+  Destroying each net's wires got past each stop. A later start of the
+  same script, 6 threads beside the release run, got past both stops and
+  read 1,532 violations after the router's first pass over the die and
+  1,492 after its second, where the held route had left the 98 that
+  sign-off counts. Stopped: not converging.
 * **The router's checker.** ``drt::check_drc`` in a session of its own
   read top-r16g's ECO database in 7 minutes on 4 threads: 415 markers, and
   each of sign-off's 98 routing violations lies among them by layer, net

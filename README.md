@@ -195,8 +195,8 @@ Open, each in signoff/pending where sign-off or an own check measures it:
   91 markers) or with twice the spacing (19,636 router violations, no
   progress) did not converge, and the held nets cannot be routed afresh
   from their stale guides (DRT-0218). A router repair of the whole die on
-  the ECO'd database was running at the end of this session
-  (runs/top_eco.rst, section 7).
+  top-r16g's ECO'd database read 1,532 and 1,492 violations after its
+  first two passes and was stopped (runs/top_eco.rst, section 7).
 - **Surviving mutants at the top.** 19 (bit 6 of partition 1's outstanding
   count inverted) and 110 (context 3's verdict load in partition 7). The
   first needs 64 lookups in a partition, which never holds more than about
