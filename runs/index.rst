@@ -94,6 +94,7 @@ part-r6     partition  a    sign-off    +9.7       0           +3.6        0    
 top-r18     top        a    sign-off    +16.4      0           +10.2       0         149    routing, drc open
 rel-a3      both       a    release     see rows   n/a         n/a         n/a       n/a    part PASS, top FAIL
 flat-r18    both       a    flat        +11.3      0           +3.6        n/a       n/a    FLAT TIMING PASS
+ci-6150b1a  both       a    CI          n/a        n/a         n/a         n/a       n/a    9 of 9 pass
 ==========  =========  ===  ==========  =========  ==========  ==========  ========  =====  ==============
 
 part-r1 is the release build of the partition on the RTL of da2ffcc; its
@@ -235,6 +236,8 @@ stage put its 223 port registers at 301.4 to 324.3 ps against a mean of
 331.0 ps, and its detailed route was killed in its second pass by the
 kernel for memory, beside the release run and an ECO trial. ci-85b7ccf is
 `.ci/run` on a clean clone of commit 85b7ccf with an empty HOME, 4 threads.
+ci-6150b1a is the same on commit 6150b1a, 8 threads, after the release;
+the commits after it change records only.
 rel-a3 is the third release run of revision a (record "Release Run of
 Revision a", section 7), run from commit c600a8f with its partition flow
 kept by key from a first start at 16079ed; part-r6 is its partition,

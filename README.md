@@ -52,8 +52,8 @@ routing and drc only. Revision b is not signed off either.
   the release. part-b3 fails port skew (58.7 ps), slew (3 pins) and its
   committed views. The top b was stopped in detailed routing last session.
 * CI: `.ci/run` on a clean clone with an empty HOME passed 9 of 9 at
-  85b7ccf (ci-85b7ccf). The later commits change the top's ECO stage,
-  which CI does not run, and records.
+  85b7ccf (ci-85b7ccf) and at 6150b1a (ci-6150b1a), after the release run.
+  The later commits change records only.
 * Every figure names its run, and runs/index.rst gives each run's commit.
   The RTL is frozen at commit da2ffcc.
 
