@@ -85,7 +85,18 @@ set_false_path -hold -from [get_ports scan_en]
 # ------------------------------------------------------------------------------
 
 # rst_n is asserted asynchronously and only reaches the two synchronizer
-# stages here, so its path is bounded to one cycle without clock latency, and
-# its hold check is removed because the synchronizer resolves the release.
+# stages here, so its path is bounded to one cycle without clock latency, as
+# in the functional mode. Its removal check at those stages is kept, with
+# the shift mode's budget: there the tester drives rst_n as a synchronous
+# control (earliest at the reference register's edge), and sign-off times
+# removal at both stages. With the check left out, as before, the flow never
+# repaired it, and the routed tops missed it in shift mode at SS by 47.2 ps
+# (top-r18) and 54.8 ps (top-b3), which only the ECO stage then mended. The
+# functional mode keeps its false path, since the synchronizer resolves the
+# release there. With the input delay set, the one-cycle bound counts from
+# the reference register's edge, about 800 ps later than the functional
+# mode's count: on top-b3's global routes the path then read 946.9 ps
+# against 1111, which leaves the hold repair some 160 ps.
+set_input_delay  {*}$outside -max 0 [get_ports rst_n]
+set_input_delay  {*}$outside -min 0 [get_ports rst_n]
 set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]

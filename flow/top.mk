@@ -67,7 +67,7 @@ top-cts: top-place
 
 top-grt: top-cts
 	$(KEYED) $(TOP_KEYS)/grt.key $(TOP_RESULTS)/5_1_grt.odb \
-	  $(TOP_KEYS)/cts.key $(TOP_HOOKS)/post_global_route.tcl -- \
+	  $(TOP_KEYS)/cts.key $(TOP_HOOKS)/post_global_route.tcl $(TOP_HOOKS)/grt_repeaters.tcl -- \
 	  $(TOP_MAKE) do-5_1_grt
 
 top-route: top-grt
@@ -89,7 +89,7 @@ TOP_REPORT_DIR    = $(TOP_WORK)/reports/asap7/titania_acl/base
 TOP_MODE_SDCS     = $(addprefix $(TOP_ROOT)/constraints/titania_acl_,func.sdc shift.sdc)
 top-eco: top-final
 	$(KEYED) $(TOP_KEYS)/eco.key $(TOP_REPORT_DIR)/6_eco.rpt \
-	  $(TOP_KEYS)/final.key $(TOP_HOOKS)/eco.tcl $(TOP_HOOKS)/eco_timing.tcl $(TOP_MODE_SDCS) -- \
+	  $(TOP_KEYS)/final.key $(TOP_HOOKS)/eco.tcl $(TOP_HOOKS)/eco_timing.tcl $(TOP_HOOKS)/eco_route.tcl $(TOP_MODE_SDCS) -- \
 	  $(TOP_MAKE) run RUN_LOG_NAME_STEM=6_eco RUN_SCRIPT=$(TOP_HOOKS)/eco.tcl do-6_report do-gds
 
 # ----------------------------------------------------------------------------

@@ -118,9 +118,13 @@ set changes [open $::env(ECO_CHANGES) a]
 # routed nets still come out slower: top-r15 read 6 pins from 325 to 358 ps
 # at SS against the SDC's 320 ps, on long nets from weak drivers (a flop's
 # QN, an input port). In the slow functional session each data net with a
-# load pin above SLEW_TARGET gets a BUFx4 half way from its driver to those
-# loads, and the loads move to it. The swaps that follow recover the setup
-# the repeaters cost. Clock nets are the tree's and stay as they are.
+# load pin above the limit (SLEW_LIMIT) gets a BUFx4 half way from its
+# driver to its loads above SLEW_TARGET, and those loads move to it. The
+# swaps that follow recover the setup the repeaters cost. Clock nets are
+# the tree's and stay as they are. Only a net over the limit takes a
+# repeater, since every new cell is routed again: on top-b3 the stage put
+# repeaters on 20 nets from 290 ps up, two of them over the limit.
+set slew_limit  [expr {[info exists ::env(ECO_SLEW_LIMIT)] ? $::env(ECO_SLEW_LIMIT) : 320.0}]
 set slew_target [expr {[info exists ::env(ECO_SLEW_TARGET)] ? $::env(ECO_SLEW_TARGET) : 290.0}]
 set slew_cell   BUFx4_ASAP7_75t_R
 proc centre {box} {
@@ -148,6 +152,9 @@ if {[info exists ::env(ECO_SWAP)] && $::env(ECO_SWAP) eq "1"} {
     }
   }
   dict for {name loads} $slow_nets {
+    if {[tcl::mathfunc::max {*}[lmap load $loads {lindex $load 1}]] <= $slew_limit} {
+      continue
+    }
     set net [$block findNet $name]
     set driver [$net getFirstOutput]
     if {$driver ne "NULL"} {
@@ -178,7 +185,7 @@ if {[info exists ::env(ECO_SWAP)] && $::env(ECO_SWAP) eq "1"} {
     incr repeaters
   }
   utl::info FLW 216 [format "ECO %s %s: %d repeaters on nets above %.1f ps of slew, setup %.1f ps" \
-    $mode $corner $repeaters $slew_target [worst max]]
+    $mode $corner $repeaters $slew_limit [worst max]]
 }
 
 # ----------------------------------------------------------------------------
@@ -187,8 +194,9 @@ if {[info exists ::env(ECO_SWAP)] && $::env(ECO_SWAP) eq "1"} {
 
 # Swapping RVT for LVT keeps the footprint and the pins, so the cell's wires
 # stand. Clock tree cells are left alone, since a faster tree shifts every
-# register behind it. SETUP_TARGET leaves room for the difference between
-# the flow's parasitics and sign-off's extraction.
+# register behind it. Swaps start only where setup misses (below 0 ps), and
+# then take every path below SETUP_TARGET, which leaves room for the
+# difference between the flow's parasitics and sign-off's extraction.
 set setup_target [expr {[info exists ::env(ECO_SETUP_TARGET)] ? $::env(ECO_SETUP_TARGET) : 10.0}]
 
 proc faster {master} {
@@ -210,7 +218,7 @@ proc on_clock {inst} {
 
 set swaps 0
 set swap_rounds [expr {[info exists ::env(ECO_SWAP)] && $::env(ECO_SWAP) eq "1" ? 4 : 0}]
-for {set round 0} {$round < $swap_rounds && [worst max] < $setup_target} {incr round} {
+for {set round 0} {$round < $swap_rounds && [worst max] < ($round == 0 ? 0.0 : $setup_target)} {incr round} {
   set targets [dict create]
   foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 \
                       -endpoint_path_count 3 -slack_max $setup_target] {
@@ -245,8 +253,12 @@ for {set round 0} {$round < $swap_rounds && [worst max] < $setup_target} {incr r
 # ----------------------------------------------------------------------------
 
 # A BUFx2 adds about 12 ps at FF and 25 ps at SS. A pin takes one only where
-# its setup keeps SETUP_ROOM after it. The target allows for the extraction
-# difference too. Each further round puts another buffer ahead of the same
+# its setup keeps SETUP_ROOM after it. Only pins that miss hold or removal
+# (below 0 ps) take buffers, each until it reaches HOLD_TARGET, which allows
+# for the extraction difference too: every new cell is routed again, and on
+# top-b3 two of the stage's 14 hold buffers went to pins that met hold
+# already (at 8.1 ps, FF), the other 12 to the two synchronizer stages'
+# RESETN pins that missed removal. Each further round puts another buffer ahead of the same
 # pin, so a chain grows where one is not enough.
 set hold_target [expr {[info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_TARGET) : 10.0}]
 set setup_room  40.0
@@ -287,11 +299,19 @@ if {$slow_func} {
 
 set buffers 0
 set left    [dict create]
-for {set round 0} {$round < 6 && [worst min] < $hold_target} {incr round} {
+set missed  [dict create]
+foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 \
+                    -endpoint_path_count 1 -slack_max 0.0] {
+  dict set missed [get_full_name [$path_end pin]] 1
+}
+for {set round 0} {$round < 6 && [dict size $missed] > 0 && [worst min] < $hold_target} {incr round} {
   set pins {}
   foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 \
                       -endpoint_path_count 1 -slack_max $hold_target] {
-    lappend pins [get_full_name [$path_end pin]]
+    set name [get_full_name [$path_end pin]]
+    if {[dict exists $missed $name]} {
+      lappend pins $name
+    }
   }
   set added 0
   foreach name [lsort -unique $pins] {

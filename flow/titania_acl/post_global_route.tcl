@@ -1,7 +1,11 @@
 # ============================================================================
 # post_global_route.tcl
-# Nothing is done to the top's clock tree on the global routes
+# Repeaters on long data nets; the top's clock tree is left as built
 # ============================================================================
+
+# Hook scripts are sourced inside a procedure, so grt_repeaters.tcl keeps
+# its settings in the global namespace.
+source [file join [file dirname [info script]] grt_repeaters.tcl]
 
 # The tree stage repairs clock-pin slew to 35 ps at SS on the placement
 # estimate, ahead of its balancing (post_cts.tcl), which the global routes

@@ -1,0 +1,492 @@
+# ============================================================================
+# eco_route.tcl
+# New cells of the top ECO legalized, their nets routed again
+# ============================================================================
+
+# Sourced by eco.tcl at its top level, with the edited database loaded and
+# new_cells, added, swapped and is_new set, when the edits added cells.
+
+remove_fillers
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Nets that change
+# ----------------------------------------------------------------------------
+
+proc clear_wire {net} {
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+    return 0
+  }
+  odb::dbWire_destroy [$net getWire]
+  return 1
+}
+
+set touched [dict create]
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set cleared 0
+dict for {name net} $touched {
+  incr cleared [clear_wire $net]
+}
+
+set path_iterator [odb::dbWirePathItr]
+set path          [odb::dbWirePath]
+set path_shape    [odb::dbWirePathShape]
+
+proc wire_shapes {net body} {
+  upvar shape shape point point layer layer
+  $::path_iterator begin [$net getWire]
+  while {[$::path_iterator getNextPath $::path]} {
+    while {[$::path_iterator getNextShape $::path_shape]} {
+      set shape [$::path_shape cget -shape]
+      set point [$::path_shape cget -point]
+      if {[$shape isVia]} {
+        set via   [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+        set layer [[$via getBottomLayer] getName]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+      }
+      uplevel 1 $body
+    }
+  }
+}
+
+# Boxes bucketed by 10 um tiles
+set tile [expr {10 * $dbu}]
+proc tiled {boxes} {
+  set tiles [dict create]
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    for {set x [expr {$x0 / $::tile}]} {$x <= $x1 / $::tile} {incr x} {
+      for {set y [expr {$y0 / $::tile}]} {$y <= $y1 / $::tile} {incr y} {
+        dict lappend tiles $x,$y $box
+      }
+    }
+  }
+  return $tiles
+}
+proc overlaps {tiles x0 y0 x1 y1} {
+  for {set x [expr {$x0 / $::tile}]} {$x <= $x1 / $::tile} {incr x} {
+    for {set y [expr {$y0 / $::tile}]} {$y <= $y1 / $::tile} {incr y} {
+      if {![dict exists $tiles $x,$y]} {
+        continue
+      }
+      foreach box [dict get $tiles $x,$y] {
+        lassign $box a b c d
+        if {$x0 <= $c && $x1 >= $a && $y0 <= $d && $y1 >= $b} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+proc around {insts reach} {
+  lmap inst $insts {
+    set box [$inst getBBox]
+    list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+         [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Placement of the new buffers
+# ----------------------------------------------------------------------------
+
+# Only the new buffers move, with one free site on each side for the pins
+# of routed neighbours
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $is_new [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+if {[llength $new_cells] > 0} {
+  set_placement_padding -instances [get_cells $added] -left 1 -right 1
+}
+
+# Clock nets keep their wires. A clock net routed again moves its leaf
+# latencies, and on the release run of 13cf933 one such net, routed again
+# beside a VDD via stack, left the one violation that the router could not
+# remove. Their M1 and M2 metal within 20 um of a new cell, widened by the
+# same 0.1 um that releases a net below, is a placement blockage while the
+# new cells are legalized.
+set margin    [expr {$dbu / 10}]
+set near      [tiled [around $new_cells [expr {20 * $dbu}]]]
+set blockages {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  wire_shapes $net {
+    if {$layer in {M1 M2} && [overlaps $near [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+      lappend blockages [odb::dbBlockage_create $block \
+        [expr {[$shape xMin] - $margin}] [expr {[$shape yMin] - $margin}] \
+        [expr {[$shape xMax] + $margin}] [expr {[$shape yMax] + $margin}]]
+    }
+  }
+}
+utl::info FLW 229 "ECO: [llength $blockages] clock-net shapes blocked for the legalization"
+detailed_placement
+foreach blockage $blockages {
+  odb::dbBlockage_destroy $blockage
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+if {[llength $new_cells] > 0} {
+  set_placement_padding -instances [get_cells $added] -left 0 -right 0
+}
+check_placement -verbose
+global_connect
+
+# The placer does not see wires. A kept net whose M1 or M2 metal lies on a
+# new cell, or within 0.1 um of it, would short its pins or block their
+# access, so it is routed again. Clock nets are released only where the
+# legalization could not keep off their metal; the log counts them by
+# signal type. (On top-r13, with every kept net held and clock metal
+# blocked, the router of that time still had 12 to 15 violations after 20
+# passes; the stage then released clock nets too, 52 of them, whose leaf
+# latencies moved by up to 21 ps.)
+set on_cells [tiled [around $new_cells $margin]]
+set released [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set hit 0
+  wire_shapes $net {
+    if {!$hit && $layer in {M1 M2} && [overlaps $on_cells [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+      set hit 1
+    }
+  }
+  if {$hit} {
+    dict set touched [$net getName] $net
+    dict incr released [$net getSigType]
+    clear_wire $net
+  }
+}
+utl::info FLW 221 "ECO: [llength $new_cells] new cells, [llength $swapped] swaps, $cleared wires removed, kept nets on new cells: $released"
+
+# Connecting the new cells' pins again marks their nets for the incremental
+# global route
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+}
+global_route -end_incremental
+
+# The incremental global route writes no guide for a net whose pins share a
+# gcell, which most short buffer nets do. Such a net gets what the full
+# global route gives it: its gcells on M1, reached by a via, and on M2.
+set grid_x [[$block getGCellGrid] getGridX]
+set grid_y [[$block getGCellGrid] getGridY]
+proc gcell_span {grid low high} {
+  set first [lindex $grid [expr {max(0, [lsearch -bisect -integer $grid $low])}]]
+  set index [lsearch -bisect -integer $grid $high]
+  set last  [lindex $grid [expr {min($index + 1, [llength $grid] - 1)}]]
+  return [list $first $last]
+}
+set tech        [ord::get_db_tech]
+set pin_layer   [$tech findLayer M1]
+set route_layer [$tech findLayer M2]
+set guided 0
+dict for {name net} $touched {
+  if {[llength [$net getGuides]] > 0} {
+    continue
+  }
+  set boxes [lmap iterm [$net getITerms] { $iterm getBBox }]
+  lassign [gcell_span $grid_x [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]] \
+             [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]] x_low x_high
+  lassign [gcell_span $grid_y [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]] \
+             [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]] y_low y_high
+  set area [odb::new_Rect $x_low $y_low $x_high $y_high]
+  set guide [odb::dbGuide_create $net $pin_layer $route_layer $area 0]
+  $guide setIsConnectedToTerm 1
+  odb::dbGuide_create $net $route_layer $pin_layer $area 0
+  incr guided
+}
+utl::info FLW 226 "ECO: $guided nets in one gcell given guides"
+phase placed
+
+# ----------------------------------------------------------------------------
+# Detailed route of the changed nets alone
+# ----------------------------------------------------------------------------
+
+# A router that starts from existing wires checks every wire on the die
+# against the pin access that it has just computed, which took 50 minutes
+# on 3 threads for this top and stopped on DRT-1231 at a flop's D pin on a
+# net that nothing had touched. The kept nets are therefore made special for
+# the route, with their shapes copied to special wires, so that the router
+# sees them as fixed metal like the power grid. The router rewrites the
+# wires of every net it knows, special ones too, so their own wires are
+# detached meanwhile; they and the guides come back unchanged afterwards.
+# A violation that the router leaves after all its passes lies where it
+# cannot move fixed metal: on the release run of 13cf933, one M3 spacing
+# between VDD and a clock net that the stage had routed again.
+#
+# The router does not hold its new wires to the end-of-line and corner
+# rules against special wires, so a clean route can still break them
+# beside a held net: on top-r16g, sign-off's routing check found 98 such
+# violations and on top-r17 253, each on a net routed here, most between
+# it and a held net. Once the held nets are ordinary again, the router's own checker
+# (drt::check_drc) therefore reads the whole die. On top-r16g it found 415
+# markers, each of sign-off's 98 among them by layer, net and place. Every
+# marker on a net routed here counts: that net loses its wires and is
+# routed once more, from another seed, with every other net held as before,
+# for as many attempts as are set below (one: no trial converged). A
+# marker on other nets only is reported, not acted on, since the routed
+# database before the stage was judged without it. The stage warns of the
+# markers that remain, between two nets and on one net alone, which the
+# checker also sets where sign-off finds nothing (eco_violations).
+proc eco_find_net {block name} {
+  foreach candidate [list $name [string map {\\ {}} $name]] {
+    set net [$block findNet $candidate]
+    if {$net ne "NULL"} {
+      return $net
+    }
+  }
+  return NULL
+}
+
+# Markers in a checker report on nets of rerouted: the count of those
+# between two nets, the count of those on one net alone, their signal nets
+# together, the count of the markers on other nets, and the places of the
+# first kinds as {layer x0 y0 x1 y1} in um. The checker marks
+# more than sign-off's routing check counts: on the rev a partition's routed
+# database, which that check passes, 364 markers on one net against its own
+# wires and 36 between two nets.
+proc eco_violations {block file rerouted} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set pairs   0
+  set singles 0
+  set other   0
+  set nets    [dict create]
+  set boxes   {}
+  foreach {- sources x0 y0 x1 y1 layer} [regexp -all -inline \
+      {violation type:[^\n]*\n\s*srcs:([^\n]*)\n\s*bbox = \(\s*(\S+),\s*(\S+)\) - \(\s*(\S+),\s*(\S+)\) on Layer (\S+)} $text] {
+    set found [dict create]
+    set names [lsort -unique [lmap {- name} [regexp -all -inline {net:(\S+)} $sources] {set name}]]
+    foreach name $names {
+      set net [eco_find_net $block $name]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set found [$net getName] $net
+      }
+    }
+    set mine [llength [lmap name [dict keys $found] { expr {[dict exists $rerouted $name] ? 1 : [continue]} }]]
+    if {$mine == 0} {
+      incr other
+      continue
+    } elseif {[llength $names] >= 2} {
+      incr pairs
+    } else {
+      incr singles
+    }
+    set nets [dict merge $nets $found]
+    lappend boxes [list $layer $x0 $y0 $x1 $y1]
+  }
+  return [list $pairs $singles $nets $other $boxes]
+}
+
+# One route, checked. Routing the marked nets again did not converge on the
+# trials (record "Top ECO Stage on the Routed Database", section 7): around
+# blocked marker places 98 markers fell to 91, and with twice the spacing
+# on the routed nets the router's first pass read 19,636 violations and its
+# second the same, on top-r18.
+set attempts 1
+set passes   {}
+set checks   {}
+set rerouted     $touched
+
+for {set attempt 0} {$attempt < $attempts} {incr attempt} {
+  set held   {}
+  set guides {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"
+        || [dict exists $touched [$net getName]]} {
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    wire_shapes $net {
+      if {[$shape isVia]} {
+        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+        odb::dbSBox_create $swire $via [$point x] [$point y] NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+          [$shape xMax] [$shape yMax] NONE
+      }
+    }
+    foreach guide [$net getGuides] {
+      lappend guides [list $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+        [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+    }
+    $net clearGuides
+    set wire [$net getWire]
+    $wire detach
+    $net setSpecial
+    lappend held $net $wire
+  }
+  utl::info FLW 227 "ECO: [expr {[llength $held] / 2}] nets held as fixed metal, [dict size $touched] routed"
+
+  # swapMaster and insert_buffer leave their cells without an entry in the
+  # pin access that the first route stored, and the router's write-back of a
+  # catalog so mixed crashed after a clean route (double free). The catalog
+  # is cleared, and the router computes all of it again, as on a first route.
+  set access_sets 0
+  foreach inst [$block getInsts] {
+    set access_sets [expr {max($access_sets, [$inst getPinAccessIdx] + 1)}]
+  }
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [[$inst getMaster] getName] [$inst getMaster]
+    foreach iterm [$inst getITerms] {
+      $iterm clearPrefAccessPoints
+    }
+    $inst setPinAccessIdx -1
+  }
+  dict for {name master} $masters {
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        for {set index 0} {$index < $access_sets} {incr index} {
+          $mpin clearPinAccess $index
+        }
+      }
+    }
+  }
+  foreach point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $point
+  }
+
+  set drc_file   $reports/6_eco_drc.rpt
+  set route_args [list -output_drc $drc_file -verbose 1]
+  append_env_var route_args dbProcessNode -db_process_node 1
+  if {$attempt == 0} {
+    append_env_var route_args OR_SEED -or_seed 1
+  } else {
+    lappend route_args -or_seed [expr {42 + $attempt}]
+  }
+  append_env_var route_args OR_K -or_k 1
+  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+  # The route ends after 20 passes, ten on a second attempt, and the
+  # checker judges it: the router counts the wider spacing among its
+  # violations, and on a trial with marker places blocked it held 9 from
+  # its fifth pass on. Without a cap it runs to 64.
+  lappend route_args -droute_end_iter [expr {$attempt > 0 ? 10 : 20}]
+  set route_log $reports/6_eco_route[expr {$attempt ? "_$attempt" : ""}].log
+  file delete -force $drc_file
+  set route_failed [catch {tee -file $route_log [list detailed_route {*}$route_args]} route_message]
+
+  foreach {net wire} $held {
+    odb::dbNet_destroySWires $net
+    odb::dbNet_clearSpecial $net
+    odb::dbWire_attach $wire $net
+  }
+  # A new guide goes ahead of a net's others, and the router reads them in
+  # order: created in reverse, they come back in their first order.
+  foreach entry [lreverse $guides] {
+    lassign $entry net layer via_layer box congested to_term jumper
+    set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+    $guide setIsConnectedToTerm $to_term
+    $guide setIsJumper $jumper
+  }
+
+  if {$route_failed} {
+    utl::error FLW 236 "ECO detailed route stopped: $route_message"
+  }
+  set handle [open $route_log]
+  lappend passes {*}[lmap {- count} [regexp -all -inline {Number of violations = (\d+)} [read $handle]] { set count }]
+  close $handle
+  set drc_count 0
+  if {[file exists $drc_file]} {
+    set handle [open $drc_file]
+    set drc_count [regexp -all {violation type} [read $handle]]
+    close $handle
+  }
+
+  # Every net ordinary again: the checker reads the die. It runs in a
+  # session of its own on the database as written, since in this session
+  # it keeps the router's view of the held nets as special: on top-r16's
+  # ECO it found 4 violations here and 415 in a session of its own.
+  set check_file $reports/6_eco_check[expr {$attempt ? "_$attempt" : ""}].rpt
+  set check_db   $objects/6_eco_check.odb
+  file delete -force $check_file
+  write_db $check_db
+  set handle [open $objects/6_eco_check.tcl w]
+  puts $handle [list read_db $check_db]
+  puts $handle [list drt::check_drc -output_file $check_file]
+  close $handle
+  set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+  if {[catch {exec $openroad -exit -no_init -threads $::env(NUM_CORES) $objects/6_eco_check.tcl \
+                >& $reports/6_eco_check[expr {$attempt ? "_$attempt" : ""}].log} message]} {
+    utl::error FLW 233 "ECO: the router's checker stopped: $message"
+  }
+  file delete -force $check_db
+  if {![file exists $check_file]} {
+    utl::error FLW 231 "ECO: the router's checker wrote no report"
+  }
+  lassign [eco_violations $block $check_file $rerouted] check_count single_count check_nets other_count \
+    marker_boxes
+  lappend checks $check_count/$single_count
+  utl::info FLW 232 "ECO attempt $attempt: $drc_count router violations; checker markers on nets routed here: $check_count between two nets, $single_count on one net; $other_count on other nets"
+
+  if {$check_count == 0 || $attempt == $attempts - 1} {
+    break
+  }
+  # The nets routed here that carry a marker are routed again, and the held
+  # nets beside them stay held. Made ordinary, those would be routed from
+  # their guides of the flow's global route, which no longer reach every
+  # pin once repair has moved them (DRT-0218 on two trials). Blocking each
+  # marker's place instead took one trial from 98 markers to 91 only.
+  set marked $check_nets
+  if {[file exists $drc_file]} {
+    set handle [open $drc_file]
+    foreach {- name} [regexp -all -inline {net:(\S+)} [read $handle]] {
+      set net [eco_find_net $block $name]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set marked [$net getName] $net
+      }
+    }
+    close $handle
+  }
+  set touched [dict create]
+  dict for {name net} $marked {
+    if {[dict exists $rerouted $name]} {
+      dict set touched $name $net
+      clear_wire $net
+    }
+  }
+  utl::info FLW 228 "ECO: [dict size $touched] nets of the markers routed again"
+  if {[dict size $touched] == 0} {
+    break
+  }
+}
+phase routed
+
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+
+if {$single_count > 0} {
+  utl::warn FLW 234 "ECO: $single_count checker markers on one net alone remain on nets routed here; sign-off's routing check judges them"
+}
+# Markers left stand in the report, and sign-off's routing and drc checks
+# judge the database.
+if {$check_count > 0} {
+  utl::warn FLW 224 "ECO detailed route left $check_count checker markers between two nets with one routed here"
+}
