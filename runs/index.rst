@@ -106,6 +106,8 @@ part-b6     partition  b    sign-off    +5.7       0           +7.8        0    
 ci-e19acbf  both       a    CI          n/a        n/a         n/a         n/a       n/a    9 of 9 pass
 top-b3      top        b    sign-off    +16.4      0           +10.6       0         123    levels fails
 flat-b3     both       b    flat        +11.2      0           +9.8        n/a       n/a    FLAT TIMING PASS
+sdc-t1      top        b    global rt.  n/a        n/a         -26.4       n/a       n/a    rst_n removal
+rep-t1      top        b    global rt.  +40.1      n/a         +15.0       n/a       n/a    182 repeaters
 ==========  =========  ===  ==========  =========  ==========  ==========  ========  =====  ==============
 
 part-r1 is the release build of the partition on the RTL of da2ffcc; its
@@ -273,6 +275,14 @@ top-b3 is revision b's top on 8 threads at commit 2635259 (revb5 merged
 with main, the new top tree) on part-b5's views; its DRC column is
 sign-off's routing count, and drc counts 84. flat-b3 is flat timing on
 top-b3's and part-b5's sign-off data.
+sdc-t1 and rep-t1 are read on top-b3's global-route database
+(5_1_grt.odb) with the flow's libraries of both corners and the
+global routes' estimate, 4 threads, at commit 3f08e83's files (record
+"Top ECO Stage on the Routed Database", section 8). sdc-t1 reads the new
+flow SDC, and its Hold column is the synchronizer's removal slack at SS.
+rep-t1 runs grt_repeaters.tcl with the SDC that top-b3's flow wrote
+(5_1_grt.sdc, before the rst_n change); its setup and hold are the flow's
+worst slack over both corners after the pass.
 rel-a3 is the third release run of revision a (record "Release Run of
 Revision a", section 7), run from commit c600a8f with its partition flow
 kept by key from a first start at 16079ed; part-r6 is its partition,

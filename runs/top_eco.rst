@@ -302,7 +302,54 @@ No form of the route tried leaves sign-off's routing check clean, so
 titania_acl:routing and titania_acl:drc stay pending with top-r18's 149
 and 110.
 
-8. Open
+8. Real misses only, and the two causes moved ahead of routing (3f08e83)
+========================================================================
+
+Before top-b3's ECO stage (revision b, commit 2635259) the stage's own
+timing read, in ps::
+
+  before  func   SS   setup +5.6     hold +39.9
+  entry   func   FF                  hold  +8.1
+  entry   shift  SS                  hold -54.8 (2 ends)
+  entry   shift  TT/FF               hold  +7.4
+
+The two ends were the reset synchronizer's RESETN pins (removal, shift
+mode). Of the stage's 34 new cells, 12 hold buffers went to those two
+pins, 2 to pins at +8.1 ps, and 20 repeaters to nets from 292.3 to
+369.5 ps, two of them over the 320 ps limit. Commit 3f08e83 changes three
+things.
+
+* **Removal timed in the flow.** The flow's SDC had left rst_n's hold
+  check out, so the flow never repaired the synchronizer. It now gives
+  rst_n the shift mode's input delay. Read on top-b3's global routes with
+  the new SDC (trial sdc-t1), the removal check at both stages shows
+  -26.4 ps at SS, which the flow's hold repair now sees. The one-cycle
+  bound on rst_n then reads 946.9 ps against 1111 ps.
+* **Repeaters before routing** (grt_repeaters.tcl, after the global-route
+  stage's own repair). On top-b3's global routes (diagnosis on
+  5_1_grt.odb against the routed 6_final.spef), the 20 nets that the
+  stage repeated read 159.6 to 366.0 ps on the estimate. One of them
+  (366.0 ps, a BUFx2 driving 108 um) had been left by repair_design, and
+  the routed slew was 1.01 to 1.84 times the estimate. Every net over
+  320 ps after routing read over 220 ps on the estimate and spanned more
+  than 40 um. Trial rep-t1 ran the pass on top-b3's 5_1_grt.odb:
+
+  - 182 repeaters, 33 more nets over 220 ps left as shorter than 40 um;
+  - worst load slew 366.0 to 283.7 ps on the estimate;
+  - setup 32.2 ps before, -34.5 ps with the repeaters (a config path
+    across the die took one more stage), +40.1 ps after the stage's timing
+    repair again (27 cells resized, 9 hold buffers);
+  - hold 15.0 ps.
+
+* **The stage acts on real misses only.** Repeaters go only on nets over
+  320 ps, hold buffers only ahead of pins below 0 ps (each then aimed at
+  +10 ps), and threshold swaps start only once setup is below 0 ps. A
+  swap keeps the footprint and the pins (the kit's LVT and RVT abstracts
+  differ only in the threshold layer), so with swaps alone the routed
+  wires, fill and guides stand, and nothing is routed again. The route of
+  new cells, as before, is in eco_route.tcl.
+
+9. Open
 =======
 
 * Clock-pin slew is not the stage's. It comes from the tree: top-r15's tree
@@ -311,10 +358,7 @@ and 110.
 * A resized cell is not legalized by the stage, so it sizes nothing. It
   only swaps threshold within one footprint.
 * The markers grow with the nets that the stage routes (top-r18: 321 nets,
-  149 markers; top-b3: 200 nets, 123 markers), and most of its cells are
-  margin. On top-b3 only the reset synchronizer's two RESETN pins missed
-  hold before the stage, in shift mode at SS (-54.8 ps), and two nets
-  were over the slew limit. The next step is to repair the synchronizer's
-  test-mode path before routing, which the flow's SDC does not time, and
-  to let the stage act only on real misses, so that a routed top needs
-  few or no new cells and little or no route.
+  149 markers; top-b3: 200 nets, 123 markers). Section 8 removes the
+  causes seen on top-b3 and keeps the stage from routing when it adds no
+  cell; the route of new cells itself is unchanged and still leaves
+  markers beside held nets whenever the stage must add one.
