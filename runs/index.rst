@@ -108,6 +108,7 @@ top-b3      top        b    sign-off    +16.4      0           +10.6       0    
 flat-b3     both       b    flat        +11.2      0           +9.8        n/a       n/a    FLAT TIMING PASS
 sdc-t1      top        b    global rt.  n/a        n/a         -26.4       n/a       n/a    rst_n removal
 rep-t1      top        b    global rt.  +40.1      n/a         +15.0       n/a       n/a    182 repeaters
+eco-t8      top        b    ECO         +22.7      n/a         +17.9       n/a       n/a    14 driver swaps
 ==========  =========  ===  ==========  =========  ==========  ==========  ========  =====  ==============
 
 part-r1 is the release build of the partition on the RTL of da2ffcc; its
@@ -283,6 +284,11 @@ flow SDC, and its Hold column is the synchronizer's removal slack at SS.
 rep-t1 runs grt_repeaters.tcl with the SDC that top-b3's flow wrote
 (5_1_grt.sdc, before the rst_n change); its setup and hold are the flow's
 worst slack over both corners after the pass.
+eco-t8 is the ECO stage's functional session at SS (eco_timing.tcl) on
+top-b3's routed database before its ECO, read with the final SPEF (the
+repeated nets' names read the repaired wires), 2 threads, with the slew
+limit lowered to 270 ps; setup and hold are the session's own after its
+swaps, at SS.
 rel-a3 is the third release run of revision a (record "Release Run of
 Revision a", section 7), run from commit c600a8f with its partition flow
 kept by key from a first start at 16079ed; part-r6 is its partition,

@@ -348,6 +348,18 @@ things.
   differ only in the threshold layer), so with swaps alone the routed
   wires, fill and guides stand, and nothing is routed again. The route of
   new cells, as before, is in eco_route.tcl.
+* **A faster driver before a repeater.** A net over the slew limit first
+  has its driver swapped from RVT to LVT; the swap stands if every load
+  then meets the limit, and the repeater follows only otherwise. Trial
+  eco-t8 ran the functional session at SS on top-b3's routed database
+  before its ECO (5_route.odb with the final SPEF), with the limit
+  lowered to 270 ps to find nets: of 28 nets, 14 met it by the swap alone
+  and 14 took repeaters. A matching swap to RVT on the cells of a path
+  that misses hold was tried on the same database with 22 ps more hold
+  uncertainty at FF (2,127 pins missing, to -15.4 ps) and with 8 ps more
+  (one pin, -1.4 ps). It mended no pin in either, since the misses are
+  scan links from a flop's output straight to the next scan input, or
+  paths of RVT cells already, and it was left out.
 
 9. Open
 =======

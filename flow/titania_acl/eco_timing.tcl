@@ -130,7 +130,47 @@ set slew_cell   BUFx4_ASAP7_75t_R
 proc centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
 }
+# A cell that drives a clock net belongs to the tree
+proc on_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set repeaters 0
+set driver_swaps 0
+
+# Swaps the driver of a net whose loads are over the slew limit from RVT to
+# LVT, and keeps the swap if every load then meets the limit
+proc eco_swap_driver {driver loads} {
+  set inst [$driver getInst]
+  set was  [[$inst getMaster] getName]
+  if {![string match *_ASAP7_75t_R $was] || [on_clock $inst]} {
+    return 0
+  }
+  set master [[ord::get_db] findMaster [string range $was 0 end-1]L]
+  if {$master eq "NULL"} {
+    return 0
+  }
+  $inst swapMaster $master
+  set worst 0.0
+  foreach load $loads {
+    set iterm [lindex $load 0]
+    set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+    set worst [expr {max($worst, $slew)}]
+  }
+  if {$worst > $::slew_limit} {
+    $inst swapMaster [[ord::get_db] findMaster $was]
+    return 0
+  }
+  puts $::changes "swapped [$inst getName] $was [$master getName]"
+  incr ::driver_swaps
+  return 1
+}
 if {[info exists ::env(ECO_SWAP)] && $::env(ECO_SWAP) eq "1"} {
   set slow_nets [dict create]
   foreach net [$block getNets] {
@@ -157,6 +197,11 @@ if {[info exists ::env(ECO_SWAP)] && $::env(ECO_SWAP) eq "1"} {
     }
     set net [$block findNet $name]
     set driver [$net getFirstOutput]
+    # A faster threshold at the driver first, which keeps the wires; the
+    # repeater only where that leaves a load over the limit
+    if {$driver ne "NULL" && [eco_swap_driver $driver $loads]} {
+      continue
+    }
     if {$driver ne "NULL"} {
       lassign [centre [$driver getBBox]] from_x from_y
     } elseif {[llength [$net getBTerms]]} {
@@ -184,8 +229,8 @@ if {[info exists ::env(ECO_SWAP)] && $::env(ECO_SWAP) eq "1"} {
     puts $changes "added $buffer $slew_cell [format {%s (%d loads, %.1f ps)} $name [llength $loads] $worst_load]"
     incr repeaters
   }
-  utl::info FLW 216 [format "ECO %s %s: %d repeaters on nets above %.1f ps of slew, setup %.1f ps" \
-    $mode $corner $repeaters $slew_limit [worst max]]
+  utl::info FLW 216 [format "ECO %s %s: %d drivers swapped and %d repeaters on nets above %.1f ps of slew, setup %.1f ps" \
+    $mode $corner $driver_swaps $repeaters $slew_limit [worst max]]
 }
 
 # ----------------------------------------------------------------------------
@@ -204,16 +249,6 @@ proc faster {master} {
     return [string range $master 0 end-1]L
   }
   return ""
-}
-
-proc on_clock {inst} {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-      return 1
-    }
-  }
-  return 0
 }
 
 set swaps 0
@@ -304,6 +339,7 @@ foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 \
                     -endpoint_path_count 1 -slack_max 0.0] {
   dict set missed [get_full_name [$path_end pin]] 1
 }
+
 for {set round 0} {$round < 6 && [dict size $missed] > 0 && [worst min] < $hold_target} {incr round} {
   set pins {}
   foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 \
