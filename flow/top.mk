@@ -78,7 +78,17 @@ top-route: top-grt
 top-final: top-route
 	$(KEYED) $(TOP_KEYS)/final.key $(TOP_RESULTS)/6_final.gds \
 	  $(TOP_KEYS)/route.key $(TOP_HOOKS)/layer_rc.tcl $(TOP_VIEWS)/6_final.gds -- \
-	  $(TOP_MAKE) do-finish do-gds
+	  $(MAKE) --no-print-directory top-final-run
+
+# The flow's final database and SPEF are kept as 6_flow.*, since the ECO
+# stage rewrites 6_final.* and must start from the flow's own result when it
+# runs again. A new final stage drops the old copies first.
+.PHONY: top-final-run
+top-final-run:
+	rm -f $(TOP_RESULTS)/6_flow.odb $(TOP_RESULTS)/6_flow.spef
+	$(TOP_MAKE) do-finish do-gds
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_flow.odb
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_flow.spef
 
 # ECO on the routed top: threshold swaps on setup misses and delay buffers
 # on hold misses, timed in both modes with the final parasitics, the changed

@@ -20,8 +20,7 @@
 # 39 minutes. By the stage's own timing, functional setup at SS went from
 # -61.4 to -11.0 ps and hold at FF from -19.1 to -5.0 ps, shift hold and
 # removal at FF from -28.0 to -5.0 ps. Most of what the repair lost came
-# from 52 clock nets routed again (see the placement section). The stage
-# starts from 6_final, so a second run repairs what the first left.
+# from 52 clock nets routed again (see the placement section).
 
 source $::env(SCRIPTS_DIR)/util.tcl
 
@@ -65,11 +64,19 @@ proc timing_session {mode corner label db spef {out ""} {swap 0}} {
 # session's buffers. Hold misses at the slow corner come first, since port
 # registers spread furthest there: top-r14 read hold -70.5 ps at SS, -51.2 at
 # TT and -44.9 at FF on its input ports.
-set db    $results/6_final.odb
+# The stage starts from the flow's own final database and SPEF (6_flow.*,
+# which top-final keeps), so that a second run starts afresh rather than
+# from its own earlier result in 6_final.
+foreach file {6_flow.odb 6_flow.spef} {
+  if {![file exists $results/$file]} {
+    utl::error FLW 240 "ECO: $results/$file is missing; run make top-final"
+  }
+}
+set db    $results/6_flow.odb
 set index 0
 foreach {mode corner} {func slow func typical func fast shift slow shift typical shift fast} {
   set out $objects/6_eco_[incr index]_${mode}_$corner.odb
-  timing_session $mode $corner [expr {$index == 1 ? "before" : "entry"}] $db $results/6_final.spef $out \
+  timing_session $mode $corner [expr {$index == 1 ? "before" : "entry"}] $db $results/6_flow.spef $out \
     [expr {$mode eq "func" && $corner eq "slow"}]
   set db $out
 }

@@ -302,12 +302,16 @@ proc eco_violations {block file rerouted} {
   return [list $pairs $singles $nets $other $boxes]
 }
 
-# One route, checked. Routing the marked nets again did not converge on the
-# trials (record "Top ECO Stage on the Routed Database", section 7): around
-# blocked marker places 98 markers fell to 91, and with twice the spacing
-# on the routed nets the router's first pass read 19,636 violations and its
-# second the same, on top-r18.
-set attempts 1
+# A route, checked, and up to ECO_ROUTE_ATTEMPTS in all: each later one
+# routes only the nets of the markers again, from another seed, with every
+# other net held. With hundreds of nets this did not converge on the trials
+# (record "Top ECO Stage on the Routed Database", section 7): around blocked
+# marker places 98 markers fell to 91, and with twice the spacing on the
+# routed nets the router's first pass read 19,636 violations and its second
+# the same, on top-r18. Since the stage now adds cells only for real
+# misses, it routes a handful of nets: on the release run at 016d78f, 11
+# nets on revision a and 7 on revision b, each leaving one marker.
+set attempts [expr {[info exists ::env(ECO_ROUTE_ATTEMPTS)] ? $::env(ECO_ROUTE_ATTEMPTS) : 3}]
 set passes   {}
 set checks   {}
 set rerouted     $touched
