@@ -310,8 +310,11 @@ proc eco_violations {block file rerouted} {
 # routed nets the router's first pass read 19,636 violations and its second
 # the same, on top-r18. Since the stage now adds cells only for real
 # misses, it routes a handful of nets: on the release run at 016d78f, 11
-# nets on revision a and 7 on revision b, each leaving one marker.
-set attempts [expr {[info exists ::env(ECO_ROUTE_ATTEMPTS)] ? $::env(ECO_ROUTE_ATTEMPTS) : 3}]
+# nets on revision a and 7 on revision b, each leaving one marker. A second
+# route of revision a's marked net alone, from another seed, left the same
+# marker, and routing its held partner too stopped the router on the
+# partner's old guides (DRT-0218), so one attempt is the default.
+set attempts [expr {[info exists ::env(ECO_ROUTE_ATTEMPTS)] ? $::env(ECO_ROUTE_ATTEMPTS) : 1}]
 set passes   {}
 set checks   {}
 set rerouted     $touched
@@ -452,24 +455,12 @@ for {set attempt 0} {$attempt < $attempts} {incr attempt} {
   if {$check_count == 0 || $attempt == $attempts - 1} {
     break
   }
-  # The nets routed here that carry a marker are routed again, and so are
-  # the held signal nets that share a marker with them, so that the router
-  # holds the two to the corner and end-of-line rules, which it does not
-  # apply against a held net. A partner net keeps its guides from the
-  # flow's global route; its pins have not moved, since the stage moves
-  # only its new cells (with repaired cells moved, such guides no longer
-  # reached every pin: DRT-0218 on two trials of an earlier stage). Clock
-  # nets stay held. On the release run at 016d78f, a second route of the
-  # marked net alone, from another seed, left the same one marker on
-  # revision a. Blocking each marker's place instead took one trial from
-  # 98 markers to 91 only.
-  set marked [dict create]
-  dict for {name net} $check_nets {
-    if {[dict exists $rerouted $name] || [$net getSigType] eq "SIGNAL"} {
-      dict set marked $name $net
-      dict set rerouted $name $net
-    }
-  }
+  # The nets routed here that carry a marker are routed again, and the held
+  # nets beside them stay held. Made ordinary, those would be routed from
+  # their guides of the flow's global route, which no longer reach every
+  # pin once repair has moved them (DRT-0218 on two trials). Blocking each
+  # marker's place instead took one trial from 98 markers to 91 only.
+  set marked $check_nets
   if {[file exists $drc_file]} {
     set handle [open $drc_file]
     foreach {- name} [regexp -all -inline {net:(\S+)} [read $handle]] {
