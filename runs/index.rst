@@ -109,6 +109,12 @@ flat-b3     both       b    flat        +11.2      0           +9.8        n/a  
 sdc-t1      top        b    global rt.  n/a        n/a         -26.4       n/a       n/a    rst_n removal
 rep-t1      top        b    global rt.  +40.1      n/a         +15.0       n/a       n/a    182 repeaters
 eco-t8      top        b    ECO         +22.7      n/a         +17.9       n/a       n/a    14 driver swaps
+part-r7     partition  a    sign-off    +9.7       0           +3.6        0         0      50.75%
+part-b7     partition  b    sign-off    +9.4       0           +8.4        0         0      52.66%
+top-r19     top        a    sign-off    +16.3      0           +0.4        0         1      routing, drc fail
+top-b4      top        b    sign-off    +18.3      0           +1.8        0         1      routing, drc fail
+rel-a4      both       a    release     see rows   n/a         n/a         n/a       n/a    part PASS, top FAIL
+rel-b1      both       b    release     see rows   n/a         n/a         n/a       n/a    part PASS, top FAIL
 ==========  =========  ===  ==========  =========  ==========  ==========  ========  =====  ==============
 
 part-r1 is the release build of the partition on the RTL of da2ffcc; its
@@ -289,6 +295,12 @@ top-b3's routed database before its ECO, read with the final SPEF (the
 repeated nets' names read the repaired wires), 2 threads, with the slew
 limit lowered to 270 ps; setup and hold are the session's own after its
 swaps, at SS.
+rel-a4 and rel-b1 are ``make signoff REVISION=a`` and ``REVISION=b`` side
+by side in fresh clones, started at bf3c14c and brought to 016d78f during
+the partitions' global route (rel-b1 also to 58942a0 for views/b), 8 flow
+threads each (record "Release Runs of Both Revisions"). part-r7, part-b7,
+top-r19 and top-b4 are their levels, judged by sign-off with --record;
+the tops' DRC column is sign-off's routing count, and drc counts 1 each.
 rel-a3 is the third release run of revision a (record "Release Run of
 Revision a", section 7), run from commit c600a8f with its partition flow
 kept by key from a first start at 16079ed; part-r6 is its partition,
@@ -327,6 +339,8 @@ abstract of the planned 176 um outline. DRC is the router's count.
 * Top clock tree repaired on the global routes (grt-t1 to grt-t8).
 * Partition clock-pin slew (part-r2, trial to global route).
 * Top tree stage hold repair (hold-t1 to hold-t4).
+* Release runs of both revisions (rel-a4, rel-b1: part-r7, part-b7, top-r19,
+  top-b4).
 
 fn-bb10316 is ``signoff run --only lock,design,bench,mutants`` at both
 levels on a clean clone of commit bb10316: eleven bench runs pass, and the

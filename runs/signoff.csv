@@ -25,18 +25,18 @@ acl_partition-b,bench_probe16_latency_cycles,41
 acl_partition-b,bench_probe_cycles_per_kilo,2000
 acl_partition-b,bench_random_probe_cycles_per_kilo,2378
 acl_partition-b,bench_tuple_slots,16
-acl_partition-b,cell_area_um2,4801.59
+acl_partition-b,cell_area_um2,4801.51
 acl_partition-b,core_area_um2,30718
 acl_partition-b,die_area_um2,31115.5
 acl_partition-b,excepted_endpoints,0
 acl_partition-b,exceptions,4
-acl_partition-b,hold_slack_ns,0.007827
+acl_partition-b,hold_slack_ns,0.008364
 acl_partition-b,period_ns,1.111
-acl_partition-b,power_mw,65.122
-acl_partition-b,setup_slack_ns,0.005658
+acl_partition-b,power_mw,65.1207
+acl_partition-b,setup_slack_ns,0.009402
 acl_partition-b,synth_cells,25228
 acl_partition-b,timed_endpoints,24094
-acl_partition-b,wire_length_um,264954
+acl_partition-b,wire_length_um,264867
 titania_acl-a,bench_hit_cycles_per_kilo,1000
 titania_acl-a,bench_hit_latency_cycles,8
 titania_acl-a,bench_init_cycles,264
@@ -44,20 +44,20 @@ titania_acl-a,bench_probe16_latency_cycles,41
 titania_acl-a,bench_probe_cycles_per_kilo,2000
 titania_acl-a,bench_random_probe_cycles_per_kilo,2378
 titania_acl-a,bench_tuple_slots,16
-titania_acl-a,cell_area_um2,3978.98
+titania_acl-a,cell_area_um2,3790.51
 titania_acl-a,core_area_um2,321118
 titania_acl-a,die_area_um2,323896
 titania_acl-a,excepted_endpoints,6
 titania_acl-a,exceptions,6
-titania_acl-a,hold_slack_ns,0.010216
+titania_acl-a,hold_slack_ns,0.000417
 titania_acl-a,max_delays_ns,1.111
 titania_acl-a,period_ns,1.111
-titania_acl-a,power_mw,526.356
+titania_acl-a,power_mw,525.96
 titania_acl-a,probe_throughput_ratio,1
-titania_acl-a,setup_slack_ns,0.016379
+titania_acl-a,setup_slack_ns,0.016286
 titania_acl-a,synth_cells,16382
 titania_acl-a,timed_endpoints,22343
-titania_acl-a,wire_length_um,718577
+titania_acl-a,wire_length_um,711758
 titania_acl-b,bench_hit_cycles_per_kilo,1000
 titania_acl-b,bench_hit_latency_cycles,8
 titania_acl-b,bench_init_cycles,264
@@ -65,17 +65,17 @@ titania_acl-b,bench_probe16_latency_cycles,41
 titania_acl-b,bench_probe_cycles_per_kilo,2000
 titania_acl-b,bench_random_probe_cycles_per_kilo,2378
 titania_acl-b,bench_tuple_slots,16
-titania_acl-b,cell_area_um2,3737.92
+titania_acl-b,cell_area_um2,3775.68
 titania_acl-b,core_area_um2,311427
 titania_acl-b,die_area_um2,314179
 titania_acl-b,excepted_endpoints,6
 titania_acl-b,exceptions,6
-titania_acl-b,hold_slack_ns,0.010625
+titania_acl-b,hold_slack_ns,0.001821
 titania_acl-b,max_delays_ns,1.111
 titania_acl-b,period_ns,1.111
-titania_acl-b,power_mw,527.748
+titania_acl-b,power_mw,528.035
 titania_acl-b,probe_throughput_ratio,1
-titania_acl-b,setup_slack_ns,0.016445
+titania_acl-b,setup_slack_ns,0.018262
 titania_acl-b,synth_cells,16382
 titania_acl-b,timed_endpoints,22343
-titania_acl-b,wire_length_um,707366
+titania_acl-b,wire_length_um,710366

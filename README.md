@@ -24,55 +24,50 @@ partitions in two mirrored rows and the routed spine between them, with the
 dispatcher and update engine at the west end and the retirement entries
 over the east third.
 
-**Release 1.0 of revision a: not signed off.** The top fails sign-off on
-routing and drc only. Revision b's partition is signed off (part-b6), and
-its top is not.
+**Release 1.0: not signed off.** Both partitions are signed off. Both
+tops fail sign-off on one routing and one drc violation each, at the same
+place: a corner spacing on M3 left by the ECO stage's route. Every other
+sign-off check of both tops passes.
 
-* Last release run (rel-a3): `make signoff REVISION=a` in a clean clone,
-  on 8 flow threads and 6 for the partition's checks. Its partition flow
-  ran at commit 16079ed; the clone was brought to c600a8f before the top's
-  flow, and to no later commit (record "Release Run of Revision a",
-  section 7). Chain and figures there; this README's top figures are from
-  it unless a row says otherwise.
-* Partition (part-r6): **SIGNOFF PASS acl_partition-a** (28 passed), as in
-  both earlier release runs. Own final check and IR check pass.
-* Top (top-r18): `SIGNOFF FAIL titania_acl-a (not signed off): 26 passed;
-  failed: clocks; open: routing, drc`.
-  * clocks failed only on its pending row, which nothing under it failed
-    any more: port skew 33.4 ps at SS against 55.6 ps. The row is removed.
-  * Setup +16.4 ps at SS, hold +10.2 ps at FF, in both modes; electrical,
-    slack, equiv, rtl, gatesim, lvs, ir, power and the bench checks pass.
-  * routing (149 violations) and drc (110 in the windows drawn) stay open:
-    the ECO stage's route, which holds the other nets as special wires.
-    The stage's own checker counts the same 149 (runs/top_eco.rst,
-    section 7).
-  * The own final check passes for the first time: clock-tree pin slew
-    56.1 ps at SS (60), port registers 698.6 to 736.7 ps about 707.1 ps.
-* Revision b: the partition is signed off for the first time, SIGNOFF
-  PASS acl_partition-b (part-b6, 29 passed, `signoff run --record` on 6
-  threads at commit f11cf6d), after its port registers were brought toward
-  the registers' mean and the reset's capture register taken in with them.
-  Its own final check and IR check pass.
-* Revision b's top (top-b3, commit 2635259, on part-b5's views):
-  `SIGNOFF FAIL titania_acl-b (not signed off): 27 passed; failed: levels;
-  open: routing, drc`. levels reads part-b5's failing port skew. routing
-  (123) and drc (84) come from the ECO route, as on revision a. Setup
-  +16.4 ps at SS and hold +10.6 ps at FF in both modes, port skew 42.9 ps,
-  IR 1.891% and 2.248% (2.25%). Flat timing, the scan flush, the reset
-  check and the pin check pass on its data. The own final check misses
-  one clock-tree pin at 60.5 ps at SS against 60 ps (record "Revision b
-  Routed at Both Levels").
-* The top's tree stage now shares leaf delays along subtrees, walks the
-  scan chains by clock path and repairs hold with the kit's delay cells
-  (commits 3536022 and eef1ce0). On top-r18's placement the stage's hold
-  buffers fell from 1,588 to 564 and its setup at SS rose from -8.1 to
-  +12.0 ps (hold-t4, tree stage only). top-b3 routed that tree: 523 hold
-  buffers after its tree. Revision a's top has not been rebuilt with it.
+* Last release runs (rel-a4, rel-b1): `make signoff REVISION=a` and
+  `make signoff REVISION=b` side by side, each in a fresh clone with an
+  empty build folder, 8 flow threads each and 6 for the partitions'
+  checks. Both started at commit bf3c14c and were brought to 016d78f
+  during the partitions' global route (the commits between change only
+  the ECO stage's timing script and records). rel-b1 was also brought to
+  58942a0 (views/b only) during its top's flow, and its partition's
+  sign-off was run again after its failing `rebuilt` check (record
+  "Release Runs of Both Revisions"). The figures below come from them.
+* Partitions: **SIGNOFF PASS acl_partition-a** (part-r7, 29 passed) and
+  **SIGNOFF PASS acl_partition-b** (part-b7, 29 passed). Own final checks
+  and IR checks pass. Setup at SS +9.7 and +9.4 ps, hold at FF +3.6 and
+  +8.4 ps.
+* Tops: `SIGNOFF FAIL titania_acl-a (not signed off): 28 passed; failed:
+  routing, drc` (top-r19), and the same for titania_acl-b (top-b4).
+  * Setup at SS +16.3 ps (a) and +18.3 ps (b); hold at FF +0.4 and
+    +1.8 ps, both modes; port skew 24.8 and 47.1 ps at SS; clock-pin slew
+    39.7 and 38.1 ps at TT; IR 1.757/2.178% and 1.891/2.248% (2.25%);
+    power 526.0 and 528.0 mW; levels, lvs, equiv, rtl and gatesim pass.
+  * Detailed route 0 violations in 8 passes, 1 h 50 min each, both tops
+    at once on 16 threads.
+  * The ECO stage now acts only on real misses: 30 and 47 threshold swaps
+    (no route needed), 5 and 2 hold buffers, 11 and 7 nets routed, one
+    marker each (top-r18 had 149, top-b3 123).
+  * Own final check: revision b passes (clock-tree pins 56.2 ps at SS,
+    port registers within 7.8 ps); revision a misses one clock-tree pin at
+    63.2 ps at SS against 60 ps.
+* What moved the tops' misses ahead of routing (3f08e83): the flow's SDC
+  times rst_n's removal at the synchronizer, and a repeater pass on the
+  global routes puts a BUFx4 on each data net over 220 ps of estimated
+  slew and 40 um of span (226 and 211 repeaters), after which the stage's
+  timing repair runs again. No routed net was over the slew limit.
 * CI: `.ci/run` on a clean clone with an empty HOME passed 9 of 9 at
-  e19acbf (ci-e19acbf, 6 threads). The later commits change records,
-  documents and the pending list only.
+  e19acbf (ci-e19acbf, 6 threads). Later commits change the top's flow
+  files, records, views/b and the pending list; CI's steps read only the
+  top's flow SDC among them (top synthesis, which both release runs ran).
 * Every figure names its run, and runs/index.rst gives each run's commit.
-  The RTL is frozen at commit da2ffcc.
+  The RTL is frozen at commit da2ffcc. The targets table below keeps the
+  earlier runs' rows where this release has no figure of its own.
 
 ## Targets and measured results
 
@@ -221,40 +216,26 @@ Closed:
 
 Open, each in signoff/pending where sign-off or an own check measures it:
 
-- **Top routing and drc (top-r18).** 149 routing and 110 drc violations
-  (in the windows drawn), each on a net that the ECO stage routed while it
-  held the other nets as special wires, against which the router applies
-  no end-of-line or corner rule. The stage now reads its route with the
-  router's checker in a session of its own and reports the same 149
-  (FLW-0224). Routing the marked nets again around blocked places (98 to
-  91 markers) or with twice the spacing (19,636 router violations, no
-  progress) did not converge, and the held nets cannot be routed afresh
-  from their stale guides (DRT-0218). A router repair of the whole die on
-  top-r16g's ECO'd database read 1,532 and 1,492 violations after its
-  first two passes and was stopped (runs/top_eco.rst, section 7).
+- **Top routing and drc (top-r19, top-b4).** One M3 corner-spacing
+  violation in each revision, between a net that the ECO stage routed and
+  a net that it held as a special wire, against which the router applies
+  no corner rule. The stage's own checker counts the same one. A second
+  route of the marked net from another seed left it, and routing the held
+  partner too stopped on its old guides (DRT-0218) (record "Release Runs
+  of Both Revisions", section 5). The hold buffers that needed the route
+  were for revision a's synchronizer removal at FF in shift, which the
+  flow had repaired at SS (likely cause, not traced: the flow's session
+  of both corners times the port budgets from the reference register
+  picked for the slow one, sign-off picks one a corner), and one
+  functional hold at FF on revision b.
+- **Revision a's clock-tree pin slew (own check).** One pin at 63.2 ps at
+  SS against 60 ps (top_clock_slew_a); revision b now passes.
 - **Surviving mutants at the top.** 19 (bit 6 of partition 1's outstanding
   count inverted) and 110 (context 3's verdict load in partition 7). The
   first needs 64 lookups in a partition, which never holds more than about
   34; the second writes the same all-zero verdict that a direct verdict
   carries. No check from the interface can catch either
   (runs/mutant_baseline.rst). Both rates pass their limits.
-- **Revision b's top (top-b3).** It was built on part-b5's views, whose
-  port skew failed, so its levels check fails on that build. Its routing
-  (123) and drc (84) carry the same ECO route problem as revision a's. Its
-  own final check misses one clock-tree pin by 0.5 ps (top_clock_slew_b),
-  and its VSS drop passes by 0.002 points. It is not signed off.
-- **ECO route, next step.** Before top-b3's ECO stage only the reset
-  synchronizer's two RESETN pins missed hold (shift mode, SS), and two nets
-  were over the slew limit. Everything else that the stage adds is margin.
-  Repairing that test-mode path before routing and letting the stage act
-  on real misses only should leave a routed top with few or no new cells
-  and little or no route (runs/top_eco.rst, section 8). Two more route
-  trials on top-r18 (eco-t6, eco-t7) did not close it.
-- **A whole release in one go.** rel-a3's chain ran from one commit
-  (c600a8f) but kept its partition flow by key from a first start at
-  16079ed (the commits between touch only the top's files), and its top's
-  ECO stage ran on the third start, after two versions of the stage were
-  stopped.
 
 ## RTL freeze
 
