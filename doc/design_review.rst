@@ -73,7 +73,10 @@ the test or run that covers it.
        ``ir`` check at both levels
      - met in revision a: sign-off ``ir`` passes in the partition (part-r4:
        VDD 0.21%, VSS 0.19%) and at the top (top-r16: VDD 1.76%, VSS
-       2.18%), release run of revision a
+       2.18%), release run of revision a. Release runs at 016d78f: part-r7
+       0.21% and 0.19%, top-r19 1.757% and 2.178%; revision b part-b7
+       0.16% and 0.19%, top-b4 1.891% and 2.248%, 0.002 points inside the
+       2.25% share
    * - DR-6
      - The later packets of a new flow, arriving while its first packet was
        probed, each missed and ran a full probe. About 540 cycles of probe
@@ -115,7 +118,8 @@ the test or run that covers it.
      - met in revision a: 50.75% on the routed partition of the release
        run (part-r4, and part-r5 in the second). Met in revision b: 52.59%
        on the routed partition (part-b3), below the 56% that revision b
-       allows
+       allows. Release runs at 016d78f: 50.75% (part-r7) and 52.66%
+       (part-b7)
    * - DR-10
      - With more than two partitions returning in one cycle onto two write
        ports, a ready registered through the spine arrived a cycle late and a
@@ -164,7 +168,9 @@ the test or run that covers it.
        power that includes all eight partitions
      - met: 525.2 mW at the top in the release run of revision a (top-r16
        sign-off), which counts the eight partitions at their own sign-off
-       power (64.85 mW each, part-r4)
+       power (64.85 mW each, part-r4); in the release runs at 016d78f,
+       526.0 mW (top-r19, partitions at 64.85 mW) and 528.0 mW (top-b4,
+       partitions at 65.12 mW)
    * - DR-15
      - The verdict output budget left out the clock's arrival at the output
        register, which delays the verdict at the pin by the insertion delay.
@@ -190,7 +196,10 @@ the test or run that covers it.
        78.0 ps at SS. Met again in the third (top-r18), with the tree
        stage's slew repair ahead of its balancing and no clock pass on the
        global routes: port registers 698.6 to 736.7 ps about 707.1 ps,
-       port skew 33.4 ps at SS
+       port skew 33.4 ps at SS. Met in both revisions in the release runs
+       at 016d78f: top-r19 (a) port registers 699.3 to 730.7 ps at SS,
+       sign-off's port skew 24.8 ps; top-b4 (b) 732.2 to 740.0 ps, port
+       skew 47.1 ps
 
    * - DR-16
      - The partition select of the XOR-fold flow hash depends on only 22 of
