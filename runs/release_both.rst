@@ -135,8 +135,56 @@ own final check                        fails: clock    passes: clock
                                        730.7 ps
 =====================================  ==============  ==============
 
-5. ECO route retries on the release databases
-=============================================
+5. Steps and chains
+===================
+
+Step times in s (``scripts/ci_step.sh`` of each chain; the partitions'
+checks ran beside the tops' flows):
+
+=======================  ==========  ==========
+Step                     rel-a4      rel-b1
+=======================  ==========  ==========
+partition_flow           4,707       4,696
+signoff_partition        1,060       fail (rebuilt); rerun passes
+partition_final_check    27          26
+partition_ir             95          92
+top_flow                 9,073       9,050
+top_eco                  1,127       1,119
+signoff_top              fail        fail
+                         (routing,   (routing,
+                         drc)        drc)
+top_final_check          fail (63.2  23
+                         ps pin)
+top_ir                   329         325
+scan_flush               236         221
+flat_timing              291         304
+reset_xcheck             3           3
+handoff                  138         136
+=======================  ==========  ==========
+
+Chains: ``a: 11 passed, 2 failed`` and ``b: 11 passed, 2 failed``. The
+sign-off of each top took about 80 minutes with both running, drc most
+of it.
+
+* Own IR analysis: VDD 1.647% and VSS 2.163% (a), VDD 1.792% and VSS
+  2.247% (b), against 2.25%.
+* Flat timing passes on both (FLAT TIMING PASS), ps:
+
+  ==========  ============  ==========  ===============  ==============
+  Revision    Setup, SS     Hold, FF    Boundary setup   Boundary hold
+  ==========  ============  ==========  ===============  ==============
+  a           +11.3         +0.4        +60.7 (SS)       +20.4 (FF)
+  b           +10.7         +1.8        +111.3 (SS)      +14.2 (FF)
+  ==========  ============  ==========  ===============  ==============
+
+* The scan flush, the reset check and the hand-off views (build/handoff)
+  pass on both.
+* The routed pictures runs/images/titania_acl_a_routed.png and
+  titania_acl_b_routed.png are the flow's final routing views of top-r19
+  and top-b4, reduced to 1,400 pixels across.
+
+6. ECO route retries on the release databases
+==============================================
 
 In scratch copies of the release clones (the release's own databases
 untouched), the final stage was run again from the routed database and
@@ -153,7 +201,7 @@ the ECO stage after it:
 * Revision b's rerun at 73ffcf3 was stopped by the kernel for memory
   (oom_score_adj 1000) in its checker, beside the two sign-off runs.
 
-6. Open
+7. Open
 =======
 
 * The ECO route's one marker per revision (routing and drc). The stage's

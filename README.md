@@ -18,11 +18,12 @@ every pin on the north edge.
 
 ![Routed top, revision a](runs/images/titania_acl_a_routed.png)
 
-The second picture is the routed top (817.92 x 396 um) of the third release
-run (top-r18), the flow's final report stage's routing view, reduced: eight
-partitions in two mirrored rows and the routed spine between them, with the
-dispatcher and update engine at the west end and the retirement entries
-over the east third.
+The second picture is the routed top (817.92 x 396 um) of the release
+run rel-a4 (top-r19), the flow's final report stage's routing view,
+reduced: eight partitions in two mirrored rows and the routed spine
+between them, with the dispatcher and update engine at the west end and
+the retirement entries over the east third. Revision b's (top-b4) is
+runs/images/titania_acl_b_routed.png.
 
 **Release 1.0: not signed off.** Both partitions are signed off. Both
 tops fail sign-off on one routing and one drc violation each, at the same
@@ -48,6 +49,12 @@ sign-off check of both tops passes.
     +1.8 ps, both modes; port skew 24.8 and 47.1 ps at SS; clock-pin slew
     39.7 and 38.1 ps at TT; IR 1.757/2.178% and 1.891/2.248% (2.25%);
     power 526.0 and 528.0 mW; levels, lvs, equiv, rtl and gatesim pass.
+  * Flat timing passes on both (setup +11.3 and +10.7 ps at SS, hold
+    +0.4 and +1.8 ps at FF), as do the own IR analysis (VSS 2.163% and
+    2.247%), the scan flush, the reset check and the hand-off views.
+    Chains: `a: 11 passed, 2 failed`, `b: 11 passed, 2 failed`
+    (signoff_top on both; top_final_check on a; signoff_partition on b
+    before its rerun).
   * Detailed route 0 violations in 8 passes, 1 h 50 min each, both tops
     at once on 16 threads.
   * The ECO stage now acts only on real misses: 30 and 47 threshold swaps
@@ -222,7 +229,7 @@ Open, each in signoff/pending where sign-off or an own check measures it:
   no corner rule. The stage's own checker counts the same one. A second
   route of the marked net from another seed left it, and routing the held
   partner too stopped on its old guides (DRT-0218) (record "Release Runs
-  of Both Revisions", section 5). The hold buffers that needed the route
+  of Both Revisions", section 6). The hold buffers that needed the route
   were for revision a's synchronizer removal at FF in shift, which the
   flow had repaired at SS (likely cause, not traced: the flow's session
   of both corners times the port budgets from the reference register
