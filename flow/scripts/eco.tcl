@@ -7,7 +7,8 @@
 # the miss queue's order head to the probe threads' key registers, all inside
 # the partition. Swapping cells on such paths to a faster threshold keeps
 # every footprint and pin, so the routing stands and only the GDS is written
-# again. The repaired database replaces 6_1_fill.odb, from which the flow's
+# again. Drivers of nets that come near the slew limit are swapped the same
+# way (below). The repaired database replaces 6_1_fill.odb, from which the flow's
 # final report and GDS steps write 6_final again.
 
 # The flow's own loader leaves the global router watching the database, and
@@ -87,6 +88,74 @@ for {set round 0} {$round < 4 && [worst max] < 5.0} {incr round} {
   }
 }
 
+# ------------------------------------------------------------------------------
+# Slew
+# ------------------------------------------------------------------------------
+
+# Sign-off holds every data pin to 320 ps at each corner. The flow repairs
+# slew on its own estimate, and the routed revision b partition of the third
+# release build (part-b9) read 321.2, 320.2 and 320.1 ps at FF on three
+# pins, all loads of one BUFx10 in LVT with 37 loads: the fast corner's
+# larger pin capacitances outweigh its faster driver there, so FF read 14
+# ps above TT. The driver of each net with a load above SLEW_TARGET at
+# either corner is swapped one threshold faster, which keeps footprint,
+# pins and wires, as long as setup keeps 5 ps.
+set slew_target [expr {[info exists ::env(ECO_SLEW_TARGET)] ? $::env(ECO_SLEW_TARGET) : 310.0}]
+proc slew_drivers {target} {
+  set drivers [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
+        continue
+      }
+      set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {$pin ne "NULL" && [get_property $pin slew_max] > $target} {
+        set slew [get_property $pin slew_max]
+        set name [[$driver getInst] getName]
+        if {![dict exists $drivers $name] || [lindex [dict get $drivers $name] 1] < $slew} {
+          dict set drivers $name [list [$driver getInst] $slew]
+        }
+      }
+    }
+  }
+  return $drivers
+}
+set slew_swaps 0
+for {set round 0} {$round < 2} {incr round} {
+  set swapped 0
+  dict for {name entry} [slew_drivers $slew_target] {
+    set inst   [lindex $entry 0]
+    set was    [$inst getMaster]
+    set master [[ord::get_db] findMaster [faster [$was getName]]]
+    if {$master eq "NULL" || [$master getWidth] != [$was getWidth]} {
+      continue
+    }
+    $inst swapMaster $master
+    if {[worst max] < 5.0} {
+      $inst swapMaster $was
+      continue
+    }
+    incr swapped
+  }
+  incr slew_swaps $swapped
+  set left [slew_drivers $slew_target]
+  utl::info FLW 195 [format "ECO slew round %d: %d drivers swapped, %d drivers left above %.0f ps%s, setup %.1f ps" \
+    $round $swapped [dict size $left] $slew_target \
+    [join [lmap name [lrange [dict keys $left] 0 4] {
+      lassign [dict get $left $name] inst slew
+      format " (%s %s %.1f ps)" $name [[$inst getMaster] getName] $slew }] ""] [worst max]]
+  if {$swapped == 0} {
+    break
+  }
+}
+
 set setup_after [worst max]
 set hold_after  [worst min]
 
@@ -110,8 +179,8 @@ foreach inst [$block getInsts] {
 if {[dict size $masters] != [llength [$block getInsts]]} {
   utl::error FLW 193 "ECO removed instances"
 }
-puts $report [format "setup %.1f -> %.1f ps, hold %.1f -> %.1f ps, %d swaps" \
-  $setup_before $setup_after $hold_before $hold_after $swaps]
+puts $report [format "setup %.1f -> %.1f ps, hold %.1f -> %.1f ps, %d swaps (%d of them for slew above %.0f ps)" \
+  $setup_before $setup_after $hold_before $hold_after $swaps $slew_swaps $slew_target]
 close $report
 utl::info FLW 190 [format "ECO: setup %.1f -> %.1f ps, hold %.1f -> %.1f ps, %d swaps" \
   $setup_before $setup_after $hold_before $hold_after $swaps]
