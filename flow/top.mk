@@ -99,7 +99,8 @@ TOP_REPORT_DIR    = $(TOP_WORK)/reports/asap7/titania_acl/base
 TOP_MODE_SDCS     = $(addprefix $(TOP_ROOT)/constraints/titania_acl_,func.sdc shift.sdc)
 top-eco: top-final
 	$(KEYED) $(TOP_KEYS)/eco.key $(TOP_REPORT_DIR)/6_eco.rpt \
-	  $(TOP_KEYS)/final.key $(TOP_HOOKS)/eco.tcl $(TOP_HOOKS)/eco_timing.tcl $(TOP_HOOKS)/eco_route.tcl $(TOP_MODE_SDCS) -- \
+	  $(TOP_KEYS)/final.key $(addprefix $(TOP_HOOKS)/,eco.tcl eco_timing.tcl eco_route.tcl eco_drt.tcl \
+	  eco_reroute.tcl eco_finish.tcl) $(TOP_MODE_SDCS) -- \
 	  $(TOP_MAKE) run RUN_LOG_NAME_STEM=6_eco RUN_SCRIPT=$(TOP_HOOKS)/eco.tcl do-6_report do-gds
 
 # ----------------------------------------------------------------------------

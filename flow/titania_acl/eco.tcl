@@ -117,6 +117,7 @@ set drc_count   0
 set passes      {}
 set checks      {}
 set other_count 0
+set routed_db   ""
 if {[llength $new_cells] > 0} {
   source $here/eco_route.tcl
 } else {
@@ -131,15 +132,28 @@ set clashes [lmap net [$block getNets] {
 if {[llength $clashes] > 0} {
   utl::error FLW 230 "ECO: [llength $clashes] nets named like an instance, first [lindex $clashes 0]"
 }
-write_db $results/6_1_fill.odb
 
 # ----------------------------------------------------------------------------
 # Timing with the new wires
 # ----------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $objects/6_eco.spef
+# Where the route ended in a later session of its own, its database is
+# finished in another (eco_finish.tcl)
+if {$routed_db eq ""} {
+  write_db $results/6_1_fill.odb
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $objects/6_eco.spef
+} else {
+  set env(ECO_FINISH_IN)   $routed_db
+  set env(ECO_FINISH_OUT)  $results/6_1_fill.odb
+  set env(ECO_FINISH_SPEF) $objects/6_eco.spef
+  if {[catch {exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) $here/eco_finish.tcl \
+                >& $reports/6_eco_finish.log} message]} {
+    utl::error FLW 246 "ECO: the finishing session stopped (6_eco_finish.log): $message"
+  }
+  file delete -force $routed_db
+}
 foreach mode {func shift} {
   foreach corner {slow typical fast} {
     timing_session $mode $corner after $results/6_1_fill.odb $objects/6_eco.spef

@@ -6,20 +6,14 @@
 # Sourced by eco.tcl at its top level, with the edited database loaded and
 # new_cells, added, swapped and is_new set, when the edits added cells.
 
+source $here/eco_drt.tcl
+
 remove_fillers
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
 # Nets that change
 # ----------------------------------------------------------------------------
-
-proc clear_wire {net} {
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-    return 0
-  }
-  odb::dbWire_destroy [$net getWire]
-  return 1
-}
 
 set touched [dict create]
 foreach inst $new_cells {
@@ -33,28 +27,6 @@ foreach inst $new_cells {
 set cleared 0
 dict for {name net} $touched {
   incr cleared [clear_wire $net]
-}
-
-set path_iterator [odb::dbWirePathItr]
-set path          [odb::dbWirePath]
-set path_shape    [odb::dbWirePathShape]
-
-proc wire_shapes {net body} {
-  upvar shape shape point point layer layer
-  $::path_iterator begin [$net getWire]
-  while {[$::path_iterator getNextPath $::path]} {
-    while {[$::path_iterator getNextShape $::path_shape]} {
-      set shape [$::path_shape cget -shape]
-      set point [$::path_shape cget -point]
-      if {[$shape isVia]} {
-        set via   [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
-        set layer [[$via getBottomLayer] getName]
-      } else {
-        set layer [[$shape getTechLayer] getName]
-      }
-      uplevel 1 $body
-    }
-  }
 }
 
 # Boxes bucketed by 10 um tiles
@@ -162,10 +134,18 @@ if {[llength $new_cells] > 0} {
 check_placement -verbose
 global_connect
 set moved 0.0
+set far   {}
 foreach inst $new_cells {
   lassign [dict get $inserted [$inst getName]] x0 y0
   lassign [$inst getLocation] x1 y1
-  set moved [expr {max($moved, (abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu))}]
+  set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+  set moved [expr {max($moved, $distance)}]
+  if {$distance > 10.0} {
+    lappend far [format "%s %.2f um" [$inst getName] $distance]
+  }
+}
+if {[llength $far] > 0} {
+  utl::info FLW 242 "ECO: new cells moved over 10 um: [join $far {, }]"
 }
 utl::info FLW 241 [format "ECO: new cells legalized, the farthest %.2f um from where they were inserted" $moved]
 
@@ -215,12 +195,6 @@ global_route -end_incremental
 # global route gives it: its gcells on M1, reached by a via, and on M2.
 set grid_x [[$block getGCellGrid] getGridX]
 set grid_y [[$block getGCellGrid] getGridY]
-proc gcell_span {grid low high} {
-  set first [lindex $grid [expr {max(0, [lsearch -bisect -integer $grid $low])}]]
-  set index [lsearch -bisect -integer $grid $high]
-  set last  [lindex $grid [expr {min($index + 1, [llength $grid] - 1)}]]
-  return [list $first $last]
-}
 set tech        [ord::get_db_tech]
 set pin_layer   [$tech findLayer M1]
 set route_layer [$tech findLayer M2]
@@ -247,17 +221,11 @@ phase placed
 # Detailed route of the changed nets alone
 # ----------------------------------------------------------------------------
 
-# A router that starts from existing wires checks every wire on the die
-# against the pin access that it has just computed, which took 50 minutes
-# on 3 threads for this top and stopped on DRT-1231 at a flop's D pin on a
-# net that nothing had touched. The kept nets are therefore made special for
-# the route, with their shapes copied to special wires, so that the router
-# sees them as fixed metal like the power grid. The router rewrites the
-# wires of every net it knows, special ones too, so their own wires are
-# detached meanwhile; they and the guides come back unchanged afterwards.
-# A violation that the router leaves after all its passes lies where it
-# cannot move fixed metal: on the release run of 13cf933, one M3 spacing
-# between VDD and a clock net that the stage had routed again.
+# The routed nets are routed with every other net held as fixed metal
+# (eco_held_route in eco_drt.tcl). A violation that the router leaves after
+# all its passes lies where it cannot move fixed metal: on the release run
+# of 13cf933, one M3 spacing between VDD and a clock net that the stage had
+# routed again.
 #
 # The router does not hold its new wires to the end-of-line and corner
 # rules against special wires, so a clean route can still break them
@@ -267,26 +235,18 @@ phase placed
 # (drt::check_drc) therefore reads the whole die. On top-r16g it found 415
 # markers, each of sign-off's 98 among them by layer, net and place. Every
 # marker on a net routed here counts: that net loses its wires and is
-# routed once more, from another seed, with every other net held as before,
-# for as many attempts as are set below (one: no trial converged). A
+# routed once more, from another seed, with every other net held and the
+# held net beside the marker held wider there, for as many attempts as are
+# set below. A
 # marker on other nets only is reported, not acted on, since the routed
 # database before the stage was judged without it. The stage warns of the
 # markers that remain, between two nets and on one net alone, which the
 # checker also sets where sign-off finds nothing (eco_violations).
-proc eco_find_net {block name} {
-  foreach candidate [list $name [string map {\\ {}} $name]] {
-    set net [$block findNet $candidate]
-    if {$net ne "NULL"} {
-      return $net
-    }
-  }
-  return NULL
-}
 
 # Markers in a checker report on nets of rerouted: the count of those
 # between two nets, the count of those on one net alone, their signal nets
-# together, the count of the markers on other nets, and the places of the
-# first kinds as {layer x0 y0 x1 y1} in um. The checker marks
+# together, the count of the markers on other nets, and the first kinds as
+# {nets layer x0 y0 x1 y1}, in um. The checker marks
 # more than sign-off's routing check counts: on the rev a partition's routed
 # database, which that check passes, 364 markers on one net against its own
 # wires and 36 between two nets.
@@ -319,125 +279,95 @@ proc eco_violations {block file rerouted} {
       incr singles
     }
     set nets [dict merge $nets $found]
-    lappend boxes [list $layer $x0 $y0 $x1 $y1]
+    lappend boxes [list [dict keys $found] $layer $x0 $y0 $x1 $y1]
   }
   return [list $pairs $singles $nets $other $boxes]
 }
 
-# A route, checked, and up to ECO_ROUTE_ATTEMPTS in all: each later one
-# routes only the nets of the markers again, from another seed, with every
-# other net held. With hundreds of nets this did not converge on the trials
-# (record "Top ECO Stage on the Routed Database", section 7): around blocked
-# marker places 98 markers fell to 91, and with twice the spacing on the
-# routed nets the router's first pass read 19,636 violations and its second
-# the same, on top-r18. Since the stage now adds cells only for real
-# misses, it routes a handful of nets: on the release run at 016d78f, 11
-# nets on revision a and 7 on revision b, each leaving one marker. A second
-# route of revision a's marked net alone, from another seed, left the same
-# marker, and routing its held partner too stopped the router on the
-# partner's old guides (DRT-0218), so one attempt is the default.
-set attempts [expr {[info exists ::env(ECO_ROUTE_ATTEMPTS)] ? $::env(ECO_ROUTE_ATTEMPTS) : 1}]
+# The router's checker on a database file, in a session of its own: in the
+# session that routed, it keeps the router's view of the held nets as
+# special (on top-r16's ECO it found 4 violations there and 415 in a
+# session of its own).
+proc eco_check {db_file check_file log_file} {
+  file delete -force $check_file
+  set script [file rootname $db_file].tcl
+  set handle [open $script w]
+  puts $handle [list read_db $db_file]
+  puts $handle [list drt::check_drc -output_file $check_file]
+  close $handle
+  if {[catch {exec $::openroad -exit -no_init -threads $::env(NUM_CORES) $script >& $log_file} message]} {
+    utl::error FLW 233 "ECO: the router's checker stopped: $message"
+  }
+  if {![file exists $check_file]} {
+    utl::error FLW 231 "ECO: the router's checker wrote no report"
+  }
+}
+
+proc write_names {file names} {
+  set handle [open $file w]
+  puts $handle [join $names "\n"]
+  close $handle
+}
+
+# A route, checked, and up to ECO_ROUTE_ATTEMPTS in all. With hundreds of
+# nets this did not converge on the trials (record "Top ECO Stage on the
+# Routed Database", section 7): around blocked marker places 98 markers fell
+# to 91, and with twice the spacing on the routed nets the router's first
+# pass read 19,636 violations and its second the same, on top-r18. Since the
+# stage now adds cells only for real misses, it routes a handful of nets: on
+# the release run at 016d78f, 11 nets on revision a and 7 on revision b,
+# each leaving one marker. A second route of revision a's marked net alone,
+# from another seed, left the same marker. On the second release run
+# (11abe3d), revision b's stage left 5 markers, each between a net routed
+# here and a held one. Each later attempt therefore routes the marked nets
+# again with their held partners' wires held wider beside the markers, in
+# a session of its own. On trial eco-t16 (revision b's top-b5 database)
+# the second route left 1 of the 5 markers, and a third, with only the
+# last marker's partner widened, went back to an earlier one; the places
+# now add up, and four attempts are the default.
+set attempts [expr {[info exists ::env(ECO_ROUTE_ATTEMPTS)] ? $::env(ECO_ROUTE_ATTEMPTS) : 4}]
+set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
 set passes   {}
 set checks   {}
-set rerouted     $touched
+set rerouted $touched
+set routed_db ""
+set places    {}
 
 for {set attempt 0} {$attempt < $attempts} {incr attempt} {
-  set held   {}
-  set guides {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"
-        || [dict exists $touched [$net getName]]} {
-      continue
-    }
-    set swire [odb::dbSWire_create $net ROUTED]
-    wire_shapes $net {
-      if {[$shape isVia]} {
-        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
-        odb::dbSBox_create $swire $via [$point x] [$point y] NONE
-      } else {
-        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
-          [$shape xMax] [$shape yMax] NONE
-      }
-    }
-    foreach guide [$net getGuides] {
-      lappend guides [list $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
-        [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
-    }
-    $net clearGuides
-    set wire [$net getWire]
-    $wire detach
-    $net setSpecial
-    lappend held $net $wire
-  }
-  utl::info FLW 227 "ECO: [expr {[llength $held] / 2}] nets held as fixed metal, [dict size $touched] routed"
-
-  # swapMaster and insert_buffer leave their cells without an entry in the
-  # pin access that the first route stored, and the router's write-back of a
-  # catalog so mixed crashed after a clean route (double free). The catalog
-  # is cleared, and the router computes all of it again, as on a first route.
-  set access_sets 0
-  foreach inst [$block getInsts] {
-    set access_sets [expr {max($access_sets, [$inst getPinAccessIdx] + 1)}]
-  }
-  set masters [dict create]
-  foreach inst [$block getInsts] {
-    dict set masters [[$inst getMaster] getName] [$inst getMaster]
-    foreach iterm [$inst getITerms] {
-      $iterm clearPrefAccessPoints
-    }
-    $inst setPinAccessIdx -1
-  }
-  dict for {name master} $masters {
-    foreach mterm [$master getMTerms] {
-      foreach mpin [$mterm getMPins] {
-        for {set index 0} {$index < $access_sets} {incr index} {
-          $mpin clearPinAccess $index
-        }
-      }
-    }
-  }
-  foreach point [$block getAccessPoints] {
-    odb::dbAccessPoint_destroy $point
-  }
-
-  set drc_file   $reports/6_eco_drc.rpt
-  set route_args [list -output_drc $drc_file -verbose 1]
-  append_env_var route_args dbProcessNode -db_process_node 1
+  set suffix    [expr {$attempt ? "_$attempt" : ""}]
+  set drc_file  $reports/6_eco_drc$suffix.rpt
+  set route_log $reports/6_eco_route$suffix.log
+  set check_db  $objects/6_eco_route$suffix.odb
   if {$attempt == 0} {
-    append_env_var route_args OR_SEED -or_seed 1
+    # The route ends after 20 passes, ten on a later attempt, and the
+    # checker judges it: the router counts the wider spacing among its
+    # violations, and on a trial with marker places blocked it held 9 from
+    # its fifth pass on. Without a cap it runs to 64.
+    set message [eco_held_route $block $touched "" 20 $drc_file $route_log]
+    if {$message ne ""} {
+      utl::error FLW 236 "ECO detailed route stopped: $message"
+    }
+    write_db $check_db
   } else {
-    lappend route_args -or_seed [expr {42 + $attempt}]
+    set env(ECO_REROUTE_IN)       $routed_db
+    set env(ECO_REROUTE_OUT)      $check_db
+    set env(ECO_REROUTE_NETS)     $objects/6_eco_route${suffix}_nets.txt
+    set env(ECO_REROUTE_PLACES)   $objects/6_eco_route${suffix}_places.txt
+    set env(ECO_REROUTE_SEED)     [expr {42 + $attempt}]
+    set env(ECO_REROUTE_DRC)      $drc_file
+    set env(ECO_REROUTE_LOG)      $route_log
+    write_names $env(ECO_REROUTE_NETS) [dict keys $touched]
+    write_names $env(ECO_REROUTE_PLACES) $places
+    if {[catch {exec $openroad -exit -no_init -threads $::env(NUM_CORES) $here/eco_reroute.tcl \
+                  >& $reports/6_eco_reroute$suffix.log} message]} {
+      utl::error FLW 245 "ECO: route attempt $attempt stopped (6_eco_reroute$suffix.log): $message"
+    }
   }
-  append_env_var route_args OR_K -or_k 1
-  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-  append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-  # The route ends after 20 passes, ten on a second attempt, and the
-  # checker judges it: the router counts the wider spacing among its
-  # violations, and on a trial with marker places blocked it held 9 from
-  # its fifth pass on. Without a cap it runs to 64.
-  lappend route_args -droute_end_iter [expr {$attempt > 0 ? 10 : 20}]
-  set route_log $reports/6_eco_route[expr {$attempt ? "_$attempt" : ""}].log
-  file delete -force $drc_file
-  set route_failed [catch {tee -file $route_log [list detailed_route {*}$route_args]} route_message]
+  if {$routed_db ne "" && $routed_db ne $check_db} {
+    file delete -force $routed_db
+  }
+  set routed_db $check_db
 
-  foreach {net wire} $held {
-    odb::dbNet_destroySWires $net
-    odb::dbNet_clearSpecial $net
-    odb::dbWire_attach $wire $net
-  }
-  # A new guide goes ahead of a net's others, and the router reads them in
-  # order: created in reverse, they come back in their first order.
-  foreach entry [lreverse $guides] {
-    lassign $entry net layer via_layer box congested to_term jumper
-    set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
-    $guide setIsConnectedToTerm $to_term
-    $guide setIsJumper $jumper
-  }
-
-  if {$route_failed} {
-    utl::error FLW 236 "ECO detailed route stopped: $route_message"
-  }
   set handle [open $route_log]
   lappend passes {*}[lmap {- count} [regexp -all -inline {Number of violations = (\d+)} [read $handle]] { set count }]
   close $handle
@@ -448,27 +378,8 @@ for {set attempt 0} {$attempt < $attempts} {incr attempt} {
     close $handle
   }
 
-  # Every net ordinary again: the checker reads the die. It runs in a
-  # session of its own on the database as written, since in this session
-  # it keeps the router's view of the held nets as special: on top-r16's
-  # ECO it found 4 violations here and 415 in a session of its own.
-  set check_file $reports/6_eco_check[expr {$attempt ? "_$attempt" : ""}].rpt
-  set check_db   $objects/6_eco_check.odb
-  file delete -force $check_file
-  write_db $check_db
-  set handle [open $objects/6_eco_check.tcl w]
-  puts $handle [list read_db $check_db]
-  puts $handle [list drt::check_drc -output_file $check_file]
-  close $handle
-  set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
-  if {[catch {exec $openroad -exit -no_init -threads $::env(NUM_CORES) $objects/6_eco_check.tcl \
-                >& $reports/6_eco_check[expr {$attempt ? "_$attempt" : ""}].log} message]} {
-    utl::error FLW 233 "ECO: the router's checker stopped: $message"
-  }
-  file delete -force $check_db
-  if {![file exists $check_file]} {
-    utl::error FLW 231 "ECO: the router's checker wrote no report"
-  }
+  set check_file $reports/6_eco_check$suffix.rpt
+  eco_check $check_db $check_file $reports/6_eco_check$suffix.log
   lassign [eco_violations $block $check_file $rerouted] check_count single_count check_nets other_count \
     marker_boxes
   lappend checks $check_count/$single_count
@@ -477,11 +388,14 @@ for {set attempt 0} {$attempt < $attempts} {incr attempt} {
   if {$check_count == 0 || $attempt == $attempts - 1} {
     break
   }
-  # The nets routed here that carry a marker are routed again, and the held
-  # nets beside them stay held. Made ordinary, those would be routed from
-  # their guides of the flow's global route, which no longer reach every
-  # pin once repair has moved them (DRT-0218 on two trials). Blocking each
-  # marker's place instead took one trial from 98 markers to 91 only.
+  # The nets routed here that carry a marker are routed again, from another
+  # seed, in a session of their own, with every other net held and the held
+  # partner's wires beside each marker held wider than they are, so that
+  # the router keeps the corner and end-of-line distance that it does not
+  # keep against held metal (eco_drt.tcl). On trial eco-t14 the partners
+  # were routed too, from guides made from their own wires: the 7 markers
+  # of the first route were gone, and 8 new ones stood between the
+  # partners and their own held neighbours.
   set marked $check_nets
   if {[file exists $drc_file]} {
     set handle [open $drc_file]
@@ -497,19 +411,40 @@ for {set attempt 0} {$attempt < $attempts} {incr attempt} {
   dict for {name net} $marked {
     if {[dict exists $rerouted $name]} {
       dict set touched $name $net
-      clear_wire $net
     }
   }
-  utl::info FLW 228 "ECO: [dict size $touched] nets of the markers routed again"
   if {[dict size $touched] == 0} {
+    utl::info FLW 228 "ECO: no net of the markers was routed here"
     break
   }
+  # Places add up over the attempts, so that a later route keeps clear of
+  # the earlier markers' partners too (trial eco-t16: the second route
+  # cleared 4 of 5 markers and met another held net beside the fifth)
+  foreach marker $marker_boxes {
+    lassign $marker names layer x0 y0 x1 y1
+    foreach name $names {
+      if {![dict exists $rerouted $name]} {
+        set place [list $name $layer $x0 $y0 $x1 $y1]
+        if {$place ni $places} {
+          lappend places $place
+        }
+      }
+    }
+  }
+  utl::info FLW 228 "ECO: [dict size $touched] nets of the markers routed again, held nets widened at [llength $places] places so far"
 }
 phase routed
 
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose
-global_connect
+# After a later attempt, the route stands in a database that this session
+# does not hold, and eco.tcl finishes it in a session of its own
+# (eco_finish.tcl). Otherwise it is finished here.
+if {$attempt == 0} {
+  file delete -force $routed_db
+  set routed_db ""
+  filler_placement $::env(FILL_CELLS)
+  check_placement -verbose
+  global_connect
+}
 
 if {$single_count > 0} {
   utl::warn FLW 234 "ECO: $single_count checker markers on one net alone remain on nets routed here; sign-off's routing check judges them"

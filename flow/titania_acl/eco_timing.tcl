@@ -120,8 +120,8 @@ set changes [open $::env(ECO_CHANGES) a]
 # QN, an input port). In the slow functional session each data net with a
 # load pin above the limit (SLEW_LIMIT) gets a BUFx4 half way from its
 # driver to its loads above SLEW_TARGET, and those loads move to it. The
-# swaps that follow recover the setup the repeaters cost. Clock nets are
-# the tree's and stay as they are. Only a net over the limit takes a
+# swaps that follow recover the setup the repeaters cost. Clock nets have
+# a section of their own below. Only a net over the limit takes a
 # repeater, since every new cell is routed again: on top-b3 the stage put
 # repeaters on 20 nets from 290 ps up, two of them over the limit.
 set slew_limit  [expr {[info exists ::env(ECO_SLEW_LIMIT)] ? $::env(ECO_SLEW_LIMIT) : 320.0}]
@@ -231,6 +231,181 @@ if {[info exists ::env(ECO_SWAP)] && $::env(ECO_SWAP) eq "1"} {
   }
   utl::info FLW 216 [format "ECO %s %s: %d drivers swapped and %d repeaters on nets above %.1f ps of slew, setup %.1f ps" \
     $mode $corner $driver_swaps $repeaters $slew_limit [worst max]]
+}
+
+# ----------------------------------------------------------------------------
+# Slew: clock nets over the clock-pin limit at SS
+# ----------------------------------------------------------------------------
+
+# The tree stage sizes the tree on its own wire estimate (pre_cts.tcl), and
+# a leaf net that the router takes the long way round comes out slower: on
+# top-r19 and top-r20 one leaf net of 58 um was routed over 132 um with 55
+# vias, and its farthest pin read 63.2 ps at SS against the 60 ps that the
+# own final check holds every clock-tree pin to (record "Second Release Runs
+# of Both Revisions", section 5). In the slow functional session each clock
+# net with a load over CLOCK_SLEW_LIMIT gets a BUFx8 half way from its
+# driver to the centre of its loads over CLOCK_SLEW_TARGET, and those loads
+# move to it, as the tree stage's own slew repair does on its estimate
+# (clock_repair.tcl). Only such a net is touched, since the leaf nets of the
+# new buffer and of its driver are routed again.
+# The centre of the free site nearest to x, y (database units) within reach
+# for a cell of the given width, in um, or an empty string: a row's sites
+# that no cell but fill occupies, one site to each side included, and that
+# no M1 or M2 wire crosses within 0.1 um (the margin that eco_route.tcl
+# releases a kept net at)
+proc eco_free_site {x y width reach} {
+  set block  [ord::get_db_block]
+  set dbu    [$block getDbUnitsPerMicron]
+  set margin [expr {$dbu / 10}]
+  set x      [expr {round($x)}]
+  set y      [expr {round($y)}]
+  set reach  [expr {round($reach)}]
+  set width  [expr {round($width)}]
+  set x0 [expr {$x - $reach}]
+  set y0 [expr {$y - $reach}]
+  set x1 [expr {$x + $reach}]
+  set y1 [expr {$y + $reach}]
+  set taken {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+      lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set iterator [odb::dbWirePathItr]
+  set path     [odb::dbWirePath]
+  set shape    [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    if {[$net getWire] eq "NULL"} {
+      continue
+    }
+    $iterator begin [$net getWire]
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $shape]} {
+        set box [$shape cget -shape]
+        if {[$box isVia]} {
+          set via   [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getVia]}]
+          set layer [[$via getBottomLayer] getName]
+        } else {
+          set layer [[$box getTechLayer] getName]
+        }
+        if {$layer ni {M1 M2}} {
+          continue
+        }
+        if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+          lappend taken [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+        }
+      }
+    }
+  }
+  set best ""
+  set best_distance 1e18
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] < $y0 || [$box yMin] > $y1} {
+      continue
+    }
+    set site  [[$row getSite] getWidth]
+    set first [expr {max([$box xMin], $x0 - ($x0 - [$box xMin]) % $site)}]
+    for {set sx $first} {$sx + $width <= min([$box xMax], $x1)} {incr sx $site} {
+      set distance [expr {abs($sx + $width / 2.0 - $x) + abs(([$box yMin] + [$box yMax]) / 2.0 - $y)}]
+      if {$distance >= $best_distance} {
+        continue
+      }
+      set a [expr {$sx - $site}]
+      set c [expr {$sx + $width + $site}]
+      set free 1
+      foreach other $taken {
+        lassign $other p q r t
+        if {$p < $c && $r > $a && $q < [$box yMax] && $t > [$box yMin]} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        set best_distance $distance
+        set best [list [expr {($sx + $width / 2.0) / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+      }
+    }
+  }
+  return $best
+}
+
+set clock_slew_limit  [expr {[info exists ::env(ECO_CLOCK_SLEW_LIMIT)] ? $::env(ECO_CLOCK_SLEW_LIMIT) : 60.0}]
+set clock_slew_target [expr {[info exists ::env(ECO_CLOCK_SLEW_TARGET)] ? $::env(ECO_CLOCK_SLEW_TARGET) : 50.0}]
+set clock_slew_cell   BUFx8_ASAP7_75t_L
+set clock_buffers     0
+if {[info exists ::env(ECO_SWAP)] && $::env(ECO_SWAP) eq "1"} {
+  set slow_clocks {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set worst_load 0.0
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {$pin eq "NULL"} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew eq ""} {
+        continue
+      }
+      set worst_load [expr {max($worst_load, $slew)}]
+      if {$slew > $clock_slew_target} {
+        lappend loads [list $iterm $pin $slew]
+      }
+    }
+    if {$worst_load > $clock_slew_limit} {
+      lappend slow_clocks [list $net $driver $loads $worst_load]
+    }
+  }
+  set clock_skipped 0
+  foreach entry $slow_clocks {
+    lassign $entry net driver loads worst_load
+    lassign [centre [$driver getBBox]] from_x from_y
+    set to_x 0.0
+    set to_y 0.0
+    foreach load $loads {
+      lassign [centre [[lindex $load 0] getBBox]] x y
+      set to_x [expr {$to_x + $x / [llength $loads]}]
+      set to_y [expr {$to_y + $y / [llength $loads]}]
+    }
+    set name [$net getName]
+    # On a free site only: on trial eco-t11 the buffer, legalized off the
+    # routed metal that the ECO route blocks, moved 20.4 um and still landed
+    # on the metal of 9 kept nets, whose route again left 7 markers.
+    set site [eco_free_site [expr {($from_x + $to_x) / 2.0}] [expr {($from_y + $to_y) / 2.0}] \
+      [[[ord::get_db] findMaster $clock_slew_cell] getWidth] [expr {15 * $dbu}]]
+    if {$site eq ""} {
+      puts $changes "left $name clock slew [format %.1f $worst_load] ps: no free site within 15 um"
+      utl::warn FLW 218 [format "ECO clock net %s at %.1f ps left: no free site within 15 um" $name $worst_load]
+      incr clock_skipped
+      continue
+    }
+    lassign $site x y
+    insert_buffer -buffer_cell $clock_slew_cell -load_pins [lmap load $loads {lindex $load 1}] \
+      -location [list $x $y] -buffer_name eco_clock_slew_ -net_name eco_clock_slew_net_
+    set buffer [[[[[lindex $loads 0 0] getNet] getFirstOutput] getInst] getName]
+    # The new net is a clock net like the one that it leaves
+    [[lindex $loads 0 0] getNet] setSigType CLOCK
+    puts $changes "added $buffer $clock_slew_cell [format {%s (%d loads, %.1f ps)} $name [llength $loads] $worst_load]"
+    incr clock_buffers
+  }
+  utl::info FLW 217 [format "ECO %s %s: %d buffers on clock nets above %.1f ps of slew, %d such nets left" \
+    $mode $corner $clock_buffers $clock_slew_limit $clock_skipped]
 }
 
 # ----------------------------------------------------------------------------
