@@ -126,6 +126,10 @@ top-b5      top        b    ECO         +11.1      0           +0.6        0    
 rel-a5      both       a    release     see rows   n/a         n/a         n/a       n/a    both levels PASS
 rel-b2      both       b    release     see rows   n/a         n/a         n/a       n/a    part PASS, top open
 ci-c432d41  both       a    CI          n/a        n/a         n/a         n/a       n/a    9 of 9 pass
+part-r9     partition  a    sign-off    +9.7       0           +3.6        0         0      50.75%
+part-b9     partition  b    sign-off    +11.8      0           +11.0       0         0      52.66%
+eco-t14     top        a    ECO         n/a        n/a         n/a         n/a       8      stopped
+eco-t16     top        b    ECO         +11.1      0           +0.6        n/a       1      5, 1, 1 markers
 ==========  =========  ===  ==========  =========  ==========  ==========  ========  =====  ==============
 
 part-r1 is the release build of the partition on the RTL of da2ffcc; its
@@ -349,6 +353,19 @@ top-b5's figures are its ECO stage's own after the route, and its DRC
 column the checker's markers on the nets that the stage routed, which
 sign-off's routing check counted too (5 corner spacings); its drc check
 had not finished when this row was written.
+rel-a6 and rel-b3 are ``make signoff REVISION=a`` and ``REVISION=b``
+side by side in fresh clones of 2bc8423, 8 flow threads each, brought to
+later commits during their flows (record "Third Release Runs of Both
+Revisions", section 1). part-r9 is revision a's partition; part-b9
+revision b's, whose row gives sign-off's figures after the partition ECO
+of 00c1e86, run again by hand (SIGNOFF PASS; the chain's own run failed
+electrical at 321.2 ps and rebuilt). eco-t14 and eco-t16 are the top's
+ECO stage run alone (4 threads) on top-r20's and top-b5's flow databases
+with the route retries of section 4 of that record: eco-t14 with the
+partners routed too (stopped in its third route), eco-t16 with them held
+wider beside the markers; the DRC column is the checker's markers on the
+nets routed after the last route, and eco-t16's slack is the stage's own
+after the route.
 part-r8 and part-b8 are the partitions of the second release runs
 (rel-a5, rel-b2; record "Second Release Runs of Both Revisions"); part-b8's
 sign-off was run again by hand with --record after views/b were committed
@@ -393,6 +410,11 @@ abstract of the planned 176 um outline. DRC is the router's count.
 * Top tree stage hold repair (hold-t1 to hold-t4).
 * Release runs of both revisions (rel-a4, rel-b1: part-r7, part-b7, top-r19,
   top-b4).
+* Second release runs of both revisions (rel-a5, rel-b2: part-r8, part-b8,
+  top-r20, top-b5).
+* Third release runs of both revisions (rel-a6, rel-b3: part-r9, part-b9),
+  the partition ECO's slew swaps and the top ECO's route retries
+  (eco-t10 to eco-t16).
 
 fn-bb10316 is ``signoff run --only lock,design,bench,mutants`` at both
 levels on a clean clone of commit bb10316: eleven bench runs pass, and the

@@ -28,12 +28,42 @@ runs/images/titania_acl_b_routed.png.
 **Release 1.0: not signed off.** Revision a is signed off at both
 levels: **SIGNOFF PASS acl_partition-a** (part-r8) and **SIGNOFF PASS
 titania_acl-a: 30 passed** (top-r20), both from one `make signoff
-REVISION=a` in a fresh clone (rel-a5). Its own final check still misses
-one clock-tree pin (63.2 ps at SS against 60 ps), so its chain is not
-clean. Revision b's partition is signed off (part-b8); its top
-(top-b5) fails sign-off's routing check on 5 corner spacings left by the
-ECO stage's route (pending row titania_acl-b:routing), and its drc check
-had not finished at this commit, so revision b has no top verdict yet.
+REVISION=a` in a fresh clone (rel-a5, commits cd27272 to 11abe3d). Its
+own final check still misses one clock-tree pin (63.2 ps at SS against
+60 ps), so its chain is not clean. Revision b's partition is signed off
+(part-b8, and part-b9 after a hand-run ECO, below). Its last top (top-b5)
+failed sign-off's routing check on 5 corner spacings left by the ECO
+stage's route (pending row titania_acl-b:routing), and its drc check never
+finished, so revision b has no top verdict.
+
+* Third release runs (rel-a6, rel-b3), started at 2bc8423 at 11:09 UTC,
+  side by side in fresh clones, 8 flow threads each, brought to later
+  commits during their flows (record "Third Release Runs of Both
+  Revisions"). **They had not finished at this commit**: both tops were
+  still in their flows, so the figures below are the partitions' and the
+  trials'.
+  * Revision a's partition (part-r9): **SIGNOFF PASS**, equal to part-r8
+    in every figure (third exact repeat).
+  * Revision b's partition (part-b9), the first full build with the port
+    registers visited by name (36fefef): the chain's sign-off failed
+    `rebuilt` (views/b were part-b8's; committed from this build as
+    d6d4d1d) and `electrical` (three loads of one BUFx10 net at 321.2 ps
+    at FF against 320 ps). The partition ECO now swaps the driver of a net
+    over 310 ps one threshold faster (00c1e86). Run by hand on the
+    release's database, it swapped that one driver, left the views byte
+    for byte the same, and sign-off then read **SIGNOFF PASS
+    acl_partition-b: 29 passed** (319.7 ps at FF; setup +11.8 ps at SS,
+    hold +11.0 ps at FF).
+  * The top's ECO stage (606c777) routes a net that its checker marks
+    again in a session of its own, with the held net beside the marker
+    held 0.035 um wider there, for up to four attempts. On top-b5's
+    database (trial eco-t16) the 5 markers went to 1, and a third route
+    that widened only the last partner went back to an earlier place; the
+    places now add up over the attempts, which no trial ran before the
+    release runs reached the stage.
+  * The same stage puts a BUFx8 on a clock net over 60 ps at SS only
+    where a free site lies within 15 um. Revision a's slow leaf net has
+    none (a search on rel-a5's database), so top_clock_slew_a stays open.
 
 * Second release runs (rel-a5, rel-b2): `make signoff REVISION=a` and
   `make signoff REVISION=b` side by side, each in a fresh clone with an
@@ -62,8 +92,8 @@ had not finished at this commit, so revision b has no top verdict yet.
     routing check counts the same 5 (every other check that had finished
     passed: slack, clocks, electrical, lvs, equiv, rtl, gatesim, ir,
     power, mutants). Its sign-off had to be started again by hand (a
-    stale folder from the killed first chain); its drc check was still
-    running at this commit.
+    stale folder from the killed first chain); its drc check never
+    finished: the run ended with the session, after the mutants check.
 * Last completed release runs (rel-a4, rel-b1), both at 016d78f: both
   partitions SIGNOFF PASS; both tops `SIGNOFF FAIL ... 28 passed; failed:
   routing, drc` on one M3 corner spacing each from the ECO stage's route
@@ -83,7 +113,9 @@ had not finished at this commit, so revision b has no top verdict yet.
   nets routed, no marker on them).
 * CI: `.ci/run` on a clean clone with an empty HOME passed 9 of 9 at
   c432d41 (ci-c432d41, 6 threads, beside revision b's top sign-off).
-  Later commits change only the README and records.
+  Later commits change the records, views/b and the two ECO stages, none
+  of which CI's steps read (they build revision a to placement and the
+  top's synthesis); CI was not run again on them.
 * Every figure names its run, and runs/index.rst gives each run's commit.
   The RTL is frozen at commit da2ffcc. The targets table below keeps the
   earlier runs' rows where the release runs have no figure of their own.
@@ -236,43 +268,42 @@ Closed:
 Open, each in signoff/pending where sign-off or an own check measures it:
 
 - **Revision b's top: ECO route markers and hold at SS (top-b5).**
-  Sign-off's routing check fails on 5 corner spacings
-  (titania_acl-b:routing); its drc check had not finished at this commit.
-  The ECO stage's 40 hold buffers left 5 checker markers between their routed
-  nets and held ones (corner spacing and end-of-line rules, which the
-  router does not keep against held wires), beside the desc_data input
-  pins at the west edge among other places. On every earlier top the
-  checker's count on routed nets equalled sign-off's routing count.
-  The misses came from the port budgets at SS: sign-off counts the
-  ports' hold from a reference register behind a clock gate (clock at
-  690.5 ps early), while the flow picks its reference once for both
-  corners and repaired those paths to its 15 ps margin on the global
-  routes. Revision a's top passes routing and drc with the same stage
-  (5 buffers, 6 nets, no marker). On the first release runs (016d78f)
-  both tops failed on one marker each; the hold buffers that the stage
-  adds there came from the global-route estimate, which read +24.1 ps on
-  revision a's synchronizer removal at FF and +15.3 ps on revision b's
-  state[4], routed -2.8 and -5.0 ps (record "Release Runs of Both
-  Revisions", section 3).
+  Sign-off's routing check failed on 5 corner spacings
+  (titania_acl-b:routing); its drc check never finished. The ECO stage's
+  40 hold buffers left 5 checker markers between their routed nets and
+  held ones (corner spacing and end-of-line rules, which the router does
+  not keep against held wires), beside the desc_data input pins at the
+  west edge among other places. The misses came from the port budgets at
+  SS: sign-off counts the ports' hold from a reference register behind a
+  clock gate, while the flow picks its reference once for both corners.
+  606c777 routes marked nets again with the held partners widened beside
+  the markers (trial eco-t16 on top-b5's database: 5, then 1, then 1
+  marker, before the places added up). Revision b's top of the third
+  release run (top-b6) is the first to run it; the row stays until a
+  sign-off run passes routing.
 - **Revision a's clock-tree pin slew (own check).** One pin at 63.2 ps at
   SS against 60 ps (top_clock_slew_a), on a leaf net that reaches 58 um
-  from its driver. The tree stage repairs slew to 35 ps on its own
-  estimate with M5's wire figures, which read 33.5 ps at that pin, against
-  47.2 ps with the platform's clock figures and 98.2 ps on the global
-  routes. A second limit of 45 ps on the platform's figures (trial
-  cts-t2) spread the port registers over 54 ps and was left out.
-- **Revision b's partition flow does not repeat exactly.** Its port
-  register balancing visits the port registers in the order of the
-  timer's object handles, which changes from run to run, so the tree
-  stage's buffers get other names and the legalization differs slightly
-  (part-b6, part-b7 and part-b8 each differ). Sign-off's rebuilt check
-  then fails against the committed views/b until they are committed from
-  the same build, as in both release runs of revision b. Commit 36fefef
-  sorts them by name; two runs of the partition's tree stage with it, side
-  by side on part-b8's placement, wrote the same database (trial det-t1),
-  but no full build has run with it yet, so views/b (from part-b8, before
-  the change) will not match the next build until they are committed from
-  it.
+  from its driver and is routed over 132 um with 55 vias. The tree stage
+  repairs slew to 35 ps on its own estimate with M5's wire figures, which
+  read 33.5 ps at that pin, against 47.2 ps with the platform's clock
+  figures and 98.2 ps on the global routes. A second limit of 45 ps on
+  the platform's figures (trial cts-t2) spread the port registers over
+  54 ps and was left out. The ECO stage's clock-net buffer, placed by the
+  legalizer, moved 20.4 um onto the metal of 9 kept nets whose routes
+  left 7 markers (eco-t14), so it now goes only on a free site, and none
+  lies within 15 um of this net.
+- **Revision b's partition flow repeats from 36fefef on, not yet shown
+  twice.** part-b9 is the first full build with the port registers
+  visited by name, and views/b are committed from it (d6d4d1d). Whether
+  the next build matches them is only known from that build; two runs of
+  the tree stage alone matched (det-t1).
+- **Revision b's partition slew at FF has 0.3 ps of margin.** One net
+  (place4517, 37 loads) reads 319.7 ps at FF against 320 ps after the
+  ECO's threshold swap (00c1e86); more margin needs the net split, which
+  the partition ECO, keeping every wire, does not do.
+- **The third release runs' tops (top-r21, top-b6) had not finished at
+  this commit.** Their ECO stages, sign-off, flat timing and hand-off
+  views are not on record here.
 - **Surviving mutants at the top.** 19 (bit 6 of partition 1's outstanding
   count inverted) and 110 (context 3's verdict load in partition 7). The
   first needs 64 lookups in a partition, which never holds more than about
