@@ -130,6 +130,11 @@ part-r9     partition  a    sign-off    +9.7       0           +3.6        0    
 part-b9     partition  b    sign-off    +11.8      0           +11.0       0         0      52.66%
 eco-t14     top        a    ECO         n/a        n/a         n/a         n/a       8      stopped
 eco-t16     top        b    ECO         +11.1      0           +0.6        n/a       1      5, 1, 1 markers
+eco-t17     top        b    ECO         n/a        n/a         n/a         n/a       0      5, 1, 0 markers
+top-r21     top        a    sign-off    +16.3      0           +0.4        0         0      SIGNOFF PASS
+top-b6      top        b    sign-off    +19.1      0           +7.9        0         0      SIGNOFF PASS
+rel-a6      both       a    release     see rows   n/a         n/a         n/a       n/a    both levels PASS
+rel-b3      both       b    release     see rows   n/a         n/a         n/a       n/a    both PASS, hand steps
 ==========  =========  ===  ==========  =========  ==========  ==========  ========  =====  ==============
 
 part-r1 is the release build of the partition on the RTL of da2ffcc; its
@@ -365,7 +370,10 @@ with the route retries of section 4 of that record: eco-t14 with the
 partners routed too (stopped in its third route), eco-t16 with them held
 wider beside the markers; the DRC column is the checker's markers on the
 nets routed after the last route, and eco-t16's slack is the stage's own
-after the route.
+after the route. eco-t17 is 606c777's stage on top-b5's flow database,
+with the places added up (its timing was not read). top-r21 and top-b6
+are the tops of rel-a6 and rel-b3, judged by sign-off with --record on
+the clones at ef325d2 (DRC column: sign-off's routing count).
 part-r8 and part-b8 are the partitions of the second release runs
 (rel-a5, rel-b2; record "Second Release Runs of Both Revisions"); part-b8's
 sign-off was run again by hand with --record after views/b were committed

@@ -27,6 +27,11 @@ What was done to the clones during the run, in order:
   came out unchanged.
 * 15:06. Both clones were brought to 606c777, which changes only the
   top's ECO stage (section 4), before either top reached it.
+* 16:03. Both clones were brought to ef325d2 (records, and signoff/pending
+  without the row titania_acl-b:routing, since top-b6's ECO stage had
+  left no marker), before either top's sign-off started.
+* The tops' own IR check, scan flush and reset check were run by hand
+  ahead of the chains, which run them again.
 * Revision b's partition sign-off, partition final check and IR check
   were run again by hand from 15:06 (section 2). A first hand start at
   13:51 was stopped at 14:09 to free memory for an ECO trial beside the
@@ -36,9 +41,9 @@ What was done to the clones during the run, in order:
   and one trial checker were killed for memory during the session, none
   of the release runs' own.
 
-The runs were not finished at the commit that carries this record: both
-tops were in detailed routing at 15:16 (revision a repeating rel-a5's
-passes exactly so far: 14,088 and 3,014 violations after the first two).
+At the commit that carries this record both chains had passed their
+tops' sign-off, failed the own final check, and were running their last
+steps (flat timing, the reset check, the hand-off views).
 
 2. Partitions (part-r9, part-b9)
 ================================
@@ -181,11 +186,80 @@ revision a's top keeps the clock-tree pin at 63.2 ps at SS
 5. Tops (top-r21, top-b6)
 =========================
 
-At the commit that carries this record both tops were in their detailed
-routes, revision a's repeating rel-a5's passes exactly so far (14,088,
-3,014 and 1,976 violations after the first three; top-b6 14,581, 3,181
-and 2,132). Their ECO stages, sign-off, own checks, flat timing and
-hand-off are not on record here.
+Detailed route (violations after each pass, 8 threads, beside each other):
+
+* top-r21: 14,088 / 3,014 / 1,976 / 90 / 10 / 9 / 9 / 0 in 1 h 59 min,
+  19.1 GB at its peak; the same passes as top-r19 and top-r20, so
+  revision a's top repeats exactly.
+* top-b6: 14,581 / 3,181 / 2,132 / 69 / 8 / 6 / 6 / 0 in 2 h 6 min,
+  17.5 GB at its peak, on part-b9's views.
+
+ECO stage (606c777), from its report (6_eco.rpt), timing after the
+route and extraction, in ps:
+
+========  ======================================  ======================================
+Item      top-r21 (a)                             top-b6 (b)
+========  ======================================  ======================================
+edits     30 swaps, 5 hold buffers (the           22 swaps, 4 hold buffers (the
+          synchronizer's RESETN in shift at FF)   synchronizer's RESETN in shift at TT)
+route     6 nets, one attempt, 0 markers on       5 nets, one attempt, 0 markers on
+          them (276 elsewhere, as before)         them (225 elsewhere)
+clock     clknet_leaf_33 at 63.2 ps left: no      clknet_leaf_19 at 61.6 ps left: no
+net       free site within 15 um                  free site within 15 um
+setup     +16.3 / +146.8 / +216.4 (SS/TT/FF)      +19.1 / +158.3 / +223.9
+hold      +16.0 / +7.8 / +0.4, shift the same     +38.6 / +22.8 / +7.9; shift FF +11.1
+time      854 s (stage and final report)          859 s
+========  ======================================  ======================================
+
+top-r21's ECO is top-r20's again, edit for edit. top-b6 needed 4 hold
+buffers where top-b5 needed 40: on part-b9's views the descriptor
+inputs and scan_in ports no longer miss hold at SS, so the marker
+retries of section 4 were not called on.
+
+Own final check (scripts/final_checks.tcl, run by hand on each 6_final
+as soon as the ECO stage wrote it; the chain runs it again after
+sign-off)::
+
+    top-r21: FAIL clock_slew_ps  63.2 <=60.0   (clock_slew_14613237/A)
+             port registers 699.3 to 730.7 ps (bounds 683.1 to 743.1), every other item passes
+    top-b6:  FAIL clock_slew_ps  61.6 <=60.0   (clock_slew_7513175/A, 1 of 6,530 pins)
+             port registers 727.8 to 755.2 ps (bounds 718.0 to 778.0), every other item passes
+
+Revision b's top, at 56.2 and 55.1 ps on top-b4 and top-b5, now misses
+the same limit by 1.6 ps on another leaf net (pending row
+top_clock_slew_b).
+
+Sign-off (``signoff run signoff/titania_acl.toml -D revision=R -j 8
+--record``) in the chains, on the clones at ef325d2::
+
+    SIGNOFF PASS titania_acl-a: 30 passed; not applicable: frozen, antenna, faults, record
+    SIGNOFF PASS titania_acl-b: 30 passed; not applicable: frozen, antenna, faults, record
+
+================================  ========================  ========================
+Item (ps unless given)            top-r21 (a)               top-b6 (b)
+================================  ========================  ========================
+setup SS / TT / FF                +16.3 / +146.8 / +216.4   +19.1 / +158.3 / +223.9
+hold SS / TT / FF, func           +16.0 / +7.8 / +0.4       +38.6 / +22.8 / +7.9
+hold FF, shift; shift setup SS    +0.4; +3,799.2            +11.1; +3,783.7
+port skew at SS                   24.8 (315 registers)      25.8
+clock-pin slew at TT              39.7                      34.1
+IR VDD / VSS (limit 2.25%)        1.757% / 2.178%           1.891% / 2.248%
+power, all eight partitions       525.96 mW                 527.89 mW
+routing, drc                      6 of 6, 3 of 3 (3,384 s)  6 of 6, 3 of 3 (3,368 s)
+sign-off time                     3,388 s                   3,372 s
+================================  ========================  ========================
+
+top-r21 equals top-r20 in every figure. top-b6 is revision b's first top
+to pass sign-off: routing passes with no pending row (ef325d2 took it out
+before the run), and its VSS drop is 0.002 points under the limit.
+
+Both chains then failed top_final_check on the clock-tree pin above, and
+passed top_ir and scan_flush; flat timing, the reset check and the
+hand-off views were still to run when this record was written.
+
+Trial eco-t17 ran 606c777 alone (4 threads) on top-b5's flow database
+while the tops' sign-off ran: the markers went 5, 1 and 0, the third
+route with all 6 places widened, where eco-t16 had gone back to 1.
 
 6. Steps
 ========
@@ -200,6 +274,12 @@ signoff_partition          1,585      1,542 (failed), by hand 1,065 (pass)
 partition ECO again        kept       by hand, 486
 partition_final_check      35         44, by hand 26
 partition_ir               114        120, by hand 88
+top_flow                   10,382     10,829
+top_eco                    854        859
+signoff_top                3,388      3,372
+top_final_check            fails      fails
+top_ir                     294        274 (by hand ahead: 341, 337)
+scan_flush                 170        by hand ahead: 220
 =========================  =========  =========================================
 
 The partitions' detailed routes took 1 h 12 min (a) and 1 h 10 min (b),
@@ -208,11 +288,13 @@ with 19.4 and 18.6 GB at their peak, beside each other.
 7. Open
 =======
 
-* Both tops of this run (top-r21, top-b6): not finished at this commit.
-* titania_acl-b:routing: the ECO stage's marker retries with the places
-  added up have not run to a sign-off.
-* top_clock_slew_a: 63.2 ps at SS; the ECO's clock buffer finds no free
-  site within 15 um of that net.
+* Both tops fail the own final check on one clock-tree pin each at SS:
+  63.2 ps (a, top_clock_slew_a) and 61.6 ps (b, top_clock_slew_b),
+  against 60 ps. The ECO stage found no free site for a buffer within
+  15 um of either net; the cause is the tree stage's estimate for long
+  leaf nets.
 * part-b9's net at 319.7 ps at FF (0.3 ps of margin).
+* Flat timing, the reset check in the chain and the hand-off views of
+  this run were not on record when it was written.
 * Release 1.0 needs both revisions to pass in one go from one commit; this
-  run was brought to three later commits and had steps run by hand.
+  run was brought to four later commits and had steps run by hand.

@@ -25,25 +25,26 @@ between them, with the dispatcher and update engine at the west end and
 the retirement entries over the east third. Revision b's (top-b4) is
 runs/images/titania_acl_b_routed.png.
 
-**Release 1.0: not signed off.** Revision a is signed off at both
-levels: **SIGNOFF PASS acl_partition-a** (part-r8) and **SIGNOFF PASS
-titania_acl-a: 30 passed** (top-r20), both from one `make signoff
-REVISION=a` in a fresh clone (rel-a5, commits cd27272 to 11abe3d). Its
-own final check still misses one clock-tree pin (63.2 ps at SS against
-60 ps), so its chain is not clean. Revision b's partition is signed off
-(part-b8, and part-b9 after a hand-run ECO, below). Its last top (top-b5)
-failed sign-off's routing check on 5 corner spacings left by the ECO
-stage's route (pending row titania_acl-b:routing), and its drc check never
-finished, so revision b has no top verdict.
+**Release 1.0: not signed off.** Both levels of both revisions have
+reached SIGNOFF PASS: revision a from one `make signoff REVISION=a` in a
+fresh clone (rel-a5: part-r8, top-r20) and again in rel-a6 (part-r9,
+top-r21, equal figures); revision b in rel-b3 (part-b9, top-b6), whose
+partition passed only after its ECO and checks were run again by hand.
+The runs of this commit's line were brought to later commits during their
+flows, and both tops' own final check misses one clock-tree pin at SS
+(63.2 ps and 61.6 ps against 60 ps), so no run is a release.
 
 * Third release runs (rel-a6, rel-b3), started at 2bc8423 at 11:09 UTC,
   side by side in fresh clones, 8 flow threads each, brought to later
   commits during their flows (record "Third Release Runs of Both
-  Revisions"). **They had not finished at this commit**: both tops were
-  still in their flows, so the figures below are the partitions' and the
-  trials'.
+  Revisions"). **Both tops signed off: SIGNOFF PASS titania_acl-a: 30
+  passed (top-r21) and SIGNOFF PASS titania_acl-b: 30 passed (top-b6)**,
+  revision b's first top to pass. Both chains fail the own final check on
+  one clock-tree pin each, and their flat timing, reset check and hand-off
+  steps had not finished at this commit.
   * Revision a's partition (part-r9): **SIGNOFF PASS**, equal to part-r8
-    in every figure (third exact repeat).
+    in every figure (third exact repeat). Its top (top-r21) repeats
+    top-r20 exactly, router pass for pass and ECO edit for edit.
   * Revision b's partition (part-b9), the first full build with the port
     registers visited by name (36fefef): the chain's sign-off failed
     `rebuilt` (views/b were part-b8's; committed from this build as
@@ -54,16 +55,24 @@ finished, so revision b has no top verdict.
     for byte the same, and sign-off then read **SIGNOFF PASS
     acl_partition-b: 29 passed** (319.7 ps at FF; setup +11.8 ps at SS,
     hold +11.0 ps at FF).
+  * Revision b's top (top-b6), on part-b9's views: detailed route in 8
+    passes and 2 h 6 min; its ECO stage needed 4 hold buffers (top-b5: 40)
+    and 22 swaps, routed 5 nets with no checker marker, and timed setup
+    +19.1 ps at SS and hold +7.9 ps at FF.
   * The top's ECO stage (606c777) routes a net that its checker marks
     again in a session of its own, with the held net beside the marker
     held 0.035 um wider there, for up to four attempts. On top-b5's
     database (trial eco-t16) the 5 markers went to 1, and a third route
     that widened only the last partner went back to an earlier place; the
-    places now add up over the attempts, which no trial ran before the
-    release runs reached the stage.
-  * The same stage puts a BUFx8 on a clock net over 60 ps at SS only
-    where a free site lies within 15 um. Revision a's slow leaf net has
-    none (a search on rel-a5's database), so top_clock_slew_a stays open.
+    places now add up over the attempts: 5, 1 and 0 markers on the same
+    database (eco-t17). Neither top of this run needed a second attempt.
+  * Own final check, by hand on each top's 6_final: both fail only the
+    clock-tree pin slew at SS, 63.2 ps (a) and 61.6 ps (b) against 60 ps.
+    The ECO stage buffers such a net only on a free site, and found none
+    within 15 um of either (pending rows top_clock_slew_a and _b).
+  * By hand ahead of the chain: the top IR check (1.647% and 2.163% on
+    a, 1.777% and 2.228% on b, against 2.25%), the scan flush at both
+    levels and the reset check pass on both revisions.
 
 * Second release runs (rel-a5, rel-b2): `make signoff REVISION=a` and
   `make signoff REVISION=b` side by side, each in a fresh clone with an
@@ -156,14 +165,15 @@ runs, which run the benches too.
 | Partition clock-pin slew | 60 ps | 42.6 ps at TT (sign-off); 50.5 ps at SS on every clock-tree pin (own check) | part-r4 |
 | Partition port buffers | every port | every port (electrical 13 of 13) | part-r4 sign-off |
 | Partition cells at synthesis | 48,000 | 25,228 | part-r4 sign-off |
-| Revision b partition sign-off | SIGNOFF PASS | SIGNOFF PASS acl_partition-b, 29 passed | part-b6 sign-off (commit f11cf6d) |
+| Revision b partition sign-off | SIGNOFF PASS | SIGNOFF PASS acl_partition-b, 29 passed (after its ECO was run again by hand) | part-b9 sign-off (rel-b3) |
 | Revision b partition setup, func, SS / hold, func, FF | 0 | +5.7 ps / +7.8 ps | part-b6 sign-off |
 | Revision b partition port skew at SS | 55.6 ps | 33.5 ps (part-b5 read 58.5 ps on the reset register, which the balancing then took in) | part-b6 sign-off |
 | Revision b partition utilization | at most 56% | 52.66% | part-b6, scripts/final_checks.tcl |
 | Revision b partition die area | at most 31,116 um2 | 31,116 um2 (192 x 162.06 um) | part-b6 sign-off |
 | Revision b partition static IR drop | 0.75% | VDD 0.16%, VSS 0.19% (own analysis 0.30%, 0.33%) | part-b6 sign-off |
 | Revision b partition power | reported | 65.12 mW at TT | part-b6 sign-off |
-| Revision b top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 passed; failed: levels (part-b5); open: routing 123, drc 84 | top-b3 sign-off (commit 2635259) |
+| Revision b top sign-off | SIGNOFF PASS | SIGNOFF PASS titania_acl-b, 30 passed; setup +19.1 ps at SS, hold +7.9 ps at FF, IR 1.891% and 2.248% | top-b6 sign-off (rel-b3, clone at ef325d2) |
+| Revision a top sign-off | SIGNOFF PASS | SIGNOFF PASS titania_acl-a, 30 passed; equal to top-r20 | top-r21 sign-off (rel-a6, clone at ef325d2) |
 | Revision b top setup, func, SS / hold, func, FF | 0 | +16.4 ps / +10.6 ps | top-b3 sign-off |
 | Revision b top die area | at most 314,180 um2 | 314,179 um2 (817.92 x 384.12 um) | top-b3 sign-off |
 | Revision b top static IR drop | 2.25% | VDD 1.891%, VSS 2.248% | top-b3 sign-off |
@@ -267,31 +277,29 @@ Closed:
 
 Open, each in signoff/pending where sign-off or an own check measures it:
 
-- **Revision b's top: ECO route markers and hold at SS (top-b5).**
-  Sign-off's routing check failed on 5 corner spacings
-  (titania_acl-b:routing); its drc check never finished. The ECO stage's
-  40 hold buffers left 5 checker markers between their routed nets and
-  held ones (corner spacing and end-of-line rules, which the router does
-  not keep against held wires), beside the desc_data input pins at the
-  west edge among other places. The misses came from the port budgets at
-  SS: sign-off counts the ports' hold from a reference register behind a
-  clock gate, while the flow picks its reference once for both corners.
-  606c777 routes marked nets again with the held partners widened beside
-  the markers (trial eco-t16 on top-b5's database: 5, then 1, then 1
-  marker, before the places added up). Revision b's top of the third
-  release run (top-b6) is the first to run it; the row stays until a
-  sign-off run passes routing.
-- **Revision a's clock-tree pin slew (own check).** One pin at 63.2 ps at
-  SS against 60 ps (top_clock_slew_a), on a leaf net that reaches 58 um
-  from its driver and is routed over 132 um with 55 vias. The tree stage
-  repairs slew to 35 ps on its own estimate with M5's wire figures, which
-  read 33.5 ps at that pin, against 47.2 ps with the platform's clock
-  figures and 98.2 ps on the global routes. A second limit of 45 ps on
-  the platform's figures (trial cts-t2) spread the port registers over
-  54 ps and was left out. The ECO stage's clock-net buffer, placed by the
-  legalizer, moved 20.4 um onto the metal of 9 kept nets whose routes
-  left 7 markers (eco-t14), so it now goes only on a free site, and none
-  lies within 15 um of this net.
+- **Revision b's top: ECO route markers (top-b5).** top-b5's sign-off
+  failed routing on 5 corner spacings between the ECO stage's routed nets
+  and held ones (the router keeps no corner or end-of-line rule against
+  held wires), and its drc check never finished. On top-b6 the stage
+  added 4 hold buffers instead of 40 and left no marker, and the pending
+  row titania_acl-b:routing is taken out (ef325d2); sign-off passed
+  routing and drc on top-b6. 606c777's retries with the held partners
+  widened took top-b5's database from 5 markers to 1 and 0 (eco-t17), so
+  this item is closed unless a later top needs them and they fail.
+- **Clock-tree pin slew at SS on both tops (own check).** One pin each:
+  63.2 ps on revision a (top_clock_slew_a, since top-r19) and 61.6 ps on
+  revision b (top_clock_slew_b, top-b6; top-b4 and top-b5 read 56.2 and
+  55.1 ps), against 60 ps. On revision a the pin lies 58 um from its leaf
+  driver on a net routed over 132 um with 55 vias. The tree stage repairs
+  slew to 35 ps on its own estimate with M5's wire figures, which read
+  33.5 ps at that pin, against 47.2 ps with the platform's clock figures
+  and 98.2 ps on the global routes. A second limit of 45 ps on the
+  platform's figures (trial cts-t2) spread the port registers over 54 ps
+  and was left out. The ECO stage's clock-net buffer, placed by the
+  legalizer, moved 20.4 um onto the metal of 9 kept nets whose routes left
+  7 markers (eco-t14), so it now goes only on a free site, and none lies
+  within 15 um of either net. A fix belongs in the tree stage's estimate
+  for leaf nets.
 - **Revision b's partition flow repeats from 36fefef on, not yet shown
   twice.** part-b9 is the first full build with the port registers
   visited by name, and views/b are committed from it (d6d4d1d). Whether
@@ -301,9 +309,9 @@ Open, each in signoff/pending where sign-off or an own check measures it:
   (place4517, 37 loads) reads 319.7 ps at FF against 320 ps after the
   ECO's threshold swap (00c1e86); more margin needs the net split, which
   the partition ECO, keeping every wire, does not do.
-- **The third release runs' tops (top-r21, top-b6) had not finished at
-  this commit.** Their ECO stages, sign-off, flat timing and hand-off
-  views are not on record here.
+- **The third release runs' last steps.** Flat timing, the chains'
+  reset check and the hand-off views of rel-a6 and rel-b3 had not finished
+  at this commit.
 - **Surviving mutants at the top.** 19 (bit 6 of partition 1's outstanding
   count inverted) and 110 (context 3's verdict load in partition 7). The
   first needs 64 lookups in a partition, which never holds more than about
