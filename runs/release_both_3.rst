@@ -165,9 +165,9 @@ eco-t16 (b)       Partners held and widened beside the markers: 5 markers, then 
                   +0.6 ps at FF. 2,297 s beside the two top routes.
 ================  ====================================================================
 
-The version that adds the places up was not run as a trial before the
-release runs reached their ECO stage; revision b's ECO in rel-b3 is its
-first run (section 5).
+The version that adds the places up ran as trial eco-t17 on the same
+database while the tops' sign-off ran: 5, 1 and 0 markers (section 5).
+Neither top of the release runs needed a second attempt.
 
 **Clock-tree pin slew.** In the functional session at SS, a clock net
 with a load over 60 ps gets a BUFx8 half way from its driver to the
