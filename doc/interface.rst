@@ -169,8 +169,9 @@ rule is given by its masked key and slot (section 8).
 5.4 Checks and outcomes
 -----------------------
 
-Each packet is checked in the order below. Beats are judged as they arrive,
-so the first error met gives the status, and the packet then changes nothing.
+Form errors (statuses 1 to 3) take precedence. The other checks are made in
+the order below only on a packet of the right form, and a packet with an error
+changes nothing.
 
 * Length and form. A packet with an unknown operation code gives status 1. A
   packet whose beat count differs from its operation's gives status 2. A
@@ -211,9 +212,13 @@ Status  Meaning
 5.5 Malformed and interrupted packets
 -------------------------------------
 
-An error found at the first beat (unknown operation) or at a later beat
-(wrong beat count) ends the packet. The remaining beats up to and including
-the beat with ``last`` are discarded and give no acknowledgment.
+An unknown operation gives status 1 at the first beat. A one-beat operation
+without ``last``, or a two-beat operation with ``last``, has the wrong beat
+count at its first beat and gives status 2 there. A lookup after such a beat
+leaves the status at 2. A two-beat operation whose second beat lacks ``last``
+gives status 2 at that beat. Each of these errors ends the packet, and the
+remaining beats up to and including the beat with ``last`` are discarded and
+give no acknowledgment.
 
 A lookup that arrives between the beats of a packet ends that packet with
 status 3. The lookup is then processed normally and gets its own verdict,
@@ -289,8 +294,11 @@ but never a verdict.
 
 The hit bit depends on timing. A lookup can hit only when a lookup of the same
 key completed after the last successful configuration change and before this
-lookup reads the cache, and its entry has not been replaced since. Every other
-field of a verdict is the same whether it hits or not.
+lookup reads the cache, and its entry has not been replaced since. A lookup
+hits when it is accepted after the verdict of an earlier lookup of its key has
+been transferred, with no successful change between them and at most four
+distinct keys of its partition and cache set looked up since the last change.
+Every other field of a verdict is the same whether it hits or not.
 
 8. Hash functions
 =================
@@ -332,7 +340,8 @@ Counter    Counts
 4          probes started
 5          probes that ended before their last enabled slot
 6          probes that found no matching rule
-7          reserved, reads 0
+7          reserved, always 0 (its low read clears the holding register, and
+           its high half returns the holding register as for every counter)
 8 + s      probes whose winning rule is in slot s, s < TUPLE_SLOTS
 =========  ===============================================================
 
@@ -345,12 +354,13 @@ Latency counts the rising edges of ``clk`` from the one that accepts a
 descriptor to the one after which its verdict is presented on
 ``verdict_data``, with no other traffic and ``verdict_ready`` high.
 
-==================================  ===========  =========
-Case                                Latency      Limit
-==================================  ===========  =========
-cache hit                           8 cycles     9 cycles
-miss that probes 16 slots           41 cycles    42 cycles
-==================================  ===========  =========
+==================================  =============  =========
+Case                                Latency        Limit
+==================================  =============  =========
+cache hit                           8 cycles       9 cycles
+miss that probes m slots            9 + 2m cycles
+miss that probes 16 slots           41 cycles      42 cycles
+==================================  =============  =========
 
 With ``verdict_ready`` held high, hits of one flow are accepted one per cycle,
 and first packets that probe every slot, spread evenly over the partitions,
@@ -358,7 +368,8 @@ are accepted at eight every ``TUPLE_SLOTS`` cycles.
 
 The retirement buffer has 64 entries. Every lookup and every configuration
 packet takes one entry at its first beat, and ``desc_ready`` falls while all
-64 are taken.
+64 are taken. An entry is freed when its word is transferred at the port, so at
+most 64 lookups and packets are outstanding.
 
 11. Outcomes of colliding requests
 ==================================

@@ -106,7 +106,8 @@ two cycles per slot. The first cycle reads the bucket. The second compares the
 four entries with the masked key and slot (at most one can match), merges the
 match into the best so far by the winning rule of section 7 of the Interface
 Specification, and decides whether to go on. The probe ends after the last
-enabled slot, or early under the exit rule of the same section. The next
+enabled slot, or early under the exit rule of the same section. With no slot
+enabled a miss starts a probe that ends at once without a match. The next
 slot's masked key and bucket address are computed during the read cycle and
 registered with the decision, so only the continue decision follows the
 compare. With no match the verdict is deny with the matched bit clear.
@@ -196,7 +197,7 @@ is held and never overwritten. The dispatcher sends at most one descriptor a
 cycle, so results average at most one a cycle, and the second port recovers
 from bursts.
 
-The done head entry moves into the verdict output register, and
+The word of the done head entry moves into the verdict output register, and
 ``verdict_ready`` enables that register directly. One verdict leaves in every
 cycle in which ``verdict_ready`` is high. ``desc_ready`` falls while all 64
 slots are allocated.
@@ -436,8 +437,9 @@ tracks of M4 and M6 in its 40 um height. The top's own cells, at about
 West and east pins lie between y = 180 and 210 um, inside the spine of both
 revisions. The 132 west pins take those 30 um at an average pitch of 0.23 um.
 Clock and reset pins sit at the middle of the south edge, below the middle
-channel. The 74 scan and test pins lie on the north edge, each partition's
-chains over its own column.
+channel. The 74 scan and test pins lie on the north edge: the 72 chain pins
+in port order at x = 404.16 to 472.32 um, ``scan_en`` at 610.94 um and
+``test_mode`` at 812.93 um.
 
 7.5 Revision b
 --------------
