@@ -10,6 +10,7 @@ THREADS     ?= 4
 include flow/partition.mk
 include flow/top.mk
 include flow/handoff.mk
+include eco/reset_ports/eco.mk
 
 .PHONY: all ci model model-test bench signoff clean-ci
 
@@ -46,8 +47,9 @@ ci: clean-ci
 	@scripts/ci_step.sh model_test $(MAKE) --no-print-directory model-test PYTHON_TEST=$(PYTHON_TEST)
 	@scripts/ci_step.sh function_partition signoff run signoff/acl_partition.toml -j $(CI_THREADS) \
 	  --only lock,design,bench,coverage,mutants --out build/ci/function_partition
-	@scripts/ci_step.sh function_top signoff run signoff/titania_acl.toml -j $(CI_THREADS) \
-	  --only lock,design,bench,coverage,mutants --out build/ci/function_top
+	@scripts/ci_step.sh function_top bash -c "$(MAKE) --no-print-directory eco-source && \
+	  signoff run signoff/titania_acl_eco.toml -j $(CI_THREADS) \
+	  --only lock,design,bench,coverage,mutants --out build/ci/function_top"
 	@scripts/ci_step.sh partition_place $(MAKE) --no-print-directory partition-place PARTITION_CORES=8
 	@scripts/ci_step.sh partition_check $(MAKE) --no-print-directory partition-check PARTITION_CORES=8
 	@scripts/ci_step.sh partition_early signoff run signoff/acl_partition.toml -j $(CI_THREADS) \
@@ -66,13 +68,15 @@ clean-ci:
 # Release
 # ----------------------------------------------------------------------------
 
-# Every level from the committed files to GDS, the top's ECO stage on its
+# Every level from the committed files to GDS, the top's ECO stages on its
 # routed database, then the sign-off command and the project's own scripts,
-# and last the hand-off views into build/handoff/$(REVISION). Stages whose
-# inputs have not changed are kept (scripts/keyed_stage.sh). The flow runs
-# on a fixed 8 threads, so that its results repeat. A step that fails is reported and the rest go on.
+# and last the hand-off views into build/handoff/$(REVISION). The top is
+# signed off and checked as the reset-gate ECO leaves it (eco/reset_ports).
+# Stages whose inputs have not changed are kept (scripts/keyed_stage.sh).
+# The flow runs on a fixed 8 threads, so that its results repeat. A step
+# that fails is reported and the rest go on.
 RELEASE_THREADS = 8
-RELEASE_STEPS   = 13
+RELEASE_STEPS   = 14
 RELEASE         = STEP_DIR=build/release/$(REVISION) scripts/ci_step.sh
 
 signoff:
@@ -80,16 +84,18 @@ signoff:
 	@$(RELEASE) partition_flow $(MAKE) --no-print-directory partition-abstract \
 	  PARTITION_CORES=$(RELEASE_THREADS)
 	@$(MAKE) --no-print-directory -j2 release-partition-checks release-top-flow
-	@$(RELEASE) signoff_top signoff run signoff/titania_acl.toml -D revision=$(REVISION) \
+	@$(RELEASE) signoff_top signoff run signoff/titania_acl_eco.toml -D revision=$(REVISION) \
 	  -j $(RELEASE_THREADS) --record
 	@$(RELEASE) top_final_check $(MAKE) --no-print-directory top-final-check \
+	  TOP_FINAL_DB=$(ECO_RESULTS)/6_final.odb TOP_THREADS=$(RELEASE_THREADS)
+	@$(RELEASE) top_ir $(MAKE) --no-print-directory top-ir TOP_IR_DB=$(ECO_RESULTS)/6_final.odb \
 	  TOP_THREADS=$(RELEASE_THREADS)
-	@$(RELEASE) top_ir $(MAKE) --no-print-directory top-ir TOP_STAGE=6_final \
-	  TOP_THREADS=$(RELEASE_THREADS)
-	@$(RELEASE) scan_flush $(MAKE) --no-print-directory scan-flush
-	@$(RELEASE) flat_timing $(MAKE) --no-print-directory flat-timing
-	@$(RELEASE) reset_xcheck $(MAKE) --no-print-directory reset-xcheck
-	@$(RELEASE) handoff $(MAKE) --no-print-directory handoff HANDOFF_THREADS=$(RELEASE_THREADS)
+	@$(RELEASE) scan_flush $(MAKE) --no-print-directory scan-flush SCAN_TOP_NETLIST=$(ECO_RESULTS)/6_final.v
+	@$(RELEASE) flat_timing $(MAKE) --no-print-directory flat-timing \
+	  FLAT_TOP_OUT=build/signoff/titania_acl_eco-$(REVISION)
+	@$(RELEASE) reset_xcheck $(MAKE) --no-print-directory reset-xcheck RESET_XCHECK_RTL=$(ECO_SOURCE)/rtl
+	@$(RELEASE) handoff $(MAKE) --no-print-directory handoff \
+	  HANDOFF_THREADS=$(RELEASE_THREADS)
 	@STEP_DIR=build/release/$(REVISION) scripts/ci_summary.sh $(RELEASE_STEPS)
 
 # Once the partition's views exist, its sign-off and own checks run beside
@@ -112,6 +118,7 @@ release-partition-checks:
 release-top-flow:
 	@$(RELEASE) top_flow $(MAKE) -j1 --no-print-directory top-final TOP_THREADS=$(RELEASE_THREADS)
 	@$(RELEASE) top_eco $(MAKE) -j1 --no-print-directory top-eco TOP_THREADS=$(RELEASE_THREADS)
+	@$(RELEASE) eco_reset $(MAKE) -j1 --no-print-directory eco-reset TOP_THREADS=$(RELEASE_THREADS)
 
 # ----------------------------------------------------------------------------
 # Flat timing and four-state reset check
@@ -128,8 +135,9 @@ flat-timing:
 
 # Icarus 13 or later, which the machine provides; the distribution's 12
 # cannot parse the RTL's labelled assertions.
+RESET_XCHECK_RTL ?= rtl
 reset-xcheck:
-	scripts/reset_xcheck.sh --out build/reset_xcheck/$(REVISION)
+	scripts/reset_xcheck.sh --rtl $(RESET_XCHECK_RTL) --out build/reset_xcheck/$(REVISION)
 
 # ----------------------------------------------------------------------------
 # Scan shift simulation

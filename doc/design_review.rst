@@ -219,6 +219,22 @@ the test or run that covers it.
      - model test of the spread (4,096 source ports, 512 flows in each
        partition); the bench's self-check of ``partition_of``
      - fixed; passed in the bench and model
+   * - DR-17
+     - A reset asserted between two edges, with ``desc_valid`` and
+       ``verdict_ready`` high and a verdict waiting, leaves ``desc_ready`` and
+       ``verdict_valid`` high at the first edge with ``rst_n`` low, because
+       their registers clear only at that edge. A descriptor and a verdict
+       change hands there, and the descriptor is then lost. With ``clk``
+       stopped the first edge after it starts does the same.
+     - serious
+     - Each of the two ports is the AND of its register and the
+       synchronized reset, which falls with ``rst_n``, with ``scan_en``
+       bypassing the gate in shift (Block Specification, section 2.8). Made
+       as an ECO on the routed tops of both revisions (``eco/reset_ports``).
+     - the bench's monitor at every edge with ``rst_n`` low; test=reset
+       cases with the clock running and stopped, which fail on the frozen
+       RTL
+     - planned
 
 2. Later changes
 ================

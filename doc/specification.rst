@@ -218,7 +218,11 @@ reaches the named partition alone, and its data returns with ``config_done``.
 Its assertion clears both stages at once, and its release passes through them
 on ``clk``. The top's own registers are reset synchronously by the
 synchronizer's output, and one register stage on the spine carries it to each
-partition, where it acts as a synchronous reset. Memory contents are never
+partition, where it acts as a synchronous reset. The registers behind
+``desc_ready`` and ``verdict_valid`` clear only at the next edge, so each port
+is the AND of its register and the synchronizer's output, which falls with
+``rst_n``. In shift ``scan_en`` bypasses that gate, because ``rst_n`` is a
+synchronous tester input there and the registers carry scan data. Memory contents are never
 assumed. After release every partition writes all 256 words of its eight
 memories in parallel (cache words zero, rule words with slot 31) and then
 raises ``config_ready``. The top keeps ``desc_ready`` low until all eight are
@@ -543,7 +547,10 @@ verdict outputs, register to pin             560           521
 Every port budget is counted from the mean clock arrival at the port registers
 (section 5.2). ``verdict_ready`` leaves 521 ps inside, enough to enable the
 verdict output register directly. A registered copy would hold each verdict
-for two cycles.
+for two cycles. The reset gates of ``desc_ready`` and ``verdict_valid``
+(section 2.8) put the synchronizer's second stage among the registers of those
+two ports, with the same inside budgets, and the assertion of ``rst_n``
+reaches them through its clear within the one cycle that bounds ``rst_n``.
 
 10. Sizes
 =========
@@ -595,8 +602,9 @@ added to this section when they are.
 
 The self-checking testbench is written from this specification and the
 Interface Specification, independently of the RTL. It tests the partition
-where it stands, as ``dut.u_partition_0``. Its runs are named by their
-plusargs, as follows.
+where it stands, as ``dut.u_partition_0``. Its monitor holds ``desc_ready``
+and ``verdict_valid`` low at every edge with ``rst_n`` low. Its runs are named
+by their plusargs, as follows.
 
 =================  ============================================================
 Run                Checks
@@ -613,7 +621,11 @@ test=backpressure  full queues, all partitions returning at once,
                    ``verdict_ready`` toggled, and the round-robin order of
                    a probe and a hit that reach the return ports together
 test=reset         reset in mid-traffic at the minimum length, from a random
-                   state, and a descriptor in the first cycle after release
+                   state, and a descriptor in the first cycle after release.
+                   ``rst_n`` falling between edges while a descriptor is
+                   offered and a verdict waits, with the clock running,
+                   stopped, and in test mode. No verdict may follow the
+                   offered descriptor
 test=random        random traffic and configuration against the expected
                    stream
 =================  ============================================================
@@ -650,7 +662,11 @@ The RTL is frozen. Its last changes were the partition select over the whole
 flow hash (design review record, DR-16), the AND of the partitions' scan
 data with ``scan_en`` at the top, and the probe threads' stored rank and
 bucket. A later change is reviewed in the design review record and, once
-layouts exist, made as an ECO on the frozen database.
+layouts exist, made as an ECO on the frozen database. The reset gates of
+``desc_ready`` and ``verdict_valid`` (section 2.8, DR-17) are such an ECO. The
+frozen RTL builds the top's routed database, and a patch in ``eco/reset_ports``
+changes a copy of the RTL and testbench, whose synthesis and sign-off judge
+the top after the ECO.
 
 The outlines below are those of revision a at the freeze.
 

@@ -98,13 +98,15 @@ handoff-partition:
 	HANDOFF_DB=$(PARTITION_RESULTS)/6_final.odb HANDOFF_OUT=$(HANDOFF_DIR)/acl_partition \
 	  HANDOFF_RCX_RULES=$(HANDOFF_RCX_RULES) $(HANDOFF_OPENROAD) $(HANDOFF_ROOT)/scripts/handoff_views.tcl
 
+# The top as the reset-gate ECO leaves it (eco/reset_ports)
+HANDOFF_TOP_RESULTS ?= $(ECO_RESULTS)
 handoff-top:
-	test -f $(TOP_RESULTS)/6_final.odb
+	test -f $(HANDOFF_TOP_RESULTS)/6_final.odb
 	rm -rf $(HANDOFF_DIR)/titania_acl
 	mkdir -p $(HANDOFF_DIR)/titania_acl
-	cp $(TOP_RESULTS)/6_final.odb $(HANDOFF_DIR)/titania_acl/titania_acl.odb
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF_DIR)/titania_acl/titania_acl.gds
+	cp $(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_DIR)/titania_acl/titania_acl.odb
+	cp $(HANDOFF_TOP_RESULTS)/6_final.gds $(HANDOFF_DIR)/titania_acl/titania_acl.gds
 	cp $(HANDOFF_ROOT)/constraints/titania_acl_func.sdc $(HANDOFF_ROOT)/constraints/titania_acl_shift.sdc \
 	  $(HANDOFF_DIR)/titania_acl/
-	HANDOFF_DB=$(TOP_RESULTS)/6_final.odb HANDOFF_OUT=$(HANDOFF_DIR)/titania_acl HANDOFF_LEF=1 \
+	HANDOFF_DB=$(HANDOFF_TOP_RESULTS)/6_final.odb HANDOFF_OUT=$(HANDOFF_DIR)/titania_acl HANDOFF_LEF=1 \
 	  HANDOFF_RCX_RULES=$(HANDOFF_RCX_RULES) $(HANDOFF_OPENROAD) $(HANDOFF_ROOT)/scripts/handoff_views.tcl

@@ -131,8 +131,9 @@ top-timing:
 # partition's placed power less its memories, when it is known.
 TOP_IR_PARTITION_LOGIC_MW ?=
 TOP_IR_MEMORY_MW          ?= 2.4
+TOP_IR_DB                 ?= $(TOP_RESULTS)/$(TOP_STAGE).odb
 top-ir:
-	cd $(TOP_ROOT) && TOP_IR_ODB=$(TOP_RESULTS)/$(TOP_STAGE).odb TOP_IR_SDC=constraints/titania_acl_func.sdc \
+	cd $(TOP_ROOT) && TOP_IR_ODB=$(TOP_IR_DB) TOP_IR_SDC=constraints/titania_acl_func.sdc \
 	  TOP_IR_PARTITION_LIB=$(TOP_PARTITION_LIB_TYP) TOP_IR_OUT=$(TOP_REPORTS)/ir \
 	  TOP_IR_PARTITION_LOGIC_MW=$(TOP_IR_PARTITION_LOGIC_MW) TOP_IR_MEMORY_MW=$(TOP_IR_MEMORY_MW) \
 	  $(TOP_OPENROAD) scripts/top_ir.tcl

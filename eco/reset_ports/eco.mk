@@ -1,0 +1,66 @@
+# ============================================================================
+# eco.mk
+# Reset gating of the handshake ports, an ECO on the routed top
+# ============================================================================
+
+# The frozen RTL, testbench and flow build the top's database as before.
+# The ECO's RTL and testbench are a patched copy under build/eco, which
+# its own synthesis (for sign-off's equivalence check) and sign-off
+# configuration read, and eco.tcl edits the top's routed database into the
+# flow variant reset_ports.
+
+ECO_ROOT          := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+ECO_HOME           = $(ECO_ROOT)/eco/reset_ports
+ECO_PATCHES        = $(ECO_HOME)/rtl.patch $(ECO_HOME)/tb.patch
+ECO_SOURCE         = $(ECO_ROOT)/build/eco/reset_ports/$(REVISION)
+ECO_VARIANT        = reset_ports
+ECO_RESULTS        = $(TOP_WORK)/results/asap7/titania_acl/$(ECO_VARIANT)
+ECO_MODULE_FILES   = $(patsubst $(TOP_ROOT)/rtl/%,$(ECO_SOURCE)/rtl/%,$(TOP_MODULE_FILES))
+ECO_MAKE           = $(TOP_MAKE) FLOW_VARIANT=$(ECO_VARIANT)
+
+.PHONY: eco-source eco-synth eco-reset eco-reset-run
+
+# ----------------------------------------------------------------------------
+# Patched sources
+# ----------------------------------------------------------------------------
+
+# design.json of the copy names the copy's files, so that sign-off's
+# function checks run the patched RTL and testbench
+eco-source:
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r $(ECO_ROOT)/rtl $(ECO_ROOT)/tb $(ECO_SOURCE)/
+	cd $(ECO_SOURCE) && for patch in $(ECO_PATCHES); do \
+	  patch -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	sed -e 's#"rtl/#"build/eco/reset_ports/$(REVISION)/rtl/#' \
+	    -e 's#"tb/#"build/eco/reset_ports/$(REVISION)/tb/#' \
+	    -e 's#"tb"#"build/eco/reset_ports/$(REVISION)/tb"#' \
+	  $(ECO_ROOT)/design.json > $(ECO_SOURCE)/design.json
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+# Synthesis of the patched RTL, the reference of sign-off's equivalence check
+eco-synth: eco-source
+	$(KEYED) $(TOP_KEYS)/eco_synth.key $(ECO_RESULTS)/1_2_yosys.v \
+	  $(ECO_MODULE_FILES) $(TOP_FLOW_SDC) $(TOP_VIEW_FILES) \
+	  $(TOP_HOOKS)/config.mk $(TOP_CONFIG) -- \
+	  $(ECO_MAKE) TOP_RTL="$(ECO_MODULE_FILES)" do-yosys-canonicalize do-yosys do-1_synth
+
+# The gates on the top's routed and repaired database, then the flow's final
+# report and GDS of the variant
+eco-reset: top-eco eco-synth
+	$(KEYED) $(TOP_KEYS)/eco_reset.key $(ECO_RESULTS)/6_final.gds \
+	  $(TOP_KEYS)/eco.key $(TOP_KEYS)/eco_synth.key $(ECO_HOME)/eco.tcl \
+	  $(addprefix $(TOP_HOOKS)/,eco_timing.tcl eco_route.tcl eco_drt.tcl eco_reroute.tcl eco_finish.tcl) \
+	  $(TOP_MODE_SDCS) -- \
+	  $(MAKE) --no-print-directory eco-reset-run
+
+eco-reset-run:
+	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.*
+	cp $(TOP_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	ECO_START_DB=$(TOP_RESULTS)/6_final.odb $(ECO_MAKE) run RUN_LOG_NAME_STEM=6_eco_reset \
+	  RUN_SCRIPT=$(ECO_HOME)/eco.tcl
+	$(ECO_MAKE) do-6_report do-gds
