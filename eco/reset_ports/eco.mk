@@ -24,8 +24,12 @@ ECO_MAKE           = $(TOP_MAKE) FLOW_VARIANT=$(ECO_VARIANT)
 # Patched sources
 # ----------------------------------------------------------------------------
 
-# design.json of the copy names the copy's files, so that sign-off's
-# function checks run the patched RTL and testbench
+# design.json of the copy names the patched files and the copy's include
+# folder, so that sign-off's function checks run the patched RTL and
+# testbench, while every file that no patch touches keeps its own path
+ECO_PATCHED        = $(shell sed -n 's|^+++ b/||p' $(ECO_PATCHES))
+ECO_PREFIX         = build/eco/reset_ports/$(REVISION)
+
 eco-source:
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
@@ -33,9 +37,8 @@ eco-source:
 	cd $(ECO_SOURCE) && for patch in $(ECO_PATCHES); do \
 	  patch -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; \
 	done
-	sed -e 's#"rtl/#"build/eco/reset_ports/$(REVISION)/rtl/#' \
-	    -e 's#"tb/#"build/eco/reset_ports/$(REVISION)/tb/#' \
-	    -e 's#"tb"#"build/eco/reset_ports/$(REVISION)/tb"#' \
+	sed $(foreach file,$(ECO_PATCHED),-e 's#"$(file)"#"$(ECO_PREFIX)/$(file)"#') \
+	    -e 's#"tb"#"$(ECO_PREFIX)/tb"#' \
 	  $(ECO_ROOT)/design.json > $(ECO_SOURCE)/design.json
 
 # ----------------------------------------------------------------------------
