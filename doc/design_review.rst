@@ -227,10 +227,12 @@ the test or run that covers it.
        change hands there, and the descriptor is then lost. With ``clk``
        stopped the first edge after it starts does the same.
      - serious
-     - Each of the two ports is the AND of its register and the
-       synchronized reset, which falls with ``rst_n``, with ``scan_en``
-       bypassing the gate in shift (Block Specification, section 2.8). Made
-       as an ECO on the routed tops of both revisions (``eco/reset_ports``).
+     - Each of the two ports is the AND of its register and the output of
+       a copy of the reset synchronizer beside its pin, which falls with
+       ``rst_n``, with ``scan_en`` bypassing the gate in shift (Block
+       Specification, section 2.8). The main synchronizer's output reached
+       the ports about 320 ps past their budget (trial eco-t18). Made as an
+       ECO on the routed tops of both revisions (``eco/reset_ports``).
      - the bench's monitor at every edge with ``rst_n`` low; test=reset
        cases with the clock running and stopped, which fail on the frozen
        RTL

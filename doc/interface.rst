@@ -84,9 +84,9 @@ initializes, ``desc_ready`` is low. ``desc_ready`` rises only when every
 partition has finished.
 
 During reset and initialization ``desc_ready`` and ``verdict_valid`` are low.
-Both are gated by the synchronized reset, so they fall as soon as ``rst_n``
-falls, whether or not ``clk`` runs, and no descriptor or verdict changes hands
-at any rising edge of ``clk`` at which ``rst_n`` is low. A descriptor offered
+Each is gated by a reset synchronizer of its own, so both fall as soon as
+``rst_n`` falls, whether or not ``clk`` runs, and no descriptor or verdict
+changes hands at any rising edge of ``clk`` at which ``rst_n`` is low. A descriptor offered
 in the first cycle after ``rst_n`` rises is held by the sender and accepted
 once ``desc_ready`` rises. Verdicts of descriptors accepted before a reset are
 lost. During scan shift the two ports show their registers' scan data.

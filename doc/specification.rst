@@ -220,9 +220,13 @@ on ``clk``. The top's own registers are reset synchronously by the
 synchronizer's output, and one register stage on the spine carries it to each
 partition, where it acts as a synchronous reset. The registers behind
 ``desc_ready`` and ``verdict_valid`` clear only at the next edge, so each port
-is the AND of its register and the synchronizer's output, which falls with
-``rst_n``. In shift ``scan_en`` bypasses that gate, because ``rst_n`` is a
-synchronous tester input there and the registers carry scan data. Memory contents are never
+is the AND of its register and the output of a copy of ``sync_reset``
+(``u_ready_reset`` and ``u_valid_reset``), which falls with ``rst_n``. Each
+copy sits beside its port's pin, since the main synchronizer at the spine
+centre lies over 400 um from either end, and ``rst_n`` reaches it through
+repeaters along the spine. In shift ``scan_en`` bypasses the gate, because
+``rst_n`` is a synchronous tester input there and the registers carry scan
+data. Memory contents are never
 assumed. After release every partition writes all 256 words of its eight
 memories in parallel (cache words zero, rule words with slot 31) and then
 raises ``config_ready``. The top keeps ``desc_ready`` low until all eight are
@@ -548,9 +552,9 @@ Every port budget is counted from the mean clock arrival at the port registers
 (section 5.2). ``verdict_ready`` leaves 521 ps inside, enough to enable the
 verdict output register directly. A registered copy would hold each verdict
 for two cycles. The reset gates of ``desc_ready`` and ``verdict_valid``
-(section 2.8) put the synchronizer's second stage among the registers of those
-two ports, with the same inside budgets, and the assertion of ``rst_n``
-reaches them through its clear within the one cycle that bounds ``rst_n``.
+(section 2.8) put the second stage of each port's synchronizer copy among the
+registers of that port, with the same inside budget, and ``rst_n`` reaches
+the copies' clears within the one cycle that bounds it.
 
 10. Sizes
 =========

@@ -27,19 +27,22 @@ gds   = "$top/6_final.gds"
 # Frozen design
 # ----------------------------------------------------------------------------
 
-# The ECO adds two gates and routes their nets. Every other cell keeps its
-# place, and the ports, pins, outline and clock tree stay as built.
+# The ECO adds two gates, a copy of the reset synchronizer beside each port
+# and the repeaters that carry rst_n to it. Every other cell keeps its
+# place, and the ports, pins, outline and clock tree stay as built, but for
+# the copies' flops on the port registers' leaf nets and the fill.
 [frozen]
 start  = "$start/6_final.odb"
 keep   = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["FILLER_*"]
-reason = "fill is placed again around the two gates, which are the only change"
+except = ["FILLER_*", "u_ready_reset*", "u_valid_reset*"]
+reason = "fill is placed again around the new cells, and the synchronizer copies' flops are new sinks of two leaf nets"
 
-# Two gates, and four nets at each: the register's net, the net into the
-# port buffer, and the two copies of rst_sync_n and scan_en that it taps
+# Two gates, two copies of the synchronizer's ten cells (two flops, three
+# ties, the stage inverter and the four cells of the test bypass), and five
+# repeaters on each 400 um of rst_n
 [[goal]]
 figure = "cells_added"
-max    = 2
+max    = 32
 
 [[goal]]
 figure = "cells_removed"
@@ -53,6 +56,13 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
-[[goal]]
-figure = "nets_rerouted"
-max    = 8
+# ----------------------------------------------------------------------------
+# Reset
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_ready_reset.stage_1", "u_ready_reset.stage_2", "u_valid_reset.stage_1", "u_valid_reset.stage_2"]
+modes  = ["func"]
+reason = "the copies of the reset synchronizer beside the handshake ports, asserted asynchronously and released on clk like the main one"

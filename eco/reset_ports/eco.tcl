@@ -5,12 +5,18 @@
 
 # The registers behind the two handshake ports clear on the edge after
 # rst_n falls, so each port's buffer gets an OA21 ahead of it that ANDs the
-# register's value with (rst_sync_n | scan_en), as rtl.patch does in the
-# RTL. The gates land on free sites near the port buffers, only their nets
-# are routed, every other net stands as fixed metal (the top ECO's route,
-# flow/titania_acl/eco_route.tcl), and the result is written as this
-# variant's 6_1_fill.odb, from which the flow's final report and GDS steps
-# write 6_final.
+# register's value with (rst_n synchronized | scan_en), as rtl.patch does in
+# the RTL. The main synchronizer sits at the spine centre, over 400 um from
+# either port, and its output reached the ports' gates about 320 ps past
+# their budget on trial eco-t18, so each port gets a copy of the
+# synchronizer beside its pin (u_ready_reset and u_valid_reset in the
+# patched RTL), clocked from the port register's leaf net. rst_n reaches
+# each copy through a chain of repeaters, and test_mode and scan_en from
+# their nearest buffered copies. The new cells alone are legalized, their
+# nets are routed with every other net held as fixed metal (the top ECO's
+# route, flow/titania_acl/eco_route.tcl), and the database is written as
+# this variant's 6_1_fill.odb, from which the flow's final report and GDS
+# steps write 6_final.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 
@@ -83,23 +89,87 @@ proc nearest_copy {copies x y} {
   return [list $best $distance]
 }
 
-set reset_root [$block findNet rst_sync_n]
-if {$reset_root eq "NULL"} {
-  utl::error FLW 252 "reset ECO: no net rst_sync_n, the synchronized reset, in the database"
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
 }
-set reset_copies [buffered_copies $reset_root]
-set scan_root [[$block findBTerm scan_en] getNet]
-set scan_copies [buffered_copies $scan_root]
-utl::info FLW 253 "reset ECO: [llength $reset_copies] nets carry rst_sync_n, [llength $scan_copies] carry scan_en"
+
+# The main synchronizer's cells: its two flops by name, and everything
+# between them and rst_sync_n, which the flow renames as it buffers it and
+# which is found as the data input of the partitions' reset register (one
+# flop after synthesis), followed up through buffers. The search backward
+# stops at the clock, at rst_n and at the buffered copies of test_mode.
+set reset_register NULL
+foreach inst [$block getInsts] {
+  if {[string match {partition_rst_n*} [$inst getName]] && [$inst findITerm D] ne "NULL"} {
+    set reset_register $inst
+    break
+  }
+}
+if {$reset_register eq "NULL"} {
+  utl::error FLW 252 "reset ECO: no register partition_rst_n, whose data input is rst_sync_n"
+}
+set reset_root [[$reset_register findITerm D] getNet]
+set driver     [net_driver $reset_root]
+while {$driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]]} {
+  set reset_root [[$driver findITerm A] getNet]
+  set driver     [net_driver $reset_root]
+}
+utl::info FLW 258 "reset ECO: rst_sync_n is [$reset_root getName], from [$driver getName] ([[$driver getMaster] getName])"
+
+set rst_copies  [buffered_copies [[$block findBTerm rst_n] getNet]]
+set test_copies [buffered_copies [[$block findBTerm test_mode] getNet]]
+set scan_copies [buffered_copies [[$block findBTerm scan_en] getNet]]
+
+set cluster [list $driver]
+set queue   [list $driver]
+while {[llength $queue] > 0} {
+  set queue [lassign $queue inst]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [[$iterm getMTerm] getName] in {CLK RESETN}
+        || $net in $rst_copies || $net in $test_copies} {
+      continue
+    }
+    set source [net_driver $net]
+    if {$source ne "NULL" && $source ni $cluster} {
+      lappend cluster $source
+      lappend queue $source
+    }
+  }
+}
+set flops [lmap inst $cluster { expr {[[$inst getMaster] isSequential] ? [$inst getName] : [continue]} }]
+if {[llength $flops] != 2 || [llength [lsearch -all $flops {u_sync_reset*}]] != 2} {
+  utl::error FLW 259 "reset ECO: the synchronizer's search found the flops {$flops}, not its two stages"
+}
+utl::info FLW 253 "reset ECO: the synchronizer has [llength $cluster] cells; [llength $rst_copies] nets carry rst_n, [llength $test_copies] test_mode and [llength $scan_copies] scan_en"
+
+# The flop whose value reaches a net through inverters and buffers
+proc source_register {net} {
+  set driver [net_driver $net]
+  while {$driver ne "NULL" && [regexp {^(INV|BUF)} [[$driver getMaster] getName]]} {
+    set driver [net_driver [[$driver findITerm A] getNet]]
+  }
+  return $driver
+}
 
 # ----------------------------------------------------------------------------
-# Gates
+# Gates and synchronizer copies
 # ----------------------------------------------------------------------------
+
+# Repeaters on rst_n every 80 um, so that its slew stays well inside the
+# limit over the 400 um to each end
+set repeater [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set step     [expr {80 * $dbu}]
 
 # LVT, as most cells on the port paths
 set master [[ord::get_db] findMaster OA21x2_ASAP7_75t_L]
 set added  {}
-foreach port {desc_ready verdict_valid} {
+foreach {port prefix} {desc_ready u_ready_reset verdict_valid u_valid_reset} {
   set port_net [[$block findBTerm $port] getNet]
   set buffer NULL
   foreach iterm [$port_net getITerms] {
@@ -113,8 +183,82 @@ foreach port {desc_ready verdict_valid} {
   set buffer_input [$buffer findITerm A]
   set held_net     [$buffer_input getNet]
   lassign [$buffer getLocation] x y
+  set register [source_register $held_net]
+  if {$register eq "NULL" || ![[$register getMaster] isSequential]} {
+    utl::error FLW 260 "reset ECO: no register found behind $port"
+  }
+  set clock_net [[$register findITerm CLK] getNet]
 
-  lassign [nearest_copy $reset_copies $x $y] reset_net reset_reach
+  # rst_n to the copy, from the net that clears the main synchronizer at the
+  # spine centre, first along the spine and then to the port
+  set main_flop  [$block findInst [lindex $flops 0]]
+  set rst_source [[$main_flop findITerm RESETN] getNet]
+  lassign [$main_flop getLocation] x0 y0
+  set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+  set count    [expr {max(1, int(ceil(double($distance) / $step)) - 1)}]
+  set rst_net  $rst_source
+  for {set index 1} {$index <= $count} {incr index} {
+    set along [expr {$index * $distance / ($count + 1)}]
+    set horizontal [expr {abs($x - $x0)}]
+    if {$along <= $horizontal} {
+      set px [expr {$x0 + ($x > $x0 ? $along : -$along)}]
+      set py $y0
+    } else {
+      set px $x
+      set py [expr {$y0 + ($y > $y0 ? 1 : -1) * ($along - $horizontal)}]
+    }
+    set name  ${prefix}_rst_n_repeater_$index
+    set cell  [odb::dbInst_create $block $repeater $name]
+    set out   [odb::dbNet_create $block ${prefix}_rst_n_$index]
+    [$cell findITerm A] connect $rst_net
+    [$cell findITerm Y] connect $out
+    $cell setLocation [expr {int($px)}] [expr {int($py)}]
+    $cell setPlacementStatus PLACED
+    lappend added $name
+    set rst_net $out
+  }
+
+  # The synchronizer's cells again, under the copy's names, with its nets
+  # inside mapped to new nets, rst_n, test_mode and the clock taken here
+  set test_net [lindex [nearest_copy $test_copies $x $y] 0]
+  set net_map  [dict create]
+  foreach inst $cluster {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL"} {
+        set name [$net getName]
+        set copy [expr {[string first u_sync_reset $name] >= 0 ? [string map [list u_sync_reset $prefix] $name] : "${prefix}_$name"}]
+        dict set net_map $name [odb::dbNet_create $block $copy]
+      }
+    }
+  }
+  foreach inst $cluster {
+    set name [$inst getName]
+    set copy [expr {[string first u_sync_reset $name] >= 0 ? [string map [list u_sync_reset $prefix] $name] : "${prefix}_$name"}]
+    set clone [odb::dbInst_create $block [$inst getMaster] $copy]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set pin [$clone findITerm [[$iterm getMTerm] getName]]
+      if {[dict exists $net_map [$net getName]]} {
+        $pin connect [dict get $net_map [$net getName]]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        $pin connect $clock_net
+      } elseif {$net in $rst_copies} {
+        $pin connect $rst_net
+      } elseif {$net in $test_copies} {
+        $pin connect $test_net
+      } else {
+        utl::error FLW 261 "reset ECO: [$inst getName] pin [[$iterm getMTerm] getName] on [$net getName] has no copy"
+      }
+    }
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    lappend added $copy
+  }
+  set reset_net [dict get $net_map [$reset_root getName]]
   lassign [nearest_copy $scan_copies $x $y] scan_net scan_reach
 
   set gate  [odb::dbInst_create $block $master ${port}_reset_gate]
@@ -128,8 +272,9 @@ foreach port {desc_ready verdict_valid} {
   $gate setLocation $x $y
   $gate setPlacementStatus PLACED
   lappend added [$gate getName]
-  utl::info FLW 255 [format "reset ECO: %s gated ahead of %s, from %s (%.1f um) and %s (%.1f um)" \
-    $port [$buffer getName] [$reset_net getName] $reset_reach [$scan_net getName] $scan_reach]
+  utl::info FLW 255 [format "reset ECO: %s gated ahead of %s by %s, clocked from %s (%s), %d rst_n repeaters over %.1f um, scan_en from %s (%.1f um)" \
+    $port [$buffer getName] $prefix [$clock_net getName] [$register getName] $count [expr {$distance / double($dbu)}] \
+    [$scan_net getName] $scan_reach]
 }
 phase edited
 
