@@ -135,6 +135,12 @@ top-r21     top        a    sign-off    +16.3      0           +0.4        0    
 top-b6      top        b    sign-off    +19.1      0           +7.9        0         0      SIGNOFF PASS
 rel-a6      both       a    release     see rows   n/a         n/a         n/a       n/a    both levels PASS
 rel-b3      both       b    release     see rows   n/a         n/a         n/a       n/a    both PASS, hand steps
+bench-frz   top        a    bench       n/a        n/a         n/a         n/a       n/a    5 of 11 runs fail
+ci-05bb2b9  both       a    CI          n/a        n/a         n/a         n/a       n/a    9 of 9 pass
+part-r10    partition  a    sign-off    +9.7       0           +3.6        0         0      SIGNOFF PASS
+part-b10    partition  b    sign-off    +11.8      0           +11.0       0         0      SIGNOFF PASS
+eco-t18     top        b    global rt.  -339.7     n/a         n/a         n/a       n/a    gate on rst_sync_n
+eco-t18b    top        b    global rt.  +190.8     n/a         +92.9       n/a       n/a    synchronizer copies
 ==========  =========  ===  ==========  =========  ==========  ==========  ========  =====  ==============
 
 part-r1 is the release build of the partition on the RTL of da2ffcc; its
@@ -423,8 +429,23 @@ abstract of the planned 176 um outline. DRC is the router's count.
 * Third release runs of both revisions (rel-a6, rel-b3: part-r9, part-b9),
   the partition ECO's slew swaps and the top ECO's route retries
   (eco-t10 to eco-t16).
+* Reset gates on the handshake ports (ECO): bench-frz, ci-05bb2b9,
+  eco-t18 and eco-t18b, and the base builds rel-a7 and rel-b4 (part-r10,
+  part-b10).
 
 fn-bb10316 is ``signoff run --only lock,design,bench,mutants`` at both
 levels on a clean clone of commit bb10316: eleven bench runs pass, and the
 mutant draws catch 28 of 30 and 16 of 20 (top) and 27 of 30 and 19 of 20
 (partition).
+
+bench-frz is the reset-gate ECO's patched testbench on the frozen RTL
+(``signoff run signoff/titania_acl_eco.toml --only design,bench``, only
+``tb.patch`` applied). rel-a7 and rel-b4 are ``make partition-abstract``
+and the partition checks and top flow of ``make signoff`` in fresh clones
+of 09f7035, 8 threads each, started at 23:23 UTC; part-r10 and part-b10 are
+their partitions' sign-off (6 threads), equal in every timing figure to
+part-r9 and part-b9. eco-t18 and eco-t18b are the reset-gate ECO's edits
+and legalization on rel-b4's top at global route, timed with the placement
+estimate: WNS is the worst of the two ports' setup at SS, hold their worst
+at FF (record "Reset Gates on the Handshake Ports (ECO)").
+

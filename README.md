@@ -25,106 +25,38 @@ between them, with the dispatcher and update engine at the west end and
 the retirement entries over the east third. Revision b's (top-b4) is
 runs/images/titania_acl_b_routed.png.
 
-**Release 1.0: not signed off.** Both levels of both revisions have
-reached SIGNOFF PASS: revision a from one `make signoff REVISION=a` in a
-fresh clone (rel-a5: part-r8, top-r20) and again in rel-a6 (part-r9,
-top-r21, equal figures); revision b in rel-b3 (part-b9, top-b6), whose
-partition passed only after its ECO and checks were run again by hand.
-The runs of this commit's line were brought to later commits during their
-flows, and both tops' own final check misses one clock-tree pin at SS
-(63.2 ps and 61.6 ps against 60 ps), so no run is a release.
+**Release 1.0: not signed off.** The block now ships with the reset-gate
+ECO (`eco/reset_ports`, Block Specification section 12): `desc_ready` and
+`verdict_valid` are gated by copies of the reset synchronizer beside their
+pins, so neither port can show a value from before a reset at an edge with
+`rst_n` low. Its patched
+testbench fails the frozen RTL and passes the mended one, and CI passes on
+it (ci-05bb2b9). The ECO has not yet run on a routed top, and no top has
+been signed off with it, so the figures below are the frozen design's.
 
-* Third release runs (rel-a6, rel-b3), started at 2bc8423 at 11:09 UTC,
-  side by side in fresh clones, 8 flow threads each, brought to later
-  commits during their flows (record "Third Release Runs of Both
-  Revisions"). **Both tops signed off: SIGNOFF PASS titania_acl-a: 30
-  passed (top-r21) and SIGNOFF PASS titania_acl-b: 30 passed (top-b6)**,
-  revision b's first top to pass. Both chains fail the own final check on
-  one clock-tree pin each, and their flat timing, reset check and hand-off
-  steps had not finished at this commit.
-  * Revision a's partition (part-r9): **SIGNOFF PASS**, equal to part-r8
-    in every figure (third exact repeat). Its top (top-r21) repeats
-    top-r20 exactly, router pass for pass and ECO edit for edit.
-  * Revision b's partition (part-b9), the first full build with the port
-    registers visited by name (36fefef): the chain's sign-off failed
-    `rebuilt` (views/b were part-b8's; committed from this build as
-    d6d4d1d) and `electrical` (three loads of one BUFx10 net at 321.2 ps
-    at FF against 320 ps). The partition ECO now swaps the driver of a net
-    over 310 ps one threshold faster (00c1e86). Run by hand on the
-    release's database, it swapped that one driver, left the views byte
-    for byte the same, and sign-off then read **SIGNOFF PASS
-    acl_partition-b: 29 passed** (319.7 ps at FF; setup +11.8 ps at SS,
-    hold +11.0 ps at FF).
-  * Revision b's top (top-b6), on part-b9's views: detailed route in 8
-    passes and 2 h 6 min; its ECO stage needed 4 hold buffers (top-b5: 40)
-    and 22 swaps, routed 5 nets with no checker marker, and timed setup
-    +19.1 ps at SS and hold +7.9 ps at FF.
-  * The top's ECO stage (606c777) routes a net that its checker marks
-    again in a session of its own, with the held net beside the marker
-    held 0.035 um wider there, for up to four attempts. On top-b5's
-    database (trial eco-t16) the 5 markers went to 1, and a third route
-    that widened only the last partner went back to an earlier place; the
-    places now add up over the attempts: 5, 1 and 0 markers on the same
-    database (eco-t17). Neither top of this run needed a second attempt.
-  * Own final check, by hand on each top's 6_final: both fail only the
-    clock-tree pin slew at SS, 63.2 ps (a) and 61.6 ps (b) against 60 ps.
-    The ECO stage buffers such a net only on a free site, and found none
-    within 15 um of either (pending rows top_clock_slew_a and _b).
-  * By hand ahead of the chain: the top IR check (1.647% and 2.163% on
-    a, 1.777% and 2.228% on b, against 2.25%), the scan flush at both
-    levels and the reset check pass on both revisions.
-
-* Second release runs (rel-a5, rel-b2): `make signoff REVISION=a` and
-  `make signoff REVISION=b` side by side, each in a fresh clone with an
-  empty build folder, 8 flow threads each and 6 for the partitions'
-  checks. rel-a5 started at cd27272 and rel-b2, after its first start was
-  killed for memory, at a073228; both were brought to d0bad20 and
-  11abe3d during their flows (record "Second Release Runs of Both
-  Revisions", section 1). Commits after 11abe3d change records, the
-  README and revision b's partition flow (36fefef, see Open).
-  * Partitions: **SIGNOFF PASS acl_partition-a** (part-r8, equal to
-    part-r7) and **SIGNOFF PASS acl_partition-b** (part-b8, 29 passed,
-    after views/b from this build were committed and its sign-off run
-    again: revision b's partition flow did not repeat exactly, see Open).
-    Setup at SS +9.7 and +12.2 ps, hold at FF +3.6 and +8.9 ps.
-  * Top of revision a (top-r20): setup at SS +16.3 ps, TT +146.8, FF
-    +216.4; hold +16.0 / +7.8 / +0.4 ps in both modes; TNS 0; port skew
-    24.8 ps; clock-pin slew 39.7 ps at TT; IR 1.757/2.178% (2.25%); power
-    526.0 mW with all eight partitions; routing, drc, lvs, equiv, rtl,
-    gatesim and levels pass. The flow repeats rel-a4's top exactly, and
-    the ECO stage of a073228 put its 5 hold buffers on free sites and
-    routed 6 nets with no marker (rel-a4: 11 nets, one violation).
-  * Top of revision b (top-b5): built on part-b8's views, its ECO stage
-    met hold misses down to -31.8 ps at SS (scan_in ports, the reset
-    synchronizer, descriptor inputs) and added 40 buffers; their route
-    left 5 checker markers between a routed and a held net, and sign-off's
-    routing check counts the same 5 (every other check that had finished
-    passed: slack, clocks, electrical, lvs, equiv, rtl, gatesim, ir,
-    power, mutants). Its sign-off had to be started again by hand (a
-    stale folder from the killed first chain); its drc check never
-    finished: the run ended with the session, after the mutants check.
-* Last completed release runs (rel-a4, rel-b1), both at 016d78f: both
-  partitions SIGNOFF PASS; both tops `SIGNOFF FAIL ... 28 passed; failed:
-  routing, drc` on one M3 corner spacing each from the ECO stage's route
-  (record "Release Runs of Both Revisions").
-  * Setup at SS +16.3 ps (a) and +18.3 ps (b); hold at FF +0.4 and
-    +1.8 ps, both modes; port skew 24.8 and 47.1 ps at SS; clock-pin slew
-    39.7 and 38.1 ps at TT; IR 1.757/2.178% and 1.891/2.248% (2.25%);
-    power 526.0 and 528.0 mW; levels, lvs, equiv, rtl and gatesim pass.
-  * Flat timing passes on both (setup +11.3 and +10.7 ps at SS, hold
-    +0.4 and +1.8 ps at FF), as do the own IR analysis, the scan flush,
-    the reset check and the hand-off views.
-  * Own final check: revision b passes (clock-tree pins 56.2 ps at SS);
-    revision a misses one clock-tree pin at 63.2 ps at SS against 60 ps.
-* The ECO stage (a073228) now blocks the M1 and M2 metal of every routed
-  net near its new cells while it legalizes them, so that no kept net is
-  routed again (trial eco-t9 on rel-a4's and rel-b1's databases: 6 and 3
-  nets routed, no marker on them).
+* Frozen design, third release runs (rel-a6 and rel-b3, clones of 2bc8423
+  brought to ef325d2 during their flows, record "Third Release Runs of
+  Both Revisions"): SIGNOFF PASS at both levels of both revisions
+  (acl_partition-a and -b: 29 passed; titania_acl-a and -b: 30 passed,
+  top-r21 and top-b6). Both tops miss the own final check on one
+  clock-tree pin at SS (63.2 ps and 61.6 ps against 60 ps).
+* Reset-gate ECO (record "Reset Gates on the Handshake Ports (ECO)"): a
+  gate on the main synchronizer's output missed both ports' budgets by
+  about 320 ps on a trial at global route (eco-t18, placement estimate),
+  and a copy of the synchronizer beside each port met them with 298 ps or
+  more. With only the testbench patch, the frozen RTL
+  fails test=reset in all three new cases at the first reset edge; with
+  both patches the eleven bench runs pass, coverage is 99.64% of lines and
+  98.92% of branches, and the mutants catch 28 of 30 and 19 of 20
+  (survivor 15 is new, see Open).
+* Base builds for the ECO (rel-a7 and rel-b4, fresh clones of 09f7035,
+  started at 23:23 UTC): this machine took 10,680 s and 10,553 s for the
+  partition flows, 1.65 times the third release runs' time, and the tops
+  had reached placement when this commit was made. Revision b's partition
+  views equal views/b byte for byte (its flow repeats); revision a's
+  Liberty differs from views/a by up to 0.3 ps, within sign-off's 1%.
 * CI: `.ci/run` on a clean clone with an empty HOME passed 9 of 9 at
-  c432d41 (ci-c432d41, 6 threads, beside revision b's top sign-off).
-  Later commits change the records, views/b and the two ECO stages, none
-  of which CI's steps read (they build revision a to placement and the
-  top's synthesis); CI was not run again on them.
+  05bb2b9 (ci-05bb2b9, 2,584 s beside two 8-thread flows).
 * Every figure names its run, and runs/index.rst gives each run's commit.
   The RTL is frozen at commit da2ffcc. The targets table below keeps the
   earlier runs' rows where the release runs have no figure of their own.
@@ -201,6 +133,9 @@ runs, which run the benches too.
 | Top SLVT share | at most 32% | 0.0% | top-r16, scripts/final_checks.tcl |
 | Top ECO stage | closes the last misses | setup -13.3 to +16.4 ps at SS, hold at SS -28.4 to +33.2 ps and at FF +1.4 to +10.2 ps (sign-off equal); 58 new cells, 34 swaps; its route leaves 149 violations against held nets, which its checker counts too (fails) | top-r18 |
 | Mutants, top (third release) | 85% of 30, 70% of 20 | 96.7% (29 of 30), 95% (19 of 20, 1 proved equivalent); survivors 19 and 110 | top-r18 sign-off |
+| Handshake ports in reset (Interface Specification 3.2) | low at every edge with rst_n low | frozen RTL: high at the first reset edge (fails); with the reset-gate ECO's RTL: 11 of 11 bench runs pass | bench-frz, ci-05bb2b9 |
+| Mutants, top with the reset-gate ECO | 85% of 30, 70% of 20 | 93.3% (28 of 30), 95% (19 of 20); survivors 15, 19 and 110 | ci-05bb2b9 |
+| Coverage, top bench with the reset-gate ECO | 90% lines and branches | 99.64% lines, 98.92% branches | ci-05bb2b9 |
 | Top scan flush (final netlists) | every chain | 36 chains flush at both levels | top-r16 with part-r4 |
 | Flat timing, boundary paths | 0 | setup +77.1 ps at SS; hold +43.8 ps at SS and +4.7 ps at FF | rel-a1 flat timing |
 | Flat timing, all paths | 0 | setup -8.8 ps at SS (the top's own miss, fails); hold +1.3 ps at FF in both modes, equal to sign-off, with the top's reference register and the clock gates' Liberty mended (rel-a1 read -12.7 ps before the fix) | flat-r16c |
@@ -212,8 +147,14 @@ runs, which run the benches too.
 
 Closed:
 
-* Specifications, the design review record (DR-1 to DR-16), the Python
+* Specifications, the design review record (DR-1 to DR-17), the Python
   reference model and the Murphi models.
+* The reset-gate ECO's RTL and testbench patches, its layout stage on the
+  routed top (`make eco-reset`), its synthesis for the equivalence check
+  and its sign-off configuration, with `make signoff` and CI using them.
+  The patched testbench fails the frozen RTL and passes the mended one.
+* Revision b's partition flow repeats: the base build rel-b4 wrote views
+  equal to views/b (part-b9) byte for byte.
 * The RTL of both levels (frozen), the testbench with coverage and mutants,
   and the SDC of both modes at both levels.
 * The partition flow to GDS with its ECO stage, and views written one
@@ -300,24 +241,42 @@ Open, each in signoff/pending where sign-off or an own check measures it:
   7 markers (eco-t14), so it now goes only on a free site, and none lies
   within 15 um of either net. A fix belongs in the tree stage's estimate
   for leaf nets.
-- **Revision b's partition flow repeats from 36fefef on, not yet shown
-  twice.** part-b9 is the first full build with the port registers
-  visited by name, and views/b are committed from it (d6d4d1d). Whether
-  the next build matches them is only known from that build; two runs of
-  the tree stage alone matched (det-t1).
 - **Revision b's partition slew at FF has 0.3 ps of margin.** One net
   (place4517, 37 loads) reads 319.7 ps at FF against 320 ps after the
   ECO's threshold swap (00c1e86); more margin needs the net split, which
   the partition ECO, keeping every wire, does not do.
-- **The third release runs' last steps.** Flat timing, the chains'
-  reset check and the hand-off views of rel-a6 and rel-b3 had not finished
-  at this commit.
+- **The reset-gate ECO on the routed tops.** `make eco-reset` has not run
+  on a routed database, and neither revision's top has been signed off
+  with the gates (`signoff/titania_acl_eco.toml`), nor have flat timing,
+  the own checks and the hand-off run on them. The base builds rel-a7 and
+  rel-b4 were at the tops' placement at this commit; on this machine a
+  whole `make signoff` of one revision takes longer than a session, and
+  it goes on from the kept stages when build/ survives.
+- **The third release runs' last steps.** Flat timing, the reset check
+  and the hand-off views of rel-a6 and rel-b3 never finished; that machine
+  is gone.
+- **Revision a's partition no longer repeats exactly.** rel-a7's views
+  differ from views/a (part-r9) by up to 0.3 ps in a few Liberty arcs,
+  after three exact repeats; the cause is not known.
+- **The testbench's scan_en term and reset length.** The gate's `scan_en`
+  input is held at 0 by the bench and by gate-level simulation, and the
+  scan flush does not look at the two ports. `apply_reset` counts reset
+  edges from its own write of `rst_n`, so in about a quarter of its phases
+  the design sees three reset edges, one fewer than the specified minimum.
+- **Two comments disagree with the Block Specification, section 2.3.**
+  `rtl/miss_queue.sv` says that a miss with no slot enabled is denied
+  without a probe, and `tb/titania_acl_env.svh` that such a probe is not
+  defined by the counters' table. The design counts it as a probe, as the
+  specification now says. The RTL is frozen, so its comment stays.
 - **Surviving mutants at the top.** 19 (bit 6 of partition 1's outstanding
   count inverted) and 110 (context 3's verdict load in partition 7). The
   first needs 64 lookups in a partition, which never holds more than about
   34; the second writes the same all-zero verdict that a direct verdict
   carries. No check from the interface can catch either
-  (runs/mutant_baseline.rst). Both rates pass their limits.
+  (runs/mutant_baseline.rst). With the reset-gate ECO, 15 (no reset on the
+  skid buffer's `in_ready`) survives too: behind the gate that register
+  differs only at the first edge of a reset, which the ports hide, and a
+  reset of the specified length shows nothing. All rates pass their limits.
 
 ## RTL freeze
 
@@ -339,7 +298,8 @@ installs the registry packages (pytest) and fails on a missing tool. `make
 model` installs rumur from the distribution and runs the Murphi models.
 
 Test command (CI): `make ci`. It runs the model tests, `signoff run --only
-lock,design,bench,coverage,mutants` at both levels, the partition flow
+lock,design,bench,coverage,mutants` on the partition and on the top as the
+reset-gate ECO's patched copy (`make eco-source`), the partition flow
 through placement with its checks, `scripts/check_floorplan.tcl`, the
 partition's views, the top's synthesis and `signoff run --early` at both
 levels, and ends with a line `ci: N passed, N failed`.
@@ -349,17 +309,20 @@ revision b) builds both levels from the committed files to GDS on 8 threads
 (stages are skipped when the content of their inputs is unchanged,
 scripts/keyed_stage.sh). Once the partition's views exist, its
 `signoff run --record` and own checks run on 6 threads beside the top's
-flow and ECO stage (`make top-eco`). Then come the top's
-`signoff run --record`, the top's own checks, the scan flush, flat timing,
-the reset check and the hand-off views. It ends with
+flow, its ECO stage (`make top-eco`) and the reset-gate ECO
+(`make eco-reset`, which also runs `eco-source` and `eco-synth`). Then come
+the top's `signoff run signoff/titania_acl_eco.toml --record`, the top's
+own checks, the scan flush, flat timing and the reset check on the ECO's
+database and patched RTL, and the hand-off views. It ends with
 `<revision>: N passed, N failed`, and its step logs are in
-`build/release/<revision>/`. One revision took about 4 h 40 min on this
-machine (rel-a2: partition flow 70 min, top flow 2 h 11 min, ECO stage 28
-min, top sign-off about 53 min), so the two revisions do not fit one
-session together: `make signoff REVISION=a` and `make signoff REVISION=b`
-each run in one go from a clean checkout of the same commit. Own scripts: `make partition-final-check`,
-`top-final-check`, `scan-flush`, `flat-timing` and `reset-xcheck`. The
-reset check needs Icarus Verilog 13 or later.
+`build/release/<revision>/`. The third release runs took about 6 h a
+revision (partition flow 1 h 48 min, top flow 2 h 53 min, ECO stage 14
+min, top sign-off 56 min), and this machine took 1.65 times as long for the
+partition flow, so a whole release does not fit one session here: it goes
+on from the kept stages in a later session when build/ survives. Own
+scripts: `make partition-final-check`, `top-final-check`, `scan-flush`,
+`flat-timing` and `reset-xcheck`. The reset check needs Icarus Verilog 13
+or later.
 
 Hand-off: `make handoff REVISION=a` (or `b`) writes the hand-off views of
 both levels from their final databases into `build/handoff/`; `make
@@ -383,6 +346,7 @@ Results go to `build/`.
 | flow/ | flow settings and hooks per level and revision |
 | scripts/ | own checks and CI steps |
 | signoff/ | sign-off configuration, locked limits, pending items |
+| eco/ | ECOs on the frozen design: patches of a copy of the RTL and testbench, and layout scripts |
 | doc/ | specifications, design review record, integration notes, pin tables (doc/pins/, generated) |
 | views/ | partition abstract LEF and Liberty of each revision (generated, held to the build by sign-off) |
 | runs/ | run table, run records, layout pictures, signoff.csv (figures written by `signoff run --record`) |
