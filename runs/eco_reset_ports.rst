@@ -159,9 +159,28 @@ skid buffer's ``in_ready`` to ``desc_ready``     SS     +329.2
 ``rst_n`` to the copies' clears, recovery        SS     +350.1, +356.6
 ==============================================  =====  ==========
 
-These are estimates before routing. At this machine's speed the tops could
-not reach their routed databases within the session, so the stage has not
-run on a routed database, and neither top has been signed off after it.
+These are estimates before routing. Sign-off's logic checks on that
+placed database (``signoff run signoff/titania_acl_eco.toml -D revision=b
+--only equiv,rtl,structure,crossings,frozen,goals -j 4``, with the
+global route database as the frozen start and the patched RTL's synthesis
+as the reference) read::
+
+    PASS  structure    6 of 6 items passed, 39 s
+    PASS  crossings    5 of 5 items passed, 54 s
+    FAIL  frozen       6 of 7 items passed, 60 s
+            fail listed: 1 frozen.except names that match no change: FILLER_*
+            note: clock_tree: frozen.except allows 4 changes
+    PASS  equiv        6 of 6 items passed, 68 s
+    PASS  rtl          7 of 7 items passed, 206 s
+
+with cells_added 32 and none moved, removed or resized. The global route
+database has no fill, so the fill exception matched nothing there; on a
+routed database the fill around the new cells is placed again. The goals
+check could judge only the ECO's own figures in a run of these checks.
+
+At this machine's speed the tops could not reach their routed databases
+within the session, so the stage has not run on a routed database, and
+neither top has been signed off after it.
 
 5. Not run or open
 ==================

@@ -44,7 +44,9 @@ been signed off with it, so the figures below are the frozen design's.
   gate on the main synchronizer's output missed both ports' budgets by
   about 320 ps on a trial at global route (eco-t18, placement estimate),
   and a copy of the synchronizer beside each port met them with 298 ps or
-  more. With only the testbench patch, the frozen RTL
+  more (eco-t18b), where sign-off's equiv, rtl, structure and crossings
+  checks pass and the frozen check counts 32 added cells and nothing
+  moved. With only the testbench patch, the frozen RTL
   fails test=reset in all three new cases at the first reset edge; with
   both patches the eleven bench runs pass, coverage is 99.64% of lines and
   98.92% of branches, and the mutants catch 28 of 30 and 19 of 20
@@ -52,7 +54,7 @@ been signed off with it, so the figures below are the frozen design's.
 * Base builds for the ECO (rel-a7 and rel-b4, fresh clones of 09f7035,
   started at 23:23 UTC): this machine took 10,680 s and 10,553 s for the
   partition flows, 1.65 times the third release runs' time, and the tops
-  had reached placement when this commit was made. Revision b's partition
+  were in detailed route when this commit was made. Revision b's partition
   views equal views/b byte for byte (its flow repeats); revision a's
   Liberty differs from views/a by up to 0.3 ps, within sign-off's 1%.
 * CI: `.ci/run` on a clean clone with an empty HOME passed 9 of 9 at
@@ -249,9 +251,13 @@ Open, each in signoff/pending where sign-off or an own check measures it:
   on a routed database, and neither revision's top has been signed off
   with the gates (`signoff/titania_acl_eco.toml`), nor have flat timing,
   the own checks and the hand-off run on them. The base builds rel-a7 and
-  rel-b4 were at the tops' placement at this commit; on this machine a
-  whole `make signoff` of one revision takes longer than a session, and
-  it goes on from the kept stages when build/ survives.
+  rel-b4 were in the tops' detailed route at this commit; on this machine
+  a whole `make signoff` of one revision takes longer than a session, and
+  it goes on from the kept stages when build/ survives. Those builds are
+  of 09f7035, and every flow stage's inputs are the same up to 29a5efa.
+  a51c665 changes a comment in the top's pin script, an input of the
+  floorplan stage, so a build brought past it starts the top again from
+  the floorplan.
 - **The third release runs' last steps.** Flat timing, the reset check
   and the hand-off views of rel-a6 and rel-b3 never finished; that machine
   is gone.
