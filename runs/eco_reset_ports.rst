@@ -185,6 +185,12 @@ database has no fill, so the fill exception matched nothing there; on a
 routed database the fill around the new cells is placed again. The goals
 check could judge only the ECO's own figures in a run of these checks.
 
+The stage's guards stop it with an error where the database does not hold
+what it looks for. The first version's search for a net named
+``rst_sync_n`` stopped the first trial (FLW-0252), and the check that no new
+net is named like an instance (FLW-0262) stopped a copy of the trial in
+which one new net was renamed ``output174``.
+
 At this machine's speed the tops could not reach their routed databases
 within the session, so the stage has not run on a routed database, and
 neither top has been signed off after it.

@@ -278,6 +278,16 @@ foreach {port prefix} {desc_ready u_ready_reset verdict_valid u_valid_reset} {
 }
 phase edited
 
+# A net named like an instance makes the netlist unreadable (top-r17)
+foreach inst [lmap name $added { $block findInst $name }] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$block findInst [$net getName]] ne "NULL"} {
+      utl::error FLW 262 "reset ECO: net [$net getName] is named like an instance"
+    }
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Placement and route
 # ----------------------------------------------------------------------------
