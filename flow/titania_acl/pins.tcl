@@ -53,10 +53,11 @@ place_pin -pin_name rst_n -layer M5 -location [list [expr {$centre + 2.4}] 0.0] 
   -pin_size {0.024 0.5} -force_to_die_boundary
 
 # Scan and test
-# A partition's chain pins sit at the channel nearest to the partition's own
-# scan pins, found through the nets, so that the feedthroughs run down a
-# channel where they can be buffered, never over a partition. The top's own
-# chains, scan_en and test_mode take the middle of the edge.
+# A port wired straight to a partition pin goes to the channel beside the
+# first partition that the net search meets, on the side nearer that pin.
+# Only scan_en and test_mode are wired so. The partitions' chains pass the
+# AND with scan_en, so the search finds no partition pin for any chain port,
+# and all 72 take the fall-back near the middle of the edge in port order.
 proc partition_pin_x {port} {
   set block [ord::get_db_block]
   set net   [[$block findBTerm $port] getNet]
