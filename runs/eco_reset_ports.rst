@@ -91,7 +91,7 @@ copy of the mended RTL, fails all three cases on the other port.
 With both patches the eleven runs pass in 34.9 s of simulation (34.1 s
 before). CI ran the ECO's function checks on both versions of the RTL
 patch, the gate on ``rst_sync_n`` (ci-05bb2b9) and the gate on the
-synchronizer copies (ci-a51c665), with the same figures:
+synchronizer copies (ci-2c639b2), with the same figures:
 
 ======================  =========================  ====================
 Check                   Result                     Bar
@@ -107,7 +107,7 @@ The four-state reset check on the patched RTL (``make reset-xcheck
 RESET_XCHECK_RTL=build/eco/reset_ports/b/rtl``) passes: 600 cycles after
 release, no unknown value at a control output.
 
-The mutants drawn on the new logic are caught: on ci-a51c665,
+The mutants drawn on the new logic are caught: on ci-2c639b2,
 ``ready_rst_n`` inverted in ``ready_rst_n | scan_en`` (23) and
 ``u_valid_reset``'s output stuck at 1 (26), both by test=drain; on
 ci-05bb2b9, ``rst_sync_n | scan_en`` stuck at 0. Survivors 19 and 110 are the earlier ones (record "Mutant

@@ -29,10 +29,10 @@ runs/images/titania_acl_b_routed.png.
 ECO (`eco/reset_ports`, Block Specification section 12): `desc_ready` and
 `verdict_valid` are gated by copies of the reset synchronizer beside their
 pins, so neither port can show a value from before a reset at an edge with
-`rst_n` low. Its patched
-testbench fails the frozen RTL and passes the mended one, and CI passes on
-it (ci-05bb2b9). The ECO has not yet run on a routed top, and no top has
-been signed off with it, so the figures below are the frozen design's.
+`rst_n` low. Its patched testbench fails the frozen RTL and passes the
+mended one, and CI passes on it. The ECO has not yet run on a routed top,
+and no top has been signed off with it, so the top's figures below are
+the frozen design's.
 
 * Frozen design, third release runs (rel-a6 and rel-b3, clones of 2bc8423
   brought to ef325d2 during their flows, record "Third Release Runs of
@@ -46,19 +46,26 @@ been signed off with it, so the figures below are the frozen design's.
   and a copy of the synchronizer beside each port met them with 298 ps or
   more (eco-t18b), where sign-off's equiv, rtl, structure and crossings
   checks pass and the frozen check counts 32 added cells and nothing
-  moved. With only the testbench patch, the frozen RTL
-  fails test=reset in all three new cases at the first reset edge; with
+  moved. With only the testbench patch, the frozen RTL fails test=reset
+  in all three new cases at the first reset edge; with
   both patches the eleven bench runs pass, coverage is 99.64% of lines and
   98.92% of branches, and the mutants catch 28 of 30 and 19 of 20
   (survivor 15 is new, see Open).
 * Base builds for the ECO (rel-a7 and rel-b4, fresh clones of 09f7035,
   started at 23:23 UTC): this machine took 10,680 s and 10,553 s for the
   partition flows, 1.65 times the third release runs' time, and the tops
-  were in detailed route when this commit was made. Revision b's partition
+  were in detailed route when this commit was made. Both partitions
+  signed off (part-r10 and part-b10: SIGNOFF PASS, 29 passed, equal to
+  part-r9 and part-b9 in every timing figure). Revision b's partition
   views equal views/b byte for byte (its flow repeats); revision a's
   Liberty differs from views/a by up to 0.3 ps, within sign-off's 1%.
 * CI: `.ci/run` on a clean clone with an empty HOME passed 9 of 9 at
-  05bb2b9 (ci-05bb2b9, 2,584 s beside two 8-thread flows).
+  2c639b2 (ci-2c639b2, 2,530 s beside two 8-thread flows) and at
+  05bb2b9 (ci-05bb2b9, 2,584 s). Later commits change records and the
+  README only.
+* Figures of this commit's line come from the base builds rel-a7 and
+  rel-b4 (09f7035), CI at 05bb2b9 and 2c639b2, and the trials eco-t18 and
+  eco-t18b with the stage of 3394587 on rel-b4's global route database.
 * Every figure names its run, and runs/index.rst gives each run's commit.
   The RTL is frozen at commit da2ffcc. The targets table below keeps the
   earlier runs' rows where the release runs have no figure of their own.
@@ -254,8 +261,8 @@ Open, each in signoff/pending where sign-off or an own check measures it:
   rel-b4 were in the tops' detailed route at this commit; on this machine
   a whole `make signoff` of one revision takes longer than a session, and
   it goes on from the kept stages when build/ survives. Those builds are
-  of 09f7035, and every flow stage's inputs are the same up to 29a5efa.
-  a51c665 changes a comment in the top's pin script, an input of the
+  of 09f7035, and every flow stage's inputs are the same up to 2ed79df.
+  2c639b2 changes a comment in the top's pin script, an input of the
   floorplan stage, so a build brought past it starts the top again from
   the floorplan.
 - **The third release runs' last steps.** Flat timing, the reset check
