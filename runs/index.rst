@@ -142,6 +142,8 @@ part-r10    partition  a    sign-off    +9.7       0           +3.6        0    
 part-b10    partition  b    sign-off    +11.8      0           +11.0       0         0      SIGNOFF PASS
 eco-t18     top        b    global rt.  -339.7     n/a         n/a         n/a       n/a    gate on rst_sync_n
 eco-t18b    top        b    global rt.  +190.8     n/a         +92.9       n/a       n/a    synchronizer copies
+part-r11    partition  a    sign-off    +9.7       0           +3.6        0         0      SIGNOFF PASS
+part-b11    partition  b    sign-off    +11.8      0           +11.0       0         0      SIGNOFF PASS
 ==========  =========  ===  ==========  =========  ==========  ==========  ========  =====  ==============
 
 part-r1 is the release build of the partition on the RTL of da2ffcc; its
@@ -431,8 +433,9 @@ abstract of the planned 176 um outline. DRC is the router's count.
   the partition ECO's slew swaps and the top ECO's route retries
   (eco-t10 to eco-t16).
 * Reset gates on the handshake ports (ECO): bench-frz, ci-05bb2b9,
-  eco-t18 and eco-t18b, and the base builds rel-a7 and rel-b4 (part-r10,
-  part-b10).
+  eco-t18 and eco-t18b, the base builds rel-a7 and rel-b4 (part-r10,
+  part-b10), and their continuation by make signoff as rel-a8 and rel-b5
+  (part-r11, part-b11).
 
 fn-bb10316 is ``signoff run --only lock,design,bench,mutants`` at both
 levels on a clean clone of commit bb10316: eleven bench runs pass, and the
@@ -449,4 +452,12 @@ part-r9 and part-b9. eco-t18 and eco-t18b are the reset-gate ECO's edits
 and legalization on rel-b4's top at global route, timed with the placement
 estimate: WNS is the worst of the two ports' setup at SS, hold their worst
 at FF (record "Reset Gates on the Handshake Ports (ECO)").
+
+rel-a8 and rel-b5 are ``make signoff`` at 2ed79df in the clones of rel-a7
+and rel-b4, brought to that commit, whose flow inputs are those of 09f7035,
+so that every stage that had run was kept and the tops' detailed routes
+started again from their global routes at 05:36 UTC. part-r11 and part-b11
+are their partitions' sign-off (6 threads, 2,800 s and 2,806 s beside the
+two detailed routes), with the same setup and hold slack as part-r10 and
+part-b10.
 
