@@ -191,16 +191,64 @@ what it looks for. The first version's search for a net named
 net is named like an instance (FLW-0262) stopped a copy of the trial in
 which one new net was renamed ``output174``.
 
-At this machine's speed the tops could not reach their routed databases
-within the session, so the stage has not run on a routed database, and
-neither top has been signed off after it.
+The tops did not reach their routed databases within the session of
+those trials.
+
+Routed tops (rel-a8 and rel-b5)
+-------------------------------
+
+``make signoff REVISION=a`` and ``REVISION=b`` ran at 2ed79df in the clones
+of rel-a7 and rel-b4, brought to that commit. Its flow inputs are those of
+09f7035, so every kept stage stood and the tops' detailed routes started
+again from their global routes at 05:36 UTC, 8 threads each, beside each
+other and, for their first 47 minutes, beside both partitions' sign-off:
+
+* Partition sign-off (part-r11, part-b11): ``SIGNOFF PASS acl_partition-a:
+  29 passed`` and ``-b: 29 passed``, setup +9.7 and +11.8 ps at SS, hold
+  +3.6 and +11.0 ps at FF, 2,800 s and 2,806 s. The own final check and
+  IR check of both partitions pass.
+* Detailed route, 8 passes each, to 0 violations: top-r22 (a) 14,088,
+  3,014, 1,976, 90, 10, 9, 9, 0, done at 09:40; top-b7 (b) 13,911, 3,225,
+  1,955, 84, 9, 7, 7, 0, done at 10:07. Revision a's first passes equal
+  top-r21's.
+* Top ECO (``6_eco.rpt``, after its route, functional mode): top-r22 setup
+  +16.3 ps at SS and hold +0.4 ps at FF, equal to top-r21, with 5 new cells
+  and 30 threshold swaps; top-b7 setup +18.6 ps and hold +8.1 ps (shift
+  +11.5 ps), with 4 new cells and 22 swaps. Neither route left a marker
+  on its own nets. Each stage left one clock net over 60 ps on its own
+  estimate, with no free site within 15 um: 63.2 ps (a) and 60.9 ps (b).
+* Reset-gate ECO (``make eco-reset``) on those databases. On both it
+  found the synchronizer's 10 cells (``rst_sync_n`` is ``_08504_`` from
+  ``_19577_`` on revision a), 10 nets carrying ``rst_n``, 35
+  ``test_mode`` and 179 ``scan_en``, and placed 32 cells. Each port's copy
+  is clocked from its register's leaf net (revision a: ``desc_ready`` from
+  ``clknet_leaf_15_clock_register_root_clk_regs``, ``verdict_valid`` from
+  the leaf delay buffer ``clock_leaf_delay_15013591``), with 5 repeaters
+  over 414.5 um and 407.5 um. The legalization moved one repeater,
+  ``u_valid_reset_rst_n_repeater_4``, 20.54 um (a) and 20.34 um (b) from
+  where it was put, past the stage's 10 um warning; every other new cell
+  moved less than 10 um. The route held 23,116 (a) and 22,994 (b) nets as
+  fixed metal and routed 47 and 41. Its first attempt left 0 router
+  violations, and the checker marked 5 places between two nets and 9 on
+  one net on the routed nets on revision a (10 and 4 on revision b),
+  beside 276 and 246 markers on other nets that the top ECO's checker had
+  also found on its own start database. The stage routes those nets again
+  for up to four attempts; revision a's second and third attempts left 3
+  and 1 between two nets and 9 on one net, each with 1 router violation.
+
+This record was written while the retries were running; the stage's
+result, the ECO's sign-off, flat timing and the own checks of this run are
+not in it.
 
 5. Not run or open
 ==================
 
-* ``make eco-reset`` on a routed top, the ECO's sign-off at the top of both
-  revisions, the partitions' sign-off of this build, flat timing and the
-  own checks on the ECO's databases.
+* The end of ``make eco-reset`` on the routed tops (its marker retries,
+  timing sessions and report), the ECO's sign-off at the top of both
+  revisions (``titania_acl_eco``), flat timing, the own checks and the
+  hand-off on the ECO's databases. rel-a8 and rel-b5 were still running
+  them when this record was written.
+* One rst_n repeater per revision moved about 20 um in legalization.
 * The ``scan_en`` term of the gate is not exercised: the testbench and
   sign-off's gate-level simulation hold ``scan_en`` at 0, and the scan
   flush does not look at the two ports.

@@ -144,6 +144,8 @@ eco-t18     top        b    global rt.  -339.7     n/a         n/a         n/a  
 eco-t18b    top        b    global rt.  +190.8     n/a         +92.9       n/a       n/a    synchronizer copies
 part-r11    partition  a    sign-off    +9.7       0           +3.6        0         0      SIGNOFF PASS
 part-b11    partition  b    sign-off    +11.8      0           +11.0       0         0      SIGNOFF PASS
+top-r22     top        a    ECO         +16.3      0           +0.4        0         0      routed, 8 passes
+top-b7      top        b    ECO         +18.6      0           +8.1        0         0      routed, 8 passes
 ==========  =========  ===  ==========  =========  ==========  ==========  ========  =====  ==============
 
 part-r1 is the release build of the partition on the RTL of da2ffcc; its
@@ -460,4 +462,8 @@ started again from their global routes at 05:36 UTC. part-r11 and part-b11
 are their partitions' sign-off (6 threads, 2,800 s and 2,806 s beside the
 two detailed routes), with the same setup and hold slack as part-r10 and
 part-b10.
+top-r22 and top-b7 are their tops: detailed route to 0 violations in 8
+passes, and the top ECO's report after its route (functional mode, setup
+at SS, hold at FF). The reset-gate ECO on them had not ended when this
+table was written (record "Reset Gates on the Handshake Ports (ECO)").
 

@@ -63,9 +63,19 @@ the frozen design's.
   2c639b2 (ci-2c639b2, 2,530 s beside two 8-thread flows) and at
   05bb2b9 (ci-05bb2b9, 2,584 s). Later commits change records and the
   README only.
-* Figures of this commit's line come from the base builds rel-a7 and
-  rel-b4 (09f7035), CI at 05bb2b9 and 2c639b2, and the trials eco-t18 and
-  eco-t18b with the stage of 3394587 on rel-b4's global route database.
+* Release runs with the ECO (rel-a8 and rel-b5, `make signoff` at
+  2ed79df on the kept stages of rel-a7 and rel-b4; 2ed79df differs from
+  this commit only in a comment of the top's pin script and in records):
+  both partitions signed off again (part-r11 and part-b11: SIGNOFF PASS,
+  29 passed). Both tops routed to 0 violations in 8 passes (top-r22,
+  top-b7), and the top ECO read setup +16.3 and +18.6 ps at SS and hold
+  +0.4 and +8.1 ps at FF. The reset-gate ECO placed its 32 cells on both
+  routed tops and was retrying markers on its own nets when this commit
+  was made, so no top is yet signed off with it.
+* Figures of this commit's line come from rel-a7 and rel-b4 (09f7035),
+  rel-a8 and rel-b5 (2ed79df), CI at 05bb2b9 and 2c639b2, and the trials
+  eco-t18 and eco-t18b with the stage of 3394587 on rel-b4's global route
+  database.
 * Every figure names its run, and runs/index.rst gives each run's commit.
   The RTL is frozen at commit da2ffcc. The targets table below keeps the
   earlier runs' rows where the release runs have no figure of their own.
