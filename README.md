@@ -30,9 +30,10 @@ ECO (`eco/reset_ports`, Block Specification section 12): `desc_ready` and
 `verdict_valid` are gated by copies of the reset synchronizer beside their
 pins, so neither port can show a value from before a reset at an edge with
 `rst_n` low. Its patched testbench fails the frozen RTL and passes the
-mended one, and CI passes on it. The ECO has not yet run on a routed top,
-and no top has been signed off with it, so the top's figures below are
-the frozen design's.
+mended one, and CI passes on it. The ECO has placed its cells on both
+routed tops (rel-a8, rel-b5) but had not finished there, and no top has
+been signed off with it, so the top's figures below are the frozen
+design's.
 
 * Frozen design, third release runs (rel-a6 and rel-b3, clones of 2bc8423
   brought to ef325d2 during their flows, record "Third Release Runs of
@@ -264,8 +265,9 @@ Open, each in signoff/pending where sign-off or an own check measures it:
   (place4517, 37 loads) reads 319.7 ps at FF against 320 ps after the
   ECO's threshold swap (00c1e86); more margin needs the net split, which
   the partition ECO, keeping every wire, does not do.
-- **The reset-gate ECO on the routed tops.** `make eco-reset` has not run
-  on a routed database, and neither revision's top has been signed off
+- **The reset-gate ECO on the routed tops.** `make eco-reset` was still
+  retrying markers on its own nets on both routed tops (rel-a8, rel-b5)
+  when this commit was made, and neither revision's top has been signed off
   with the gates (`signoff/titania_acl_eco.toml`), nor have flat timing,
   the own checks and the hand-off run on them. The base builds rel-a7 and
   rel-b4 were in the tops' detailed route at this commit; on this machine
