@@ -236,7 +236,15 @@ other and, for their first 47 minutes, beside both partitions' sign-off:
   for up to four attempts; revision a's second and third attempts left 3
   and 1 between two nets and 9 on one net, each with 1 router violation.
 
-This record was written while the retries were running; the stage's
+On revision a the stage ended after 3,893 s, with its fourth attempt at 1
+router violation and 1 marker between two nets and 9 on one net on its
+own nets; its timing after the route (``6_eco_reset.rpt``, functional
+mode) read setup +15.6 ps at SS and hold +0.9 ps at FF (shift: +3,800.5
+and +0.9 ps). Whether sign-off's routing check counts that marker is not
+known yet. Revision b was in its third attempt (4 between two nets, 0 on
+one net).
+
+This record was written while revision b's retries were running; the stage's
 result, the ECO's sign-off, flat timing and the own checks of this run are
 not in it.
 
