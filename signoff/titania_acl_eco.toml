@@ -5,7 +5,10 @@
 
 # The top with the handshake ports gated by the synchronized reset
 # (eco/reset_ports), on the patched RTL and testbench that make eco-source
-# writes, judged against the same limits as the frozen top.
+# writes, judged against the same limits as the frozen top. The database is
+# the one that the ECO's route repair writes (eco/reset_ports/repair.tcl);
+# the reference netlist is the patched RTL's synthesis in the ECO's own
+# variant.
 include = ["signoff/titania_acl.limits.toml", "signoff/titania_acl_$revision.toml",
            "signoff/titania_acl_bumps_$revision.toml", "signoff/titania_acl_common.toml"]
 design  = "build/eco/reset_ports/$revision/design.json"
@@ -14,12 +17,13 @@ name    = "titania_acl_eco-$revision"
 [vars]
 revision  = "a"
 start     = "build/flow_top/$revision/results/asap7/titania_acl/base"
-top       = "build/flow_top/$revision/results/asap7/titania_acl/reset_ports"
+reset     = "build/flow_top/$revision/results/asap7/titania_acl/reset_ports"
+top       = "build/flow_top/$revision/results/asap7/titania_acl/reset_ports_repair"
 partition = "build/flow/results/asap7/acl_partition/$revision"
 
 # The reference of the equivalence check is the patched RTL's synthesis
 [files]
-synth = "$top/1_2_yosys.v"
+synth = "$reset/1_2_yosys.v"
 odb   = "$top/6_final.odb"
 gds   = "$top/6_final.gds"
 
@@ -30,12 +34,15 @@ gds   = "$top/6_final.gds"
 # The ECO adds two gates, a copy of the reset synchronizer beside each port
 # and the repeaters that carry rst_n to it. Every other cell keeps its
 # place, and the ports, pins, outline and clock tree stay as built, but for
-# the copies' flops on the port registers' leaf nets and the fill.
+# the copies' flops on the port registers' leaf nets. Fill that the new
+# cells displace is not a change to the command (release runs at 2ed79df:
+# "frozen.except names that match no change: FILLER_*"), so it is not
+# listed.
 [frozen]
 start  = "$start/6_final.odb"
 keep   = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["FILLER_*", "u_ready_reset*", "u_valid_reset*"]
-reason = "fill is placed again around the new cells, and the synchronizer copies' flops are new sinks of two leaf nets"
+except = ["u_ready_reset*", "u_valid_reset*"]
+reason = "the synchronizer copies' flops are new sinks of two leaf nets"
 
 # Two gates, two copies of the synchronizer's ten cells (two flops, three
 # ties, the stage inverter and the four cells of the test bypass), and five
