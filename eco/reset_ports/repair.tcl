@@ -19,13 +19,18 @@
 # This stage starts from the ECO's finished database. The router's checker
 # (drt::check_drc, in a session of its own) reads it, and each marker
 # between two signal nets of which one is a net of the ECO (a net on a cell
-# that the ECO added, listed in its report) or a net routed here releases
-# every net that it names. The released nets lose their wires and are routed
-# together on their guides, with every other net held (eco_reroute.tcl),
-# so that the router keeps all of its rules between them. The checker reads
-# the result, and where a marker between two nets is left on a net routed
-# here, its nets join the released ones and the route is made again from the
-# result, up to ECO_REPAIR_ATTEMPTS times. The result is finished as the
+# that the ECO added, listed in its report) releases every net that it
+# names. The released nets lose their wires and are routed together on
+# their guides, with every other net held (eco_reroute.tcl), so that the
+# router keeps all of its rules between them. The checker reads the result.
+# A marker left between a net routed here and a held net is a wire of that
+# route against held metal, whose corner rule the router does not keep: its
+# routed nets are routed again from the result, with the held net's wires
+# beside the place held wider (eco_drt.tcl), the places adding up, up to
+# ECO_REPAIR_ATTEMPTS times. (A first version released the held net too:
+# on both revisions each later attempt moved the one marker left to the
+# next held neighbour of the net just released, a corner spacing on M3
+# each time.) The result is finished as the
 # ECO's is (eco_finish.tcl), timed in each mode and corner for the report
 # (eco_timing.tcl), and written as this variant's 6_1_fill.odb, from which
 # the flow's final report and GDS steps write 6_final. Markers on one net
@@ -184,10 +189,30 @@ foreach marker $pairs {
 set current  $::env(ECO_REPAIR_START_DB)
 set passes   {}
 set router   0
+set places   {}
 for {set attempt 1} {$attempt <= $attempts && [llength $pairs] > 0} {incr attempt} {
+  # Nets to route: every net of a marker that names no net routed here yet;
+  # of the others, the nets routed here and those of the ECO, with each held
+  # net that they name held wider at the marker's place
+  set route [dict create]
   foreach marker $pairs {
-    foreach name [lindex $marker 6] {
-      dict set routed $name 1
+    lassign $marker - layer x0 y0 x1 y1 nets
+    set again 0
+    foreach name $nets {
+      if {[dict exists $routed $name]} {
+        set again 1
+      }
+    }
+    foreach name $nets {
+      if {!$again || [dict exists $routed $name] || [dict exists $eco_nets $name]} {
+        dict set route $name 1
+        dict set routed $name 1
+      } else {
+        set place [list $name $layer $x0 $y0 $x1 $y1]
+        if {$place ni $places} {
+          lappend places $place
+        }
+      }
     }
   }
   set route_db $objects/6_eco_repair_$attempt.odb
@@ -198,9 +223,9 @@ for {set attempt 1} {$attempt <= $attempts && [llength $pairs] > 0} {incr attemp
   set env(ECO_REROUTE_SEED)   [expr {60 + $attempt}]
   set env(ECO_REROUTE_DRC)    $reports/6_eco_repair_drc_$attempt.rpt
   set env(ECO_REROUTE_LOG)    $reports/6_eco_repair_route_$attempt.log
-  write_names $env(ECO_REROUTE_NETS) [dict keys $routed]
-  write_names $env(ECO_REROUTE_PLACES) {}
-  utl::info FLW 279 "ECO repair attempt $attempt: routing [join [dict keys $routed] {, }]"
+  write_names $env(ECO_REROUTE_NETS) [dict keys $route]
+  write_names $env(ECO_REROUTE_PLACES) $places
+  utl::info FLW 279 "ECO repair attempt $attempt: routing [join [dict keys $route] {, }]; held nets wider at [llength $places] places"
   if {[catch {exec $openroad -exit -no_init -threads $::env(NUM_CORES) $here/eco_reroute.tcl \
                 >& $reports/6_eco_repair_reroute_$attempt.log} message]} {
     utl::error FLW 280 "ECO repair: route attempt $attempt stopped (6_eco_repair_reroute_$attempt.log): $message"
@@ -230,7 +255,7 @@ for {set attempt 1} {$attempt <= $attempts && [llength $pairs] > 0} {incr attemp
       lappend pairs $marker
     }
   }
-  lappend log [list $attempt [llength $pairs] $single $router [dict keys $routed]]
+  lappend log [list $attempt [llength $pairs] $single $router [dict keys $route]]
   utl::info FLW 281 "ECO repair attempt $attempt: $router router violations; checker markers between two nets on nets of the ECO or routed here: [llength $pairs], on one such net: $single"
   foreach marker $pairs {
     utl::info FLW 278 "ECO repair: [describe $marker]"
