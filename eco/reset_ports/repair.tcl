@@ -193,18 +193,22 @@ set places   {}
 for {set attempt 1} {$attempt <= $attempts && [llength $pairs] > 0} {incr attempt} {
   # Nets to route: every net of a marker that names no net routed here yet;
   # of the others, the nets routed here and those of the ECO, with each held
-  # net that they name held wider at the marker's place
-  set route [dict create]
+  # net that they name held wider at the marker's place. Which nets were
+  # routed here counts from before this attempt, so that the markers' order
+  # does not matter (with the count running, 267adbb released revision b's
+  # first markers only in part).
+  set before $routed
+  set route  [dict create]
   foreach marker $pairs {
     lassign $marker - layer x0 y0 x1 y1 nets
     set again 0
     foreach name $nets {
-      if {[dict exists $routed $name]} {
+      if {[dict exists $before $name]} {
         set again 1
       }
     }
     foreach name $nets {
-      if {!$again || [dict exists $routed $name] || [dict exists $eco_nets $name]} {
+      if {!$again || [dict exists $before $name] || [dict exists $eco_nets $name]} {
         dict set route $name 1
         dict set routed $name 1
       } else {
