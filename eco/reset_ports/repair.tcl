@@ -23,14 +23,17 @@
 # names. The released nets lose their wires and are routed together on
 # their guides, with every other net held (eco_reroute.tcl), so that the
 # router keeps all of its rules between them. The checker reads the result.
-# A marker left between a net routed here and a held net is a wire of that
-# route against held metal, whose corner rule the router does not keep: its
-# routed nets are routed again from the result, with the held net's wires
-# beside the place held wider (eco_drt.tcl), the places adding up, up to
-# ECO_REPAIR_ATTEMPTS times. (A first version released the held net too:
-# on both revisions each later attempt moved the one marker left to the
-# next held neighbour of the net just released, a corner spacing on M3
-# each time.) The result is finished as the
+# A marker left between a net routed here and a held net on M1 or M2, where
+# the cells' pins are reached, releases the held net as well. One on M3 or
+# above is a wire of that route against held metal, whose corner rule the
+# router does not keep: its routed nets are routed again from the result,
+# with the held net's wires beside the place held wider (eco_drt.tcl), the
+# places adding up. The route is made again from the result up to
+# ECO_REPAIR_ATTEMPTS times. (Releasing every held net, ad2bfb7 moved the
+# one marker left to the next held neighbour, a corner spacing on M3, in
+# each attempt on both revisions; widening every held net, ee7153b turned
+# two corner spacings at pins on M2 into 2 router shorts and 8 markers on
+# revision b. Widening on M3 cleared revision a's last marker.) The result is finished as the
 # ECO's is (eco_finish.tcl), timed in each mode and corner for the report
 # (eco_timing.tcl), and written as this variant's 6_1_fill.odb, from which
 # the flow's final report and GDS steps write 6_final. Markers on one net
@@ -191,12 +194,13 @@ set passes   {}
 set router   0
 set places   {}
 for {set attempt 1} {$attempt <= $attempts && [llength $pairs] > 0} {incr attempt} {
-  # Nets to route: every net of a marker that names no net routed here yet;
-  # of the others, the nets routed here and those of the ECO, with each held
-  # net that they name held wider at the marker's place. Which nets were
-  # routed here counts from before this attempt, so that the markers' order
-  # does not matter (with the count running, 267adbb released revision b's
-  # first markers only in part).
+  # Nets to route: every net of a marker that names no net routed here yet,
+  # or that lies on M1 or M2, where the cells' pins are reached; of the
+  # others, the nets routed here and those of the ECO, with each held net
+  # that they name held wider at the marker's place. Which nets were routed
+  # here counts from before this attempt, so that the markers' order does
+  # not matter (with the count running, 267adbb released revision b's first
+  # markers only in part).
   set before $routed
   set route  [dict create]
   foreach marker $pairs {
@@ -207,8 +211,9 @@ for {set attempt 1} {$attempt <= $attempts && [llength $pairs] > 0} {incr attemp
         set again 1
       }
     }
+    set at_pin [expr {$layer in {M1 M2}}]
     foreach name $nets {
-      if {!$again || [dict exists $before $name] || [dict exists $eco_nets $name]} {
+      if {!$again || $at_pin || [dict exists $before $name] || [dict exists $eco_nets $name]} {
         dict set route $name 1
         dict set routed $name 1
       } else {
