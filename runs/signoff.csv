@@ -79,3 +79,24 @@ titania_acl-b,setup_slack_ns,0.018262
 titania_acl-b,synth_cells,16382
 titania_acl-b,timed_endpoints,22343
 titania_acl-b,wire_length_um,710366
+titania_acl_eco-a,bench_hit_cycles_per_kilo,1000
+titania_acl_eco-a,bench_hit_latency_cycles,8
+titania_acl_eco-a,bench_init_cycles,264
+titania_acl_eco-a,bench_probe16_latency_cycles,41
+titania_acl_eco-a,bench_probe_cycles_per_kilo,2000
+titania_acl_eco-a,bench_random_probe_cycles_per_kilo,2378
+titania_acl_eco-a,bench_tuple_slots,16
+titania_acl_eco-a,cell_area_um2,3794.24
+titania_acl_eco-a,core_area_um2,321118
+titania_acl_eco-a,die_area_um2,323896
+titania_acl_eco-a,excepted_endpoints,18
+titania_acl_eco-a,exceptions,6
+titania_acl_eco-a,hold_slack_ns,0.000948
+titania_acl_eco-a,max_delays_ns,1.111
+titania_acl_eco-a,period_ns,1.111
+titania_acl_eco-a,power_mw,525.968
+titania_acl_eco-a,probe_throughput_ratio,1
+titania_acl_eco-a,setup_slack_ns,0.015596
+titania_acl_eco-a,synth_cells,16339
+titania_acl_eco-a,timed_endpoints,22357
+titania_acl_eco-a,wire_length_um,712880
