@@ -240,23 +240,196 @@ On revision a the stage ended after 3,893 s, with its fourth attempt at 1
 router violation and 1 marker between two nets and 9 on one net on its
 own nets; its timing after the route (``6_eco_reset.rpt``, functional
 mode) read setup +15.6 ps at SS and hold +0.9 ps at FF (shift: +3,800.5
-and +0.9 ps). Whether sign-off's routing check counts that marker is not
-known yet. Revision b was in its third attempt (4 between two nets, 0 on
-one net).
+and +0.9 ps).
 
-This record was written while revision b's retries were running; the stage's
-result, the ECO's sign-off, flat timing and the own checks of this run are
-not in it.
+Sign-off at 2ed79df
+-------------------
+
+Revision b's stage ended after 3,589 s with 1 router violation and 4
+markers between two nets on its own nets after four attempts; its timing
+after the route (``6_eco_reset.rpt``, functional mode) read setup +18.4 ps
+at SS and hold +5.2 ps at FF (shift: +3,778.7 and +11.0 ps).
+
+The chain then ran ``signoff run signoff/titania_acl_eco.toml -D
+revision=X -j 8 --record`` on both (eco-r22 and eco-b7 below, ended 13:31
+and 13:52 UTC). Both failed with 28 checks passed:
+
+* frozen (both): ``frozen.except names that match no change: FILLER_*``.
+  The command does not count fill that new cells displace as a change, so
+  the entry was wrong in the configuration.
+* routing and lvs (a): one short on M2 at (2.475, 198.675) um between
+  ``clknet_leaf_15_clock_register_root_clk_regs``, the leaf net that the
+  ECO routed again for the synchronizer copy's flops, and ``net14500``, a
+  hold buffer's net, beside a port register's clock pin at the west edge.
+  It is the router violation that the stage's four attempts left.
+* routing and drc (b): one corner spacing on M2 at (812.115, 192.141) um
+  between ``net238`` (the gated register's net, which the ECO routed
+  again) and ``net8753``, at two neighbouring pins of one AO221, and three
+  end-of-line keep-outs on M2 at (812.025, 190.12) um between ``net238``
+  and ``_00213_`` at the two pins of one inverter; the drc deck found the
+  corner spacing too (M2.S.6). These are the four markers that the stage's
+  attempts left.
+
+Every other check passed on both: slack 39 of 39 (setup +15.6 and +18.4 ps
+at SS, hold +0.9 and +5.2 ps at FF), equiv 6 of 6, rtl 7 of 7, gatesim 22
+of 22, bench 14 of 14, mutants 2 of 2 (survivors 15, 19 and 110), ir 2 of
+2, crossings 5 of 5 with the copies' reset crossing, and the goals 10 of
+10 (32 cells added, none removed, moved or resized). The drc deck ran on
+656 of 3,280 windows (a) and 640 of 3,198 (b), 7,106 s and 7,089 s.
+
+The own checks on those databases: the top IR check passed (a: VDD
+1.647%, VSS 2.162%; b: 1.777%, 2.227% of 0.70 V, limit 2.25%), the scan
+flush passed at both levels, and on revision a flat timing passed (setup
++11.3 ps at SS, hold +0.9 ps at FF, boundary setup +60.8 ps and hold
++19.9 ps), the four-state reset check passed (0 unknown values in 600
+cycles) and the hand-off wrote its views. The own final check failed on
+both on one clock-tree pin, 63.5 ps (a, ``clock_slew_14613237/A``) and
+60.9 ps (b) against 60 ps, the pending items top_clock_slew_a and
+top_clock_slew_b; every other item passed, among them the port
+registers' insertion delay, 698.6 to 731.9 ps on revision a. Revision b's
+flat timing was cut off when the session ended, so its reset check and
+hand-off did not run.
+
+Route repair (``make eco-repair``)
+----------------------------------
+
+Each of those markers stands at a pin of a cell, where the net that the
+ECO routed again met a held neighbour: the router computes every pin's
+access afresh around held metal, and keeps the short, corner and
+end-of-line rules against it only in part. The stage's own attempts
+widened the held neighbour there, which left the same marker or the
+router's own short.
+
+The route repair (``eco/reset_ports/repair.tcl``, a keyed stage after
+``eco-reset`` in ``make signoff``) starts from the ECO's finished database
+and writes the flow variant ``reset_ports_repair``, which sign-off, the
+own checks and the hand-off now read. The router's checker reads the
+database in a session of its own. A marker between two signal nets on a
+net of the ECO (a net on one of the 32 cells that the ECO's report lists)
+releases both nets, which are routed together with every other net held
+(the top ECO's ``eco_reroute.tcl``), so that the router keeps its rules
+between them. A marker that is then left between a net routed here and a
+held net routes the marked net again with the held net widened at the
+place, up to four attempts. The checker reads each result. The marker reader
+refuses a report in which a marker lacks its source or box line
+(``markers_test.tcl`` on revision a's last ECO check report: 286 markers
+read; a copy without its first box line is refused with FLW-0276).
+
+Four versions ran, from 16:04 UTC (8 threads each, beside each other):
+
+* ad2bfb7 released the held net of every marker, in every attempt. On
+  revision a, attempt 1 (clock net and ``net14500``) cleared the short
+  with 0 router violations, and the checker found a corner spacing on M3
+  at (5.526, 198.331) um between the clock net and ``_05951_``. Attempt 2
+  released ``_05951_`` too and left a corner spacing on M3 at (5.454,
+  191.998) um between ``_05951_`` and ``_03546_``. On revision b, attempt
+  1 (``_00213_``, ``net238``, ``net8753``) cleared all four markers and
+  left two corner spacings on M2 between ``net8753`` and ``_00139_`` (at
+  758.116, 196.452 um) and ``_00148_`` (785.044, 199.350 um); attempt 2
+  left one on M3 between ``_00139_`` and ``net10307``. Each attempt moved
+  the one marker left to the next held neighbour of the net just
+  released, so both runs were stopped in their third attempt.
+* 267adbb widens the held net instead, once a marker names a net routed
+  here (rep-r22 was made by this version). On revision a (rep-r22) attempt 1 was that of ad2bfb7, and attempt
+  2 routed the clock net again with ``_05951_`` widened at the corner
+  spacing's place: 0 router violations and 0 markers between two nets on
+  the nets of the ECO or routed here, 9 on one net (those of the ECO's
+  route, which sign-off's routing check did not count at 2ed79df). The
+  stage took 2,711 s, the router's passes read 18, 5, 0 and 19, 5, 0, and
+  its timing (``6_eco_repair.rpt``, functional mode) is the ECO's: setup
+  +15.6 ps at SS, hold +0.9 ps at FF. On revision b, 267adbb counted the
+  nets routed as it read the markers, so the corner spacing, read after
+  the three end-of-line markers, held ``net8753`` widened beside the pin
+  instead of releasing it; the router left a short there and the checker
+  the corner spacing. That run was stopped in its second attempt.
+* ee7153b counts the nets routed here from before each attempt, so that
+  the markers' order no longer matters. On revision b (from 16:50 UTC)
+  attempt 1 released ``_00213_``, ``net238`` and ``net8753`` and left the
+  two corner spacings at ``net8753``'s pins that ad2bfb7's attempt 1
+  left. Attempt 2 routed ``net8753`` with ``_00139_`` and ``_00148_``
+  widened there, and left 2 router shorts and 8 markers at those two pins
+  (shorts, end-of-line keep-outs and a corner spacing with ``_13115_``).
+  The run was stopped in its third attempt, at 17:33 UTC.
+* 39b998e releases the held net where such a marker lies on M1 or M2,
+  where the cells' pins are reached, and widens it only on M3 and above.
+  Revision a's two attempts (one marker each: the ECO's short, then an M3
+  corner spacing) are the same under 267adbb, ee7153b and 39b998e, so
+  rep-r22 was not run again; its key differs, and a later ``make`` at
+  this commit runs it again. Revision b (rep-b7) ran 39b998e from 17:34 UTC: attempt 1 released
+  ``_00213_``, ``net238`` and ``net8753`` (router passes 35, 4, 0) and
+  left the two corner spacings on M2 at ``net8753``'s pins; attempt 2
+  released ``_00139_`` and ``_00148_`` with ``net8753`` (38, 5, 1, 0) and
+  left one corner spacing on M3 at (713.106, 192.619) um between
+  ``_00139_`` and ``net10307``; attempt 3 routed ``_00139_`` with
+  ``net10307`` widened there (14, 0) and left 0 router violations and 0
+  markers between two nets or on one net on the nets of the ECO or routed
+  here. The stage took 3,883 s and routed 5 nets; its timing
+  (``6_eco_repair.rpt``, functional mode) reads setup +18.6 ps at SS
+  (the ECO's +18.4 ps) and hold +5.2 ps at FF (shift: +3,778.7 and +11.0
+  ps).
+
+Sign-off of the repaired tops
+-----------------------------
+
+The rest of the chain ran by hand in each clone with the recipe's
+commands (``signoff run signoff/titania_acl_eco.toml -D revision=X -j 8
+--record``, then ``make top-final-check``, ``top-ir``, ``scan-flush``,
+``flat-timing``, ``reset-xcheck`` and ``handoff`` on the repaired
+variant), since ``make signoff`` would have run both partitions'
+sign-off again on unchanged inputs. On revision b the own checks that do
+not read sign-off's folder ran beside sign-off, and flat timing after it.
+
+Revision a (rep-r22, from 17:01 UTC at 267adbb, beside revision b's
+repair): ``SIGNOFF PASS titania_acl_eco-a: 31 passed; not applicable:
+antenna, faults, record``, in 8,408 s, drc most of it (the deck ran on
+656 of 3,280 windows). Among the checks: slack 39 of 39 (setup +15.6 ps
+at SS, hold +0.9 ps at FF), routing 6 of 6, lvs 7 of 7, frozen 7 of 7
+(``clock_tree: frozen.except allows 4 changes``), goals 10 of 10, equiv
+6 of 6, rtl 7 of 7, gatesim 22 of 22, bench 14 of 14, mutants 2 of 2
+(survivors 15, 19 and 110), ir 2 of 2 and power 525.97 mW. The figures
+are in runs/signoff.csv (``titania_acl_eco-a``).
+
+Revision a's own checks on the repaired database (ended 20:00 UTC): flat
+timing passed (``FLAT TIMING PASS``: setup +11.3 ps at SS, hold +0.9 ps at
+FF, boundary setup +60.8 ps and hold +19.9 ps; shift +3,800.5 and +0.9 ps),
+the top IR check passed (VDD 1.647%, VSS 2.162% against 2.25%), the scan
+flush passed at both levels, the four-state reset check passed (0 unknown
+values in 600 cycles after release) and the hand-off wrote its views. The
+own final check failed on one item, the clock-tree pin slew, 63.5 ps at
+``clock_slew_14613237/A`` against 60 ps (pending row top_clock_slew_a);
+the port registers lie within 698.6 to 731.9 ps (limits 684.0 and
+744.0 ps). The chain's verdicts read 7 passed, 1 failed
+(top_final_check).
+
+Revision b (rep-b7, sign-off from 18:58 UTC at 39b998e, beside revision
+a's drc and own checks): by 20:05 UTC every check that had ended passed,
+28 of them, among them slack 39 of 39, routing 6 of 6, lvs 7 of 7, frozen
+7 of 7, equiv 6 of 6, rtl 7 of 7, gatesim 22 of 22, bench 14 of 14,
+mutants 2 of 2 and ir 2 of 2; drc was still running. The own
+checks that ran beside it: the top IR check passed (VDD 1.777%, VSS
+2.227%), the scan flush passed at both levels, the four-state reset check
+passed (0 unknown values in 600 cycles) and the hand-off wrote its views.
+The own final check failed on one item, the clock-tree pin slew, 60.9 ps
+at ``clock_slew_7513175/A`` against 60 ps (pending row
+top_clock_slew_b); the port registers lie within 726.9 to 757.3 ps
+(limits 717.4 and 777.4 ps). Flat timing runs after sign-off.
 
 5. Not run or open
 ==================
 
-* The end of ``make eco-reset`` on the routed tops (its marker retries,
-  timing sessions and report), the ECO's sign-off at the top of both
-  revisions (``titania_acl_eco``), flat timing, the own checks and the
-  hand-off on the ECO's databases. rel-a8 and rel-b5 were still running
-  them when this record was written.
+* Revision b's drc check and flat timing had not ended when this record
+  was written.
+* The steps after the partitions ran by hand, not as one ``make
+  signoff``, and no build has run at the commit that lands this record:
+  its pin script's comment differs from 2ed79df's, so such a build starts
+  the top from the floorplan. 39b998e's rules were not run on revision
+  a; by those rules its two attempts are the same as at 267adbb.
+* Both tops miss the own final check on one clock-tree pin (63.5 ps and
+  60.9 ps at SS against 60 ps; pending rows top_clock_slew_a and
+  top_clock_slew_b).
 * One rst_n repeater per revision moved about 20 um in legalization.
+* Sign-off's drc deck ran on a fifth of the die's windows, as on every
+  top run; the other windows were not checked.
 * The ``scan_en`` term of the gate is not exercised: the testbench and
   sign-off's gate-level simulation hold ``scan_en`` at 0, and the scan
   flush does not look at the two ports.

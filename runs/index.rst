@@ -146,6 +146,11 @@ part-r11    partition  a    sign-off    +9.7       0           +3.6        0    
 part-b11    partition  b    sign-off    +11.8      0           +11.0       0         0      SIGNOFF PASS
 top-r22     top        a    ECO         +16.3      0           +0.4        0         0      routed, 8 passes
 top-b7      top        b    ECO         +18.6      0           +8.1        0         0      routed, 8 passes
+eco-r22     top        a    sign-off    +15.6      0           +0.9        0         1      SIGNOFF FAIL
+eco-b7      top        b    sign-off    +18.4      0           +5.2        0         4      SIGNOFF FAIL
+rep-r22     top        a    ECO         +15.6      0           +0.9        0         0      route repair
+rep-b7      top        b    ECO         +18.6      0           +5.2        0         0      route repair
+rep-r22     top        a    sign-off    +15.6      0           +0.9        0         0      SIGNOFF PASS
 ==========  =========  ===  ==========  =========  ==========  ==========  ========  =====  ==============
 
 part-r1 is the release build of the partition on the RTL of da2ffcc; its
@@ -437,7 +442,8 @@ abstract of the planned 176 um outline. DRC is the router's count.
 * Reset gates on the handshake ports (ECO): bench-frz, ci-05bb2b9,
   eco-t18 and eco-t18b, the base builds rel-a7 and rel-b4 (part-r10,
   part-b10), and their continuation by make signoff as rel-a8 and rel-b5
-  (part-r11, part-b11).
+  (part-r11, part-b11, top-r22, top-b7, eco-r22, eco-b7), and the route
+  repair (rep-r22, rep-b7).
 
 fn-bb10316 is ``signoff run --only lock,design,bench,mutants`` at both
 levels on a clean clone of commit bb10316: eleven bench runs pass, and the
@@ -464,6 +470,14 @@ two detailed routes), with the same setup and hold slack as part-r10 and
 part-b10.
 top-r22 and top-b7 are their tops: detailed route to 0 violations in 8
 passes, and the top ECO's report after its route (functional mode, setup
-at SS, hold at FF). The reset-gate ECO on them had not ended when this
-table was written (record "Reset Gates on the Handshake Ports (ECO)").
+at SS, hold at FF). eco-r22 and eco-b7 are the reset-gate ECO on them
+(``make eco-reset``) and its sign-off (``signoff run
+signoff/titania_acl_eco.toml -D revision=X -j 8 --record``, the chain's
+next step): DRC counts sign-off's routing markers. rep-r22 and rep-b7
+are the route repair (``make eco-repair``) on those databases, at 267adbb
+and 39b998e in the same clones, 8 threads; their ECO rows come from the
+stage's report, and the DRC column there counts the router's checker
+markers between two nets on the nets of the ECO or routed here. rep-r22's
+sign-off row is ``signoff run signoff/titania_acl_eco.toml -D revision=a
+-j 8 --record`` on it (record "Reset Gates on the Handshake Ports (ECO)").
 

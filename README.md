@@ -25,16 +25,34 @@ between them, with the dispatcher and update engine at the west end and
 the retirement entries over the east third. Revision b's (top-b4) is
 runs/images/titania_acl_b_routed.png.
 
-**Release 1.0: not signed off.** The block now ships with the reset-gate
+**Release 1.0: not made.** The block now ships with the reset-gate
 ECO (`eco/reset_ports`, Block Specification section 12): `desc_ready` and
 `verdict_valid` are gated by copies of the reset synchronizer beside their
 pins, so neither port can show a value from before a reset at an edge with
 `rst_n` low. Its patched testbench fails the frozen RTL and passes the
-mended one, and CI passes on it. The ECO has placed its cells on both
-routed tops (rel-a8, rel-b5) but had not finished there, and no top has
-been signed off with it, so the top's figures below are the frozen
-design's.
+mended one, and CI passes on it. Revision a's top with the ECO is signed
+off: `SIGNOFF PASS titania_acl_eco-a: 31 passed` (rep-r22). Revision b's (rep-b7) sign-off had passed 28
+checks, routing among them, with drc still running when this commit was
+made.
+Both tops still miss the own final check on one clock-tree pin (pending
+rows top_clock_slew_a and top_clock_slew_b).
 
+* Reset-gate ECO on the routed tops (rel-a8 and rel-b5, record "Reset
+  Gates on the Handshake Ports (ECO)"): at 2ed79df the ECO's sign-off
+  failed on both revisions (eco-r22, eco-b7), on its route's last markers
+  at pins (a short on revision a, a corner spacing and three end-of-line
+  keep-outs on revision b) and on a frozen-check entry that named fill.
+  A route-repair stage (`make eco-repair`) now routes such markers again
+  with both nets released, and widens the held net only for markers on M3
+  and above; it cleared both tops (0 markers between two nets on its nets;
+  rep-r22 in 2 attempts at 267adbb, rep-b7 in 3 at 39b998e) with the
+  ECO's timing (setup +15.6 and +18.6 ps at SS, hold +0.9 and +5.2 ps at
+  FF). On rep-r22 sign-off passed every check, with drc on 656 of 3,280
+  windows. Its own checks pass but the final
+  check's clock-tree pin slew (63.5 ps against 60 ps): flat timing (setup
+  +11.3 ps at SS, hold +0.9 ps at FF, boundary +60.8 and +19.9 ps), top
+  IR (1.647% and 2.162% against 2.25%), scan flush, the four-state reset
+  check and the hand-off.
 * Frozen design, third release runs (rel-a6 and rel-b3, clones of 2bc8423
   brought to ef325d2 during their flows, record "Third Release Runs of
   Both Revisions"): SIGNOFF PASS at both levels of both revisions
@@ -62,21 +80,26 @@ design's.
   Liberty differs from views/a by up to 0.3 ps, within sign-off's 1%.
 * CI: `.ci/run` on a clean clone with an empty HOME passed 9 of 9 at
   2c639b2 (ci-2c639b2, 2,530 s beside two 8-thread flows) and at
-  05bb2b9 (ci-05bb2b9, 2,584 s). Later commits change records and the
-  README only.
+  05bb2b9 (ci-05bb2b9, 2,584 s). Since then the commits add the route
+  repair and change the ECO's sign-off configuration (read by CI's
+  function_top step); `.ci/run` was not run on them before this commit.
+  A clean clone of 434504c read the configuration with `signoff run
+  --only lock,design` (design 14 of 14).
 * Release runs with the ECO (rel-a8 and rel-b5, `make signoff` at
-  2ed79df on the kept stages of rel-a7 and rel-b4; 2ed79df differs from
-  this commit only in a comment of the top's pin script and in records):
-  both partitions signed off again (part-r11 and part-b11: SIGNOFF PASS,
-  29 passed). Both tops routed to 0 violations in 8 passes (top-r22,
-  top-b7), and the top ECO read setup +16.3 and +18.6 ps at SS and hold
-  +0.4 and +8.1 ps at FF. The reset-gate ECO placed its 32 cells on both
-  routed tops and was retrying markers on its own nets when this commit
-  was made, so no top is yet signed off with it.
+  2ed79df on the kept stages of rel-a7 and rel-b4, then the route repair
+  and the chain's later steps by hand in the same clones at 267adbb (a)
+  and 39b998e (b)): both partitions signed off again (part-r11 and
+  part-b11: SIGNOFF PASS, 29 passed). Both tops routed to 0 violations
+  in 8 passes (top-r22, top-b7), and the top ECO read setup +16.3 and
+  +18.6 ps at SS and hold +0.4 and +8.1 ps at FF. 267adbb and 39b998e
+  differ from this commit in the top's pin-script comment (an input of
+  the top's floorplan stage, so a build at this commit starts the top
+  from the floorplan), in records and, for 267adbb, in the route repair's
+  marker rules, which give revision a's run the same attempts.
 * Figures of this commit's line come from rel-a7 and rel-b4 (09f7035),
-  rel-a8 and rel-b5 (2ed79df), CI at 05bb2b9 and 2c639b2, and the trials
-  eco-t18 and eco-t18b with the stage of 3394587 on rel-b4's global route
-  database.
+  rel-a8 and rel-b5 (2ed79df, 267adbb, 39b998e), CI at 05bb2b9 and
+  2c639b2, and the trials eco-t18 and eco-t18b with the stage of 3394587
+  on rel-b4's global route database.
 * Every figure names its run, and runs/index.rst gives each run's commit.
   The RTL is frozen at commit da2ffcc. The targets table below keeps the
   earlier runs' rows where the release runs have no figure of their own.
@@ -126,6 +149,9 @@ runs, which run the benches too.
 | Revision b partition power | reported | 65.12 mW at TT | part-b6 sign-off |
 | Revision b top sign-off | SIGNOFF PASS | SIGNOFF PASS titania_acl-b, 30 passed; setup +19.1 ps at SS, hold +7.9 ps at FF, IR 1.891% and 2.248% | top-b6 sign-off (rel-b3, clone at ef325d2) |
 | Revision a top sign-off | SIGNOFF PASS | SIGNOFF PASS titania_acl-a, 30 passed; equal to top-r20 | top-r21 sign-off (rel-a6, clone at ef325d2) |
+| Revision a top sign-off with the reset-gate ECO | SIGNOFF PASS | SIGNOFF PASS titania_acl_eco-a, 31 passed; setup +15.6 ps at SS, hold +0.9 ps at FF, power 525.97 mW; drc on 656 of 3,280 windows | rep-r22 sign-off (rel-a8, clone at 267adbb) |
+| Revision b top sign-off with the reset-gate ECO | SIGNOFF PASS | 28 checks passed, drc still running at this commit (slack 39 of 39, routing 6 of 6, lvs 7 of 7) | rep-b7 sign-off (rel-b5, clone at 39b998e) |
+| Route markers of the reset-gate ECO (router's checker, between two nets on its nets) | 0 | 0 on both tops after the route repair (a: 1 before it, b: 4) | rep-r22, rep-b7 |
 | Revision b top setup, func, SS / hold, func, FF | 0 | +16.4 ps / +10.6 ps | top-b3 sign-off |
 | Revision b top die area | at most 314,180 um2 | 314,179 um2 (817.92 x 384.12 um) | top-b3 sign-off |
 | Revision b top static IR drop | 2.25% | VDD 1.891%, VSS 2.248% | top-b3 sign-off |
@@ -170,9 +196,13 @@ Closed:
 * Specifications, the design review record (DR-1 to DR-17), the Python
   reference model and the Murphi models.
 * The reset-gate ECO's RTL and testbench patches, its layout stage on the
-  routed top (`make eco-reset`), its synthesis for the equivalence check
-  and its sign-off configuration, with `make signoff` and CI using them.
-  The patched testbench fails the frozen RTL and passes the mended one.
+  routed top (`make eco-reset`) and route repair (`make eco-repair`), its
+  synthesis for the equivalence check and its sign-off configuration, with
+  `make signoff` and CI using them. The patched testbench fails the frozen
+  RTL and passes the mended one.
+* **Revision a's top with the reset-gate ECO signed off** (rep-r22):
+  `SIGNOFF PASS titania_acl_eco-a: 31 passed`, setup +15.6 ps at SS, hold
+  +0.9 ps at FF.
 * Revision b's partition flow repeats: the base build rel-b4 wrote views
   equal to views/b (part-b9) byte for byte.
 * The RTL of both levels (frozen), the testbench with coverage and mutants,
@@ -265,18 +295,16 @@ Open, each in signoff/pending where sign-off or an own check measures it:
   (place4517, 37 loads) reads 319.7 ps at FF against 320 ps after the
   ECO's threshold swap (00c1e86); more margin needs the net split, which
   the partition ECO, keeping every wire, does not do.
-- **The reset-gate ECO on the routed tops.** `make eco-reset` was still
-  retrying markers on its own nets on both routed tops (rel-a8, rel-b5)
-  when this commit was made, and neither revision's top has been signed off
-  with the gates (`signoff/titania_acl_eco.toml`), nor have flat timing,
-  the own checks and the hand-off run on them. The base builds rel-a7 and
-  rel-b4 were in the tops' detailed route at this commit; on this machine
-  a whole `make signoff` of one revision takes longer than a session, and
-  it goes on from the kept stages when build/ survives. Those builds are
-  of 09f7035, and every flow stage's inputs are the same up to 2ed79df.
-  2c639b2 changes a comment in the top's pin script, an input of the
-  floorplan stage, so a build brought past it starts the top again from
-  the floorplan.
+- **The reset-gate ECO's release.** Revision b's sign-off (rep-b7) had its drc check,
+  and the chain its flat timing, still running when this commit was made. The chain's steps after
+  the partitions ran by hand in the clones of rel-a8 and rel-b5, not as
+  one `make signoff`, and no build has run at this commit, whose pin
+  script's comment differs from theirs, so a build at this commit starts
+  the top again from the floorplan. The route repair's rules changed
+  during the runs (267adbb for revision a, 39b998e for revision b); by
+  those rules revision a's attempts are the same under 39b998e, which was
+  not run on revision a. One rst_n repeater per revision moved about 20
+  um in the ECO's legalization.
 - **The third release runs' last steps.** Flat timing, the reset check
   and the hand-off views of rel-a6 and rel-b3 never finished; that machine
   is gone.
@@ -334,11 +362,12 @@ revision b) builds both levels from the committed files to GDS on 8 threads
 (stages are skipped when the content of their inputs is unchanged,
 scripts/keyed_stage.sh). Once the partition's views exist, its
 `signoff run --record` and own checks run on 6 threads beside the top's
-flow, its ECO stage (`make top-eco`) and the reset-gate ECO
-(`make eco-reset`, which also runs `eco-source` and `eco-synth`). Then come
-the top's `signoff run signoff/titania_acl_eco.toml --record`, the top's
-own checks, the scan flush, flat timing and the reset check on the ECO's
-database and patched RTL, and the hand-off views. It ends with
+flow, its ECO stage (`make top-eco`), the reset-gate ECO
+(`make eco-reset`, which also runs `eco-source` and `eco-synth`) and its
+route repair (`make eco-repair`, flow variant `reset_ports_repair`). Then
+come the top's `signoff run signoff/titania_acl_eco.toml --record`, the
+top's own checks, the scan flush, flat timing and the reset check on the
+repaired database and patched RTL, and the hand-off views. It ends with
 `<revision>: N passed, N failed`, and its step logs are in
 `build/release/<revision>/`. The third release runs took about 6 h a
 revision (partition flow 1 h 48 min, top flow 2 h 53 min, ECO stage 14
