@@ -83,7 +83,7 @@ rows top_clock_slew_a and top_clock_slew_b).
   05bb2b9 (ci-05bb2b9, 2,584 s). Since then the commits add the route
   repair and change the ECO's sign-off configuration (read by CI's
   function_top step); `.ci/run` was not run on them before this commit.
-  A clean clone of 434504c read the configuration with `signoff run
+  A clean clone of 509abef read the configuration with `signoff run
   --only lock,design` (design 14 of 14).
 * Release runs with the ECO (rel-a8 and rel-b5, `make signoff` at
   2ed79df on the kept stages of rel-a7 and rel-b4, then the route repair
