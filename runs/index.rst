@@ -138,6 +138,7 @@ rel-b3      both       b    release     see rows   n/a         n/a         n/a  
 bench-frz   top        a    bench       n/a        n/a         n/a         n/a       n/a    5 of 11 runs fail
 ci-05bb2b9  both       a    CI          n/a        n/a         n/a         n/a       n/a    9 of 9 pass
 ci-2c639b2  both       a    CI          n/a        n/a         n/a         n/a       n/a    9 of 9 pass
+ci-4956ba9  both       a    CI          n/a        n/a         n/a         n/a       n/a    9 of 9 pass
 part-r10    partition  a    sign-off    +9.7       0           +3.6        0         0      SIGNOFF PASS
 part-b10    partition  b    sign-off    +11.8      0           +11.0       0         0      SIGNOFF PASS
 eco-t18     top        b    global rt.  -339.7     n/a         n/a         n/a       n/a    gate on rst_sync_n

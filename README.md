@@ -80,11 +80,10 @@ rows top_clock_slew_a and top_clock_slew_b).
   Liberty differs from views/a by up to 0.3 ps, within sign-off's 1%.
 * CI: `.ci/run` on a clean clone with an empty HOME passed 9 of 9 at
   2c639b2 (ci-2c639b2, 2,530 s beside two 8-thread flows) and at
-  05bb2b9 (ci-05bb2b9, 2,584 s). Since then the commits add the route
-  repair and change the ECO's sign-off configuration (read by CI's
-  function_top step); `.ci/run` was not run on them before this commit.
-  A clean clone of 509abef read the configuration with `signoff run
-  --only lock,design` (design 14 of 14).
+  05bb2b9 (ci-05bb2b9, 2,584 s), and at 4956ba9, with the route repair
+  and the changed sign-off configuration (ci-4956ba9, 2,647 s of steps,
+  6 threads, beside revision b's sign-off). Later commits change records
+  and the README only.
 * Release runs with the ECO (rel-a8 and rel-b5, `make signoff` at
   2ed79df on the kept stages of rel-a7 and rel-b4, then the route repair
   and the chain's later steps by hand in the same clones at 267adbb (a)
@@ -97,8 +96,8 @@ rows top_clock_slew_a and top_clock_slew_b).
   from the floorplan), in records and, for 267adbb, in the route repair's
   marker rules, which give revision a's run the same attempts.
 * Figures of this commit's line come from rel-a7 and rel-b4 (09f7035),
-  rel-a8 and rel-b5 (2ed79df, 267adbb, 39b998e), CI at 05bb2b9 and
-  2c639b2, and the trials eco-t18 and eco-t18b with the stage of 3394587
+  rel-a8 and rel-b5 (2ed79df, 267adbb, 39b998e), CI at 05bb2b9, 2c639b2
+  and 4956ba9, and the trials eco-t18 and eco-t18b with the stage of 3394587
   on rel-b4's global route database.
 * Every figure names its run, and runs/index.rst gives each run's commit.
   The RTL is frozen at commit da2ffcc. The targets table below keeps the
