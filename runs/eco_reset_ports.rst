@@ -402,23 +402,28 @@ the port registers lie within 698.6 to 731.9 ps (limits 684.0 and
 (top_final_check).
 
 Revision b (rep-b7, sign-off from 18:58 UTC at 39b998e, beside revision
-a's drc and own checks): by 20:05 UTC every check that had ended passed,
-28 of them, among them slack 39 of 39, routing 6 of 6, lvs 7 of 7, frozen
-7 of 7, equiv 6 of 6, rtl 7 of 7, gatesim 22 of 22, bench 14 of 14,
-mutants 2 of 2 and ir 2 of 2; drc was still running. The own
+a's drc and own checks and, from 20:01, CI): ``SIGNOFF PASS
+titania_acl_eco-b: 31 passed; not applicable: antenna, faults, record``,
+in 8,273 s of drc (the deck ran on 640 of 3,198 windows). Among the
+checks: slack 39 of 39 (setup +18.6 ps at SS, hold +5.2 ps at FF),
+routing 6 of 6, lvs 7 of 7, frozen 7 of 7, goals 10 of 10, equiv 6 of 6,
+rtl 7 of 7, gatesim 22 of 22, bench 14 of 14, mutants 2 of 2, ir 2 of 2
+and power 527.89 mW. The figures are in runs/signoff.csv
+(``titania_acl_eco-b``). The own
 checks that ran beside it: the top IR check passed (VDD 1.777%, VSS
 2.227%), the scan flush passed at both levels, the four-state reset check
 passed (0 unknown values in 600 cycles) and the hand-off wrote its views.
 The own final check failed on one item, the clock-tree pin slew, 60.9 ps
 at ``clock_slew_7513175/A`` against 60 ps (pending row
 top_clock_slew_b); the port registers lie within 726.9 to 757.3 ps
-(limits 717.4 and 777.4 ps). Flat timing runs after sign-off.
+(limits 717.4 and 777.4 ps). Flat timing after sign-off passed (``FLAT
+TIMING PASS``: setup +13.1 ps at SS, hold +5.2 ps at FF, boundary setup
++94.1 ps and hold +6.6 ps; shift +3,778.7 and +6.6 ps). The chain's
+verdicts read 7 passed, 1 failed (top_final_check), ended 21:24 UTC.
 
 5. Not run or open
 ==================
 
-* Revision b's drc check and flat timing had not ended when this record
-  was written.
 * The steps after the partitions ran by hand, not as one ``make
   signoff``, and no build has run at the commit that lands this record:
   its pin script's comment differs from 2ed79df's, so such a build starts

@@ -152,6 +152,7 @@ eco-b7      top        b    sign-off    +18.4      0           +5.2        0    
 rep-r22     top        a    ECO         +15.6      0           +0.9        0         0      route repair
 rep-b7      top        b    ECO         +18.6      0           +5.2        0         0      route repair
 rep-r22     top        a    sign-off    +15.6      0           +0.9        0         0      SIGNOFF PASS
+rep-b7      top        b    sign-off    +18.6      0           +5.2        0         0      SIGNOFF PASS
 ==========  =========  ===  ==========  =========  ==========  ==========  ========  =====  ==============
 
 part-r1 is the release build of the partition on the RTL of da2ffcc; its
@@ -478,7 +479,7 @@ next step): DRC counts sign-off's routing markers. rep-r22 and rep-b7
 are the route repair (``make eco-repair``) on those databases, at 267adbb
 and 39b998e in the same clones, 8 threads; their ECO rows come from the
 stage's report, and the DRC column there counts the router's checker
-markers between two nets on the nets of the ECO or routed here. rep-r22's
-sign-off row is ``signoff run signoff/titania_acl_eco.toml -D revision=a
--j 8 --record`` on it (record "Reset Gates on the Handshake Ports (ECO)").
+markers between two nets on the nets of the ECO or routed here. Their
+sign-off rows are ``signoff run signoff/titania_acl_eco.toml -D
+revision=X -j 8 --record`` on them (record "Reset Gates on the Handshake Ports (ECO)").
 

@@ -100,3 +100,24 @@ titania_acl_eco-a,setup_slack_ns,0.015596
 titania_acl_eco-a,synth_cells,16339
 titania_acl_eco-a,timed_endpoints,22357
 titania_acl_eco-a,wire_length_um,712880
+titania_acl_eco-b,bench_hit_cycles_per_kilo,1000
+titania_acl_eco-b,bench_hit_latency_cycles,8
+titania_acl_eco-b,bench_init_cycles,264
+titania_acl_eco-b,bench_probe16_latency_cycles,41
+titania_acl_eco-b,bench_probe_cycles_per_kilo,2000
+titania_acl_eco-b,bench_random_probe_cycles_per_kilo,2378
+titania_acl_eco-b,bench_tuple_slots,16
+titania_acl_eco-b,cell_area_um2,3765.47
+titania_acl_eco-b,core_area_um2,311427
+titania_acl_eco-b,die_area_um2,314179
+titania_acl_eco-b,excepted_endpoints,18
+titania_acl_eco-b,exceptions,6
+titania_acl_eco-b,hold_slack_ns,0.005171
+titania_acl_eco-b,max_delays_ns,1.111
+titania_acl_eco-b,period_ns,1.111
+titania_acl_eco-b,power_mw,527.895
+titania_acl_eco-b,probe_throughput_ratio,1
+titania_acl_eco-b,setup_slack_ns,0.018631
+titania_acl_eco-b,synth_cells,16339
+titania_acl_eco-b,timed_endpoints,22357
+titania_acl_eco-b,wire_length_um,713236

@@ -30,10 +30,10 @@ ECO (`eco/reset_ports`, Block Specification section 12): `desc_ready` and
 `verdict_valid` are gated by copies of the reset synchronizer beside their
 pins, so neither port can show a value from before a reset at an edge with
 `rst_n` low. Its patched testbench fails the frozen RTL and passes the
-mended one, and CI passes on it. Revision a's top with the ECO is signed
-off: `SIGNOFF PASS titania_acl_eco-a: 31 passed` (rep-r22). Revision b's (rep-b7) sign-off had passed 28
-checks, routing among them, with drc still running when this commit was
-made.
+mended one, and CI passes on it. Both tops with the ECO are signed off:
+`SIGNOFF PASS titania_acl_eco-a: 31 passed` (rep-r22) and
+`SIGNOFF PASS titania_acl_eco-b: 31 passed` (rep-b7), and flat timing
+passes on both.
 Both tops still miss the own final check on one clock-tree pin (pending
 rows top_clock_slew_a and top_clock_slew_b).
 
@@ -47,12 +47,13 @@ rows top_clock_slew_a and top_clock_slew_b).
   and above; it cleared both tops (0 markers between two nets on its nets;
   rep-r22 in 2 attempts at 267adbb, rep-b7 in 3 at 39b998e) with the
   ECO's timing (setup +15.6 and +18.6 ps at SS, hold +0.9 and +5.2 ps at
-  FF). On rep-r22 sign-off passed every check, with drc on 656 of 3,280
-  windows. Its own checks pass but the final
-  check's clock-tree pin slew (63.5 ps against 60 ps): flat timing (setup
-  +11.3 ps at SS, hold +0.9 ps at FF, boundary +60.8 and +19.9 ps), top
-  IR (1.647% and 2.162% against 2.25%), scan flush, the four-state reset
-  check and the hand-off.
+  FF). Sign-off passed every check on both, with drc on 656 of 3,280
+  windows (a) and 640 of 3,198 (b). The own checks pass but the final
+  check's clock-tree pin slew (63.5 ps and 60.9 ps against 60 ps): flat
+  timing (a: setup +11.3 ps at SS, hold +0.9 ps at FF, boundary +60.8
+  and +19.9 ps; b: +13.1, +5.2, +94.1 and +6.6 ps), top IR (a: 1.647%
+  and 2.162%; b: 1.777% and 2.227%, against 2.25%), scan flush, the
+  four-state reset check and the hand-off.
 * Frozen design, third release runs (rel-a6 and rel-b3, clones of 2bc8423
   brought to ef325d2 during their flows, record "Third Release Runs of
   Both Revisions"): SIGNOFF PASS at both levels of both revisions
@@ -149,7 +150,7 @@ runs, which run the benches too.
 | Revision b top sign-off | SIGNOFF PASS | SIGNOFF PASS titania_acl-b, 30 passed; setup +19.1 ps at SS, hold +7.9 ps at FF, IR 1.891% and 2.248% | top-b6 sign-off (rel-b3, clone at ef325d2) |
 | Revision a top sign-off | SIGNOFF PASS | SIGNOFF PASS titania_acl-a, 30 passed; equal to top-r20 | top-r21 sign-off (rel-a6, clone at ef325d2) |
 | Revision a top sign-off with the reset-gate ECO | SIGNOFF PASS | SIGNOFF PASS titania_acl_eco-a, 31 passed; setup +15.6 ps at SS, hold +0.9 ps at FF, power 525.97 mW; drc on 656 of 3,280 windows | rep-r22 sign-off (rel-a8, clone at 267adbb) |
-| Revision b top sign-off with the reset-gate ECO | SIGNOFF PASS | 28 checks passed, drc still running at this commit (slack 39 of 39, routing 6 of 6, lvs 7 of 7) | rep-b7 sign-off (rel-b5, clone at 39b998e) |
+| Revision b top sign-off with the reset-gate ECO | SIGNOFF PASS | SIGNOFF PASS titania_acl_eco-b, 31 passed; setup +18.6 ps at SS, hold +5.2 ps at FF, power 527.89 mW; drc on 640 of 3,198 windows | rep-b7 sign-off (rel-b5, clone at 39b998e) |
 | Route markers of the reset-gate ECO (router's checker, between two nets on its nets) | 0 | 0 on both tops after the route repair (a: 1 before it, b: 4) | rep-r22, rep-b7 |
 | Revision b top setup, func, SS / hold, func, FF | 0 | +16.4 ps / +10.6 ps | top-b3 sign-off |
 | Revision b top die area | at most 314,180 um2 | 314,179 um2 (817.92 x 384.12 um) | top-b3 sign-off |
@@ -199,9 +200,12 @@ Closed:
   synthesis for the equivalence check and its sign-off configuration, with
   `make signoff` and CI using them. The patched testbench fails the frozen
   RTL and passes the mended one.
-* **Revision a's top with the reset-gate ECO signed off** (rep-r22):
-  `SIGNOFF PASS titania_acl_eco-a: 31 passed`, setup +15.6 ps at SS, hold
-  +0.9 ps at FF.
+* **Both tops with the reset-gate ECO signed off**: `SIGNOFF PASS
+  titania_acl_eco-a: 31 passed` (rep-r22; setup +15.6 ps at SS, hold
+  +0.9 ps at FF) and `titania_acl_eco-b: 31 passed` (rep-b7; +18.6 ps,
+  +5.2 ps). Flat timing passes on both (a: setup +11.3 ps, hold +0.9 ps;
+  b: +13.1 ps, +5.2 ps), and so do the top IR check, scan flush,
+  four-state reset check and hand-off.
 * Revision b's partition flow repeats: the base build rel-b4 wrote views
   equal to views/b (part-b9) byte for byte.
 * The RTL of both levels (frozen), the testbench with coverage and mutants,
@@ -294,10 +298,9 @@ Open, each in signoff/pending where sign-off or an own check measures it:
   (place4517, 37 loads) reads 319.7 ps at FF against 320 ps after the
   ECO's threshold swap (00c1e86); more margin needs the net split, which
   the partition ECO, keeping every wire, does not do.
-- **The reset-gate ECO's release.** Revision b's sign-off (rep-b7) had its drc check,
-  and the chain its flat timing, still running when this commit was made. The chain's steps after
-  the partitions ran by hand in the clones of rel-a8 and rel-b5, not as
-  one `make signoff`, and no build has run at this commit, whose pin
+- **The reset-gate ECO's release.** Both tops are signed off with it,
+  but no release is made. The chain's steps after the partitions ran by
+  hand in the clones of rel-a8 and rel-b5, not as one `make signoff`, and no build has run at this commit, whose pin
   script's comment differs from theirs, so a build at this commit starts
   the top again from the floorplan. The route repair's rules changed
   during the runs (267adbb for revision a, 39b998e for revision b); by
