@@ -71,13 +71,13 @@ clean-ci:
 # Every level from the committed files to GDS, the top's ECO stages on its
 # routed database, then the sign-off command and the project's own scripts,
 # and last the hand-off views into build/handoff/$(REVISION). The top is
-# signed off and checked as the reset-gate ECO and its route repair leave it
-# (eco/reset_ports).
+# signed off and checked as the reset-gate ECO, its route repair and its
+# clock-net clearance leave it (eco/reset_ports).
 # Stages whose inputs have not changed are kept (scripts/keyed_stage.sh).
 # The flow runs on a fixed 8 threads, so that its results repeat. A step
 # that fails is reported and the rest go on.
 RELEASE_THREADS = 8
-RELEASE_STEPS   = 15
+RELEASE_STEPS   = 16
 RELEASE         = STEP_DIR=build/release/$(REVISION) scripts/ci_step.sh
 
 signoff:
@@ -121,6 +121,7 @@ release-top-flow:
 	@$(RELEASE) top_eco $(MAKE) -j1 --no-print-directory top-eco TOP_THREADS=$(RELEASE_THREADS)
 	@$(RELEASE) eco_reset $(MAKE) -j1 --no-print-directory eco-reset TOP_THREADS=$(RELEASE_THREADS)
 	@$(RELEASE) eco_repair $(MAKE) -j1 --no-print-directory eco-repair TOP_THREADS=$(RELEASE_THREADS)
+	@$(RELEASE) eco_clock $(MAKE) -j1 --no-print-directory eco-clock TOP_THREADS=$(RELEASE_THREADS)
 
 # ----------------------------------------------------------------------------
 # Flat timing and four-state reset check

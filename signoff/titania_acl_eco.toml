@@ -6,7 +6,7 @@
 # The top with the handshake ports gated by the synchronized reset
 # (eco/reset_ports), on the patched RTL and testbench that make eco-source
 # writes, judged against the same limits as the frozen top. The database is
-# the one that the ECO's route repair writes (eco/reset_ports/repair.tcl);
+# the one that the ECO's clock-net clearance writes (eco/reset_ports/clock.tcl);
 # the reference netlist is the patched RTL's synthesis in the ECO's own
 # variant.
 include = ["signoff/titania_acl.limits.toml", "signoff/titania_acl_$revision.toml",
@@ -18,7 +18,7 @@ name    = "titania_acl_eco-$revision"
 revision  = "a"
 start     = "build/flow_top/$revision/results/asap7/titania_acl/base"
 reset     = "build/flow_top/$revision/results/asap7/titania_acl/reset_ports"
-top       = "build/flow_top/$revision/results/asap7/titania_acl/reset_ports_repair"
+top       = "build/flow_top/$revision/results/asap7/titania_acl/reset_ports_clock"
 partition = "build/flow/results/asap7/acl_partition/$revision"
 
 # The reference of the equivalence check is the patched RTL's synthesis
@@ -35,9 +35,7 @@ gds   = "$top/6_final.gds"
 # and the repeaters that carry rst_n to it. Every other cell keeps its
 # place, and the ports, pins, outline and clock tree stay as built, but for
 # the copies' flops on the port registers' leaf nets. Fill that the new
-# cells displace is not a change to the command (release runs at 2ed79df:
-# "frozen.except names that match no change: FILLER_*"), so it is not
-# listed.
+# cells displace is no change to the frozen check, and is not listed.
 [frozen]
 start  = "$start/6_final.odb"
 keep   = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
