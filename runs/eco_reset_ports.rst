@@ -421,6 +421,101 @@ TIMING PASS``: setup +13.1 ps at SS, hold +5.2 ps at FF, boundary setup
 +94.1 ps and hold +6.6 ps; shift +3,778.7 and +6.6 ps). The chain's
 verdicts read 7 passed, 1 failed (top_final_check), ended 21:24 UTC.
 
+Clock-net clearance (``make eco-clock``)
+----------------------------------------
+
+The own final check read 63.5 ps at ``clock_slew_14613237/A`` on rep-r22,
+against 63.2 ps on every revision a top before the ECO. The clock net
+there, ``clknet_leaf_33_clock_register_root_clk_regs``, kept its wires
+(its DEF entry is the same in top-r22 and rep-r22), but its extracted wire
+capacitance rose from 24.7375 to 24.8012 fF. The ECO's log names the
+cause::
+
+  [INFO FLW-0242] ECO: new cells moved over 10 um: u_valid_reset_rst_n_repeater_4 20.54 um
+  [INFO FLW-0221] ECO: 32 new cells, 0 swaps, 9 wires removed, kept nets on new cells: SIGNAL 6
+
+The repeater found no site free of M1 and M2 metal within the 20 um that
+the ECO's legalization blocks, and landed just outside it at (681.264,
+214.380) um, on the metal of six routed nets beside the clock net. Those
+nets were released and routed again. ``net13703`` now ran 0.45 um along
+the clock net within 0.4 um (a new coupling capacitance in the SPEF), and
+``net13677`` and ``net14425`` crossed it where they had not before.
+Revision b's repeater moved 20.34 um and released no net.
+
+A new keyed stage after the route repair (``eco/reset_ports/clock.tcl``,
+flow variant ``reset_ports_clock``, read by sign-off, the own checks and
+the hand-off) compares the repaired database with the top's routed one
+from before the ECO. A net with the same pins and new wires that lies
+beside more clock metal than before crowds a clock net. Every net under
+the ECO cell that stands on such a net's old metal gets its old wires
+back, copied from the database before the ECO. The cell moves to a site
+clear of clock metal, and its nets are routed with every other net held
+and the clock wires around them held wider. On revision a (rel-a9,
+9578c69's stage files in the clone of 267adbb, 8 threads, 2,020 s)::
+
+  7 released nets, 2 crowding a clock net: net13703, net14425
+  causes: u_valid_reset_rst_n_repeater_4; restored: net12167, net12175, net13677, net13703, net14403, net14425
+  moved u_valid_reset_rst_n_repeater_4 from 681.264 214.380 to 684.180 180.090 MX, 12.84 um from the centre of
+    its nets' other pins, on the metal of 4 nets that give way: net12367, net8803, config_read_data\[50\], grt_slew_net_14729
+  route attempt 1: 0 router violations; checker markers between two nets on nets routed here: 2, on one such net: 0
+  route attempt 2: 0 router violations; checker markers between two nets on nets routed here: 0, on one such net: 0
+
+No site within 40 um of the repeater was free of all M1 and M2 metal
+(the stage's first version stopped there), so nets that keep 1 um from
+clock metal may give way to it. The two markers of the first route were
+corner spacings on M3, which the second cleared with the held partners
+widened. The stage's timing reads setup +15.6 ps at SS and hold +0.7 ps
+at FF in the functional mode (shift: +3,800.5 and +0.7 ps).
+
+On revision b the stage found three nets that the route repair had
+released and that lie beside more clock metal than before (``_00148_``,
+``_00213_`` and ``net8753``). No ECO cell stands on their old metal, so it
+left them as routed and wrote the repair's database unchanged: its
+6_final.odb, .def and .v equal rep-b7's byte for byte, and its GDS differs
+only in the library and structure dates.
+
+Slew of the clock-tree pins at SS was compared pin by pin on top-r22,
+rep-r22 and the stage's result, with a probe session that reads each
+database with its SPEF and the final check's libraries and selects the
+pins as the final check does (6,644 pins; the probe is not committed).
+
+==========================================  ==========  ==========  ============
+Pin                                         top-r22     rep-r22     clk-r22
+==========================================  ==========  ==========  ============
+``clock_slew_14613237/A``                   63.20 ps    63.45 ps    63.20 ps
+``clock_subtree_delay_10013346/A``          55.00 ps    55.19 ps    55.00 ps
+worst pin on ``clknet_leaf_15...``          30.53 ps    38.99 ps    38.99 ps
+``u_spine_return/g_lane[5]...u_icg/CLK``    29.12 ps    32.66 ps    32.66 ps
+``clkbuf_1_0_0_clock_register_root_clk/A``  27.67 ps    28.57 ps    28.57 ps
+==========================================  ==========  ==========  ============
+
+Every pin of ``clknet_leaf_33_clock_register_root_clk_regs`` is back to
+its figure before the ECO. 201 pins still read more than 0.01 ps above
+top-r22, each below 39 ps. Two causes remain, and the stage mends
+neither:
+
+* The synchronizer copy's two flops load the port registers' leaf nets.
+  On revision a they sit beside the ``desc_ready`` pin, and
+  ``clknet_leaf_15_clock_register_root_clk_regs`` grew from 59.0 to
+  78.6 um of wire, so its 16 other pins are up to 8.45 ps slower. On
+  revision b ``clknet_leaf_5_clock_register_root_clk_regs`` is up to
+  5.24 ps slower.
+* The ECO's own rst_n wire ``u_ready_reset_rst_n_1`` runs along clock
+  metal: 30.3 um within 0.4 um of ``clock_slew_8813178`` on revision a
+  (+3.53 ps at a clock gate), and 32.6 um along ``clock_slew_7313172``
+  on revision b (+5.42 ps at ``clkbuf_1_0_0_clock_register_root_clk_regs/A``).
+
+The own final check on the stage's result (rel-a9, ``top_final_check``)::
+
+  FAIL clock_slew_ps                      63.2 <=60.0
+       6644 clock pins, 1 over, worst at clock_slew_14613237/A
+  pass port_insertion_delay_max_ps       731.9 <=744.0
+  pass port_insertion_delay_min_ps       698.6 >=684.0
+
+It read ``FAIL clock_slew_ps 63.5 <=60.0`` on rep-r22. The pin is at
+its figure before the ECO again, and still misses the 60 ps target
+(pending row top_clock_slew_a).
+
 5. Not run or open
 ==================
 

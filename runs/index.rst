@@ -153,6 +153,8 @@ rep-r22     top        a    ECO         +15.6      0           +0.9        0    
 rep-b7      top        b    ECO         +18.6      0           +5.2        0         0      route repair
 rep-r22     top        a    sign-off    +15.6      0           +0.9        0         0      SIGNOFF PASS
 rep-b7      top        b    sign-off    +18.6      0           +5.2        0         0      SIGNOFF PASS
+clk-r22     top        a    ECO         +15.6      0           +0.7        0         0      clock clearance
+clk-b7      top        b    ECO         +18.6      0           +5.2        0         0      = rep-b7
 ==========  =========  ===  ==========  =========  ==========  ==========  ========  =====  ==============
 
 part-r1 is the release build of the partition on the RTL of da2ffcc; its
@@ -445,7 +447,9 @@ abstract of the planned 176 um outline. DRC is the router's count.
   eco-t18 and eco-t18b, the base builds rel-a7 and rel-b4 (part-r10,
   part-b10), and their continuation by make signoff as rel-a8 and rel-b5
   (part-r11, part-b11, top-r22, top-b7, eco-r22, eco-b7), and the route
-  repair (rep-r22, rep-b7).
+  repair (rep-r22, rep-b7), and the clock-net clearance as rel-a9 and
+  rel-b6 (clk-r22, clk-b7).
+* Figures of earlier layouts (part-r4 and top-r16 to eco-r22 and eco-b7).
 
 fn-bb10316 is ``signoff run --only lock,design,bench,mutants`` at both
 levels on a clean clone of commit bb10316: eleven bench runs pass, and the
@@ -483,3 +487,9 @@ markers between two nets on the nets of the ECO or routed here. Their
 sign-off rows are ``signoff run signoff/titania_acl_eco.toml -D
 revision=X -j 8 --record`` on them (record "Reset Gates on the Handshake Ports (ECO)").
 
+rel-a9 and rel-b6 are the chain from ``make eco-clock`` on, run by hand in
+the same clones (at 267adbb and 39b998e) with the clearance stage's files
+of 9578c69 copied in, 8 threads for the stage. clk-r22 and clk-b7 are the
+stage's results; their ECO rows come from its report. clk-b7's database
+equals rep-b7's byte for byte, since no cell of the ECO caused a crowding
+net on revision b.
