@@ -236,8 +236,8 @@ the test or run that covers it.
      - the bench's monitor at every edge with ``rst_n`` low; test=reset
        cases with the clock running and stopped, which fail on the frozen
        RTL
-     - fixed by ECO; both tops signed off with it (rep-r22, rep-b7;
-       record "Reset Gates on the Handshake Ports (ECO)")
+     - fixed by ECO; SIGNOFF PASS on both tops with it (clk-r22,
+       rep-b7; record "Reset Gates on the Handshake Ports (ECO)")
 
 2. Later changes
 ================

@@ -516,6 +516,38 @@ It read ``FAIL clock_slew_ps 63.5 <=60.0`` on rep-r22. The pin is at
 its figure before the ECO again, and still misses the 60 ps target
 (pending row top_clock_slew_a).
 
+Revision a's chain went on by hand in the clone with the recipe's
+commands (rel-a9, from 00:51 UTC, the own checks that do not read
+sign-off's folder beside it)::
+
+  SIGNOFF PASS titania_acl_eco-a: 31 passed; not applicable: antenna, faults, record
+  PASS  slack        39 of 39 items passed, 214 s
+  PASS  routing      6 of 6 items passed, 1759 s
+  PASS  drc          3 of 3 items passed, 6366 s
+          note: the deck ran on 656 of the die's 3280 windows; --seed draws others
+
+Sign-off took 6,386 s. Setup is +15.6 ps at SS and hold +0.7 ps at FF
+(rep-r22: +15.6 and +0.9 ps); lvs 7 of 7, frozen 7 of 7, goals 10 of 10,
+equiv 6 of 6, rtl 7 of 7, gatesim 22 of 22, bench 14 of 14, mutants 2 of
+2, ir 2 of 2 and power 525.97 mW pass, and runs/signoff.csv holds the
+figures (``titania_acl_eco-a``). Flat timing passed (``FLAT TIMING
+PASS``: setup +11.3 ps at SS, hold +0.7 ps at FF, boundary setup +60.9 ps
+and hold +19.9 ps), and so did the top IR check (VDD 1.647%, VSS 2.162%),
+the scan flush at both levels, the four-state reset check (0 unknown
+values in 600 cycles) and the hand-off. The chain's verdicts read 7
+passed, 1 failed (top_final_check, on the clock-tree pin alone). The
+routed picture runs/images/titania_acl_a_eco_routed.png is clk-r22's.
+
+Revision b's chain (rel-b6) ran the own final check on clk-b7 (``FAIL
+clock_slew_ps 60.9 <=60.0``, the same pin as on rep-b7; port registers
+726.9 to 757.3 ps) and the top IR check (VDD 1.777%, VSS 2.227%, pass).
+Its sign-off, started beside revision a's on 6 threads, was stopped at
+01:16 UTC with 595 MB of memory left, to keep revision a's. clk-b7 equals
+rep-b7, so rep-b7's sign-off (``SIGNOFF PASS titania_acl_eco-b: 31
+passed``) and own checks are those of the delivered database. The
+stopped run emptied the clone's sign-off folder of revision b, so its
+reports stand only in this record and runs/signoff.csv.
+
 5. Not run or open
 ==================
 
@@ -524,10 +556,20 @@ its figure before the ECO again, and still misses the 60 ps target
   its pin script's comment differs from 2ed79df's, so such a build starts
   the top from the floorplan. 39b998e's rules were not run on revision
   a; by those rules its two attempts are the same as at 267adbb.
-* Both tops miss the own final check on one clock-tree pin (63.5 ps and
-  60.9 ps at SS against 60 ps; pending rows top_clock_slew_a and
-  top_clock_slew_b).
-* One rst_n repeater per revision moved about 20 um in legalization.
+* Both tops miss the own final check on one clock-tree pin (63.2 ps on
+  clk-r22 and 60.9 ps on clk-b7 at SS against 60 ps; pending rows
+  top_clock_slew_a and top_clock_slew_b).
+* The ECO still slows clock-tree pins that it does not displace: the
+  synchronizer copies' load on the port registers' leaf nets (up to
+  8.45 ps on revision a and 5.24 ps on revision b) and the first rst_n
+  net along a spine clock net (3.53 ps and 5.42 ps). On revision b three
+  nets that the route repair released lie beside more clock metal than
+  before. The clock-net clearance does not mend these.
+* Revision b's repeater ``u_valid_reset_rst_n_repeater_4`` stands 20.34 um
+  from where the ECO inserted it.
+* The steps from the clock-net clearance on ran by hand in the clones,
+  with 9578c69's stage files copied in; revision b's sign-off of clk-b7
+  was stopped for memory, and rep-b7's stands for it.
 * Sign-off's drc deck ran on a fifth of the die's windows, as on every
   top run; the other windows were not checked.
 * The ``scan_en`` term of the gate is not exercised: the testbench and

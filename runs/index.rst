@@ -139,6 +139,7 @@ bench-frz   top        a    bench       n/a        n/a         n/a         n/a  
 ci-05bb2b9  both       a    CI          n/a        n/a         n/a         n/a       n/a    9 of 9 pass
 ci-2c639b2  both       a    CI          n/a        n/a         n/a         n/a       n/a    9 of 9 pass
 ci-4956ba9  both       a    CI          n/a        n/a         n/a         n/a       n/a    9 of 9 pass
+ci-ec1e6e5  both       a    CI          n/a        n/a         n/a         n/a       n/a    9 of 9 pass
 part-r10    partition  a    sign-off    +9.7       0           +3.6        0         0      SIGNOFF PASS
 part-b10    partition  b    sign-off    +11.8      0           +11.0       0         0      SIGNOFF PASS
 eco-t18     top        b    global rt.  -339.7     n/a         n/a         n/a       n/a    gate on rst_sync_n
@@ -155,6 +156,7 @@ rep-r22     top        a    sign-off    +15.6      0           +0.9        0    
 rep-b7      top        b    sign-off    +18.6      0           +5.2        0         0      SIGNOFF PASS
 clk-r22     top        a    ECO         +15.6      0           +0.7        0         0      clock clearance
 clk-b7      top        b    ECO         +18.6      0           +5.2        0         0      = rep-b7
+clk-r22     top        a    sign-off    +15.6      0           +0.7        0         0      SIGNOFF PASS
 ==========  =========  ===  ==========  =========  ==========  ==========  ========  =====  ==============
 
 part-r1 is the release build of the partition on the RTL of da2ffcc; its
@@ -492,4 +494,10 @@ the same clones (at 267adbb and 39b998e) with the clearance stage's files
 of 9578c69 copied in, 8 threads for the stage. clk-r22 and clk-b7 are the
 stage's results; their ECO rows come from its report. clk-b7's database
 equals rep-b7's byte for byte, since no cell of the ECO caused a crowding
-net on revision b.
+net on revision b. clk-r22's sign-off row is ``signoff run
+signoff/titania_acl_eco.toml -D revision=a -j 8 --record`` on it (6,386
+s); revision b's, beside it, was stopped for memory.
+
+ci-ec1e6e5 is ``.ci/run`` on a clean clone of ec1e6e5 with an empty HOME,
+6 threads, beside revision a's sign-off (rel-a9): 9 of 9 steps pass in
+2,216 s.

@@ -91,15 +91,15 @@ titania_acl_eco-a,core_area_um2,321118
 titania_acl_eco-a,die_area_um2,323896
 titania_acl_eco-a,excepted_endpoints,18
 titania_acl_eco-a,exceptions,6
-titania_acl_eco-a,hold_slack_ns,0.000948
+titania_acl_eco-a,hold_slack_ns,0.000732
 titania_acl_eco-a,max_delays_ns,1.111
 titania_acl_eco-a,period_ns,1.111
 titania_acl_eco-a,power_mw,525.968
 titania_acl_eco-a,probe_throughput_ratio,1
-titania_acl_eco-a,setup_slack_ns,0.015596
+titania_acl_eco-a,setup_slack_ns,0.015621
 titania_acl_eco-a,synth_cells,16339
 titania_acl_eco-a,timed_endpoints,22357
-titania_acl_eco-a,wire_length_um,712880
+titania_acl_eco-a,wire_length_um,712858
 titania_acl_eco-b,bench_hit_cycles_per_kilo,1000
 titania_acl_eco-b,bench_hit_latency_cycles,8
 titania_acl_eco-b,bench_init_cycles,264
